@@ -1,0 +1,483 @@
+.. =============================================================================
+.. plan.rst : specification of the Kiltimagh-DPM moment processor
+.. =============================================================================
+
+=====================================
+Kiltimagh-DPM Moment Processor (dpm)
+=====================================
+
+1 Design
+========
+
+The block is the dual-polarization moment processor of a weather-radar signal
+processor. It accepts one dwell at a time from the beamformer's dwell buffer on
+a 64-bit input stream clocked by ``clk_in`` (62.5 MHz), computes the six base
+moments of every range gate and the specific differential phase (KDP) of every
+ray on ``clk_core`` (78.125 MHz), and returns them on a 128-bit output stream.
+It is built in sky130 (sky130_fd_sc_hd on the restricted cell list of
+``doc/cell_list.rst``) with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros, and
+is implemented flat as one level named ``dpm``.
+
+A dwell is a descriptor packet followed by a data packet of P pulses of G
+gates. The lag array accumulates per-gate sums in the gate bank over the
+pulses. During the last pulse the moment unit turns each gate's sums into base
+moments, the range stage filters PhiDP along range into a ray SRAM, and the
+KDP estimator then tracks the filtered PhiDP of that ray while the next dwell
+accumulates.
+
+1.1 Units
+---------
+
+The units are listed below in data-flow order.
+
+========================  ==================  ==========================================
+Unit                      Module              Main contents
+========================  ==================  ==========================================
+Input FIFO                dpm_input_fifo      16 x 65-bit asynchronous FIFO, Gray pointers
+Descriptor sequencer      dpm_sequencer       packet parser, descriptors, gate and pulse counters
+Lag array                 dpm_lag_array       LANES multipliers, accumulators, gate bank G0 to G7
+Moment unit               dpm_moments         vectoring CORDIC, log2 units, moment arithmetic
+Range stage               dpm_range           PhiDP unwrap, 17-tap FIR, ray SRAM writer
+KDP estimator             dpm_kdp             two-state tracker, ray SRAMs R0 and R1
+Output                    dpm_output          moment and KDP word merge, 8-entry output FIFO
+========================  ==================  ==========================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``dpm_sram``,
+``dpm_clock_gate``, ``dpm_sync`` and ``dpm_reset_sync``. Shared types are in
+``dpm_pkg``.
+
+2 Clocks, Resets and Modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two functional clocks and one test mode, as the table below
+gives.
+
+==========  ==========  =========  =====  ============================================
+Clock       Port        Period     Mode   Notes
+==========  ==========  =========  =====  ============================================
+clk_core    clk_core    12.8 ns    func   setup uncertainty 0.4 ns, hold 0.05 ns
+clk_in      clk_in      16.0 ns    func   asynchronous to clk_core
+scan clock  both ports  40.0 ns    shift  scan_en = 1, ports skewed by up to 1.0 ns
+==========  ==========  =========  =====  ============================================
+
+Timing is signed off at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with 5%
+OCV. The only crossings are the input FIFO's Gray pointers, its restart
+handshake and the two resets.
+
+2.2 Resets
+----------
+
+``rst_in_n`` and ``rst_core_n`` are asynchronous, active-low inputs. Each is
+synchronized into its own domain by two flip-flops and re-registered in each
+unit, and every flip-flop has a synchronous reset or none. A clock must run
+while its reset is low, for at least four cycles.
+
+A reset of either domain alone clears both sides of the input FIFO. The
+sequence is:
+
+1. The domain's synchronized reset is passed to the other domain as a request.
+2. The clk_in side lowers ``s_ready``. It is low no later than the third rising
+   edge of ``clk_in`` after ``rst_in_n`` falls, and no later than the sixth
+   after ``rst_core_n`` falls.
+3. Once both sides have stopped, both pointers are cleared. Words that were
+   accepted but not yet read by the sequencer are discarded.
+4. ``s_ready`` stays low until both domains are out of reset and both pointers
+   are clear. It then rises within 12 ``clk_in`` cycles.
+
+The clk_in side keeps an in-packet bit, set by an accepted word without
+``s_last`` and cleared by one with ``s_last`` or by ``rst_in_n``. After a
+restart caused by ``rst_core_n`` alone, if the bit is set, the clk_in side
+accepts and discards words up to and including the next ``s_last``, so that the
+sequencer's first word is a header. After ``rst_in_n`` the source must start
+with a header.
+
+A reset of clk_in's domain alone aborts the dwell being received (4.6). The
+core keeps its descriptor and its rays. Words already in the output FIFO are
+delivered. A reset of clk_core's domain clears every descriptor, ray, counter
+and the output FIFO, so ``m_valid`` is low while clk_core's domain is in
+reset, and ``st_error`` is cleared. Clock-gate enables are forced on while
+their domain is in reset.
+
+2.3 Modes
+---------
+
+In shift mode both clock ports carry the tester's scan clock. The chip may
+deliver the two ports up to 1.0 ns apart, so the shift constraints apply 1.0 ns
+of hold uncertainty between the two clocks, and each scan chain changes clock
+domain at most once. No lockup latch or negative-edge flip-flop is on the
+approved list. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells whose test
+enable is ``scan_en``.
+
+3 Ports
+=======
+
+Port names and budgets are given in the table below. Port delays count from the
+mean clock arrival at the registers. External drivers are
+sky130_fd_sc_hd__buf_4 and loads are 10 fF.
+
+==============  ===  =====  ========  =====  =======================
+Port            Dir  Width  Clock     Edge   Budget
+==============  ===  =====  ========  =====  =======================
+clk_in          in   1                west
+rst_in_n        in   1      async     west
+s_valid         in   1      clk_in    west   input 7.2 ns
+s_last          in   1      clk_in    west   input 7.2 ns
+s_data          in   64     clk_in    west   input 7.2 ns
+s_ready         out  1      clk_in    west   output 7.2 ns
+m_valid         out  1      clk_core  east   output 5.1 ns
+m_last          out  1      clk_core  east   output 5.1 ns
+m_data          out  128    clk_core  east   output 5.1 ns
+m_ready         in   1      clk_core  east   input 5.1 ns
+clk_core        in   1                south
+rst_core_n      in   1      async     south
+st_busy         out  1      clk_core  south  output 5.1 ns
+st_error        out  1      clk_core  south  output 5.1 ns
+scan_en         in   1      scan      south  shift input 16 ns
+scan_in         in   8      scan      south  shift input 16 ns
+scan_out        out  8      scan      south  shift output 16 ns
+==============  ===  =====  ========  =====  =======================
+
+Both streams are valid/ready: a word moves on a rising edge where valid and
+ready are both high. A source must hold valid and the word until it moves.
+
+4 Input Stream
+==============
+
+4.1 Packets
+-----------
+
+Every input word is one transfer. ``s_last`` marks the last word of a packet.
+The first word of a packet is a header, whose bits [63:56] give its type.
+Bits [55:0] of a header are ignored.
+
+==========  =========  ============================================
+Type        Words      Contents
+==========  =========  ============================================
+0x01        14         descriptor: header and 13 field words
+0x02        1 + P x G  data: header and P x G sample words
+other                  unknown, an error
+==========  =========  ============================================
+
+4.2 Descriptor packet
+---------------------
+
+The descriptor's field words follow its header, as the table below gives. Word
+numbers count from the header (word 0). Unlisted bits are ignored.
+
+======  =======  ===================  ======  ==========  =================================
+Word    Bits     Field                Sign    Range       Unit
+======  =======  ===================  ======  ==========  =================================
+1       [9:0]    gate_count           u10     1 to 512    gates
+1       [22:16]  pulse_count          u7      8 to 64     pulses
+1       [27:24]  prescale             u4      0 to 15     right shift of each product sum
+1       [34:32]  pass_count           u3      1 to 6      KDP passes
+1       [43:40]  outlier_run          u4      1 to 15     outliers before a re-seed
+1       [63:48]  outlier_threshold    u16     any         2*pi/4096 rad
+2       [31:0]   noise_h              u32     any         accumulator units, whole dwell
+2       [63:32]  noise_v              u32     any         accumulator units, whole dwell
+3       [15:0]   z_offset             s16     any         1/256 dB
+3       [31:16]  zdr_offset           s16     any         1/256 dB
+3       [47:32]  phidp_offset         u16     any         2*pi/65536 rad
+4       [15:0]   snr_threshold        s16     any         1/256 dB
+4       [31:16]  rho_threshold        u16     any         1/65536
+5 to 9  16 each  taps 0 to 16         s16     any         Q1.14
+10-13   12 each  gains, bins 0 to 15  u6+u6   any         see 6.5
+======  =======  ===================  ======  ==========  =================================
+
+Tap k lies in word 5 + k/4 at bits [16*(k%4)+15 : 16*(k%4)]. Gain bin b lies
+in word 10 + b/4 at bits [16*(b%4)+11 : 16*(b%4)], with the phase gain in the
+low six bits and the slope gain in the high six.
+
+A descriptor header clears the valid descriptor at once. The descriptor becomes
+valid only when word 13 arrives with ``s_last`` and every range above holds.
+An earlier ``s_last``, a word 13 without ``s_last``, or a field out of range
+sets ``st_error``; the descriptor stays invalid and words are dropped through
+the next ``s_last``. A valid descriptor serves every following data packet
+until the next descriptor header or a reset of clk_core's domain.
+
+4.3 Data packet
+---------------
+
+A data packet carries exactly P x G sample words in pulse-major order (all gates
+of pulse 0, then pulse 1). Each sample word holds four signed 16-bit values:
+
+=========  ==========
+Bits       Value
+=========  ==========
+[63:48]    H in-phase (hi)
+[47:32]    H quadrature (hq)
+[31:16]    V in-phase (vi)
+[15:0]     V quadrature (vq)
+=========  ==========
+
+A data packet with no valid descriptor sets ``st_error`` and is dropped through
+its ``s_last``. A packet that ends early (``s_last`` before word P x G) sets
+``st_error`` and aborts the dwell (4.6). A packet whose word P x G lacks
+``s_last`` completes its dwell normally, sets ``st_error``, and the words that
+follow are dropped through the next ``s_last``. An unknown type sets
+``st_error`` and is dropped through its ``s_last``. After every drop the next
+word is a header. ``st_error`` is sticky until a reset of clk_core's domain.
+
+4.4 Sample issue
+----------------
+
+The sequencer issues one sample to the lag array every 16/LANES = 2 cycles
+while the datapath advances (7.1). A pulse shorter than D+1 gates, where D is
+the gate bank's read-to-write distance in gates (5.2), is followed by idle gate
+slots up to D+1 slots, so that no gate is read before its update from the
+previous pulse is written.
+
+The sequencer starts the last pulse of a dwell only when the ray slot that the
+ray will use is free (6.1). At that start it copies the whole descriptor, with
+the ray number, into that slot's ray descriptor. Every unit after the lag array
+reads its fields from the ray descriptor of the gate's slot, so a new
+descriptor can be loaded while the ray is still in flight. The prescale travels
+with each sample.
+
+4.5 Ray numbers and slots
+-------------------------
+
+The ray number counts rays that start their last pulse, from 0 after a reset of
+clk_core's domain, modulo 16. Ray slot 0 uses ray SRAM R0 and slot 1 uses R1.
+Rays take the slots alternately.
+
+4.6 Abort
+---------
+
+A dwell ends early on a short data packet or on a reset of clk_in's domain.
+If its last pulse has not started, it produces no output. If its last pulse has
+started, the sequencer issues the remaining gates of that pulse as zero samples
+with the aborted flag, so the ray is closed with its full count of moment words,
+its KDP words and ``m_last``, and its slot is released as usual. Gates issued
+before the abort carry no aborted flag.
+
+5 Lag Array and Gate Bank
+=========================
+
+5.1 Sums
+--------
+
+For a sample of gate g in pulse p, with current samples h = (hi, hq),
+v = (vi, vq) and the previous pulse's samples h' and v' of the same gate, the
+lag array forms the six terms below in full precision (16 products).
+
+=========  ====================================================
+Term       Value
+=========  ====================================================
+t_ph       hi*hi + hq*hq
+t_pv       vi*vi + vq*vq
+t_r1re     hi*hi' + hq*hq' + vi*vi' + vq*vq'
+t_r1im     hq*hi' - hi*hq' + vq*vi' - vi*vq'
+t_cre      hi*vi + hq*vq
+t_cim      hq*vi - hi*vq
+=========  ====================================================
+
+Each term is shifted right arithmetically by the dwell's prescale
+(``t >>> prescale``, rounding toward minus infinity). In pulse 0 the
+accumulators take the shifted terms, and t_r1re and t_r1im are taken as zero.
+In later pulses each shifted term is added to its accumulator with saturation.
+The powers ph and pv saturate to [0, 2^32-1]; r1re, r1im, cre and cim saturate
+to [-2^31, 2^31-1]. An aborted zero sample gives zero terms.
+
+5.2 Gate bank
+-------------
+
+Every bank SRAM holds one word per gate at address = gate index.
+
+=====  ===========================================
+SRAM   Word per gate
+=====  ===========================================
+G0     ph (unsigned)
+G1     pv (unsigned)
+G2     r1re
+G3     r1im
+G4     cre
+G5     cim
+G6     this pulse's H sample, [31:16] hi, [15:0] hq
+G7     this pulse's V sample, [31:16] vi, [15:0] vq
+=====  ===========================================
+
+Port 0 of every bank SRAM alternates a read slot and a write slot. The read
+slot reads gate g and the write slot writes gate g-D, with D fixed by the
+pipeline (at most 8; ``BANK_DISTANCE`` in ``dpm_pkg``). Port 1 is tied
+inactive. On the last pulse the sums go to the moment unit and nothing is
+written back. Read data arrives after the falling edge and is captured on the
+next rising edge by a register enabled by the read, not by the advance enable.
+
+6 Moments, Range and KDP
+========================
+
+6.1 Log2 unit
+-------------
+
+L(x) maps an unsigned 32-bit x to log2(x) in unsigned Q5.11 (16 bits, one unit
+is 1/2048 of an octave). L(0) = 0. For x >= 1:
+
+1. e = position of the leading one (0 to 31).
+2. m = (x << (31 - e)) mod 2^31, the 31 fraction bits; f = m >> 20 (11 bits).
+3. L(x) = 2048*e + f + C[f >> 6], where C has 32 entries
+   C[i] = round(2048 * (log2(1 + (i + 0.5)/32) - (i + 0.5)/32)).
+
+dB(d) converts a signed log difference d to 1/256 dB:
+``dB(d) = (d * 6165) >>> 14`` (6165/16384 = 256 * 10*log10(2) / 2048).
+
+6.2 Vectoring CORDIC
+--------------------
+
+V(x, y) takes signed 32-bit x and y and returns a magnitude and a 16-bit angle.
+All arithmetic is on 34-bit signed X and Y and a 20-bit angle A (2^20 = one
+turn), with ``>>>`` arithmetic:
+
+1. X = x, Y = y, A = 0. If X < 0: X = -X, Y = -Y, A = 2^19.
+2. For i = 0 to 15: if Y >= 0, X' = X + (Y >>> i), Y' = Y - (X >>> i),
+   A' = A + T[i]; otherwise X' = X - (Y >>> i), Y' = Y + (X >>> i),
+   A' = A - T[i]. T[i] = round(2^20 * atan(2^-i) / (2*pi)).
+3. angle = ((A + 8) >> 4) mod 2^16; mag = X (non-negative).
+
+The log magnitude is Lm(mag) = L(max(mag >> 1, 1)) + 2048 - 1474, where 1474
+removes the CORDIC gain 1.64676 (log2 = 0.7196).
+
+6.3 Base moments
+----------------
+
+For each gate of the last pulse, with the ray descriptor's fields:
+
+=============  ==================================================================
+Quantity       Definition
+=============  ==================================================================
+S_h            ph - noise_h if ph > noise_h, else 1 and flag CLIP_H
+S_v            pv - noise_v if pv > noise_v, else 1 and flag CLIP_V
+Lh, Lv         L(S_h), L(S_v)
+Z              sat16(dB(Lh) + z_offset)
+ZDR            sat16(dB(Lh - Lv) + zdr_offset)
+velocity       angle of V(r1re, r1im), as signed 16-bit (32768 = pi)
+width          WT[min(max(Ls - Lm(mag of r1), 0) >> 5, 255)], Ls defined below
+rhoHV          65535 if Lc >= Lp, else AT[y[10:3]] >> (y >> 11), 0 if y >> 11 >= 16
+PhiDP          (angle of V(cre, cim) + phidp_offset) mod 2^16
+flags          see the table of 7.2
+=============  ==================================================================
+
+Here Ls = L(max((S_h + S_v) >> 1, 1)) + 2048 on the 33-bit sum,
+Lc = Lm(mag of V(cre, cim)), Lp = (Lh + Lv) >> 1 and y = Lp - Lc. The tables
+are WT[i] = round(65535 * min(1, (sqrt(2)/pi) * sqrt(ln2 * (32*i + 16)/2048)))
+and AT[j] = round(65535 * 2^(-(8*j + 4)/2048)), 256 entries each. sat16 clamps
+to [-32768, 32767]. The flag LOW_SNR is set when dB(Lh - L(noise_h)) <
+snr_threshold (signed), LOW_RHO when rhoHV < rho_threshold, and SATURATED when
+any of the six sums equals one of its saturation bounds.
+
+6.4 Range stage
+---------------
+
+PhiDP is unwrapped along range in 20-bit two's complement, modulo 2^20:
+u[0] = PhiDP[0] zero-extended, and u[g] = u[g-1] + w(PhiDP[g] - PhiDP[g-1]), where w takes the
+16-bit difference as signed. The 17-tap FIR gives
+
+    y[g] = sum over k = 0..16 of tap[k] * u[clamp(g + k - 8, 0, G - 1)]
+
+and the filtered value is F[g] = ((y[g] + 2^17) >>> 18) mod 2^16, as signed
+16 bits in units of 2*pi/4096 rad. Gates beyond either end of the ray take the
+end gate's value. The range stage writes one ray SRAM word per gate at address
+g:
+
+========  ===========================================================
+Bits      Field
+========  ===========================================================
+[31:16]   F[g]
+[15:8]    rhoHV[15:8]
+[7:0]     [0] LOW_SNR, [1] LOW_RHO, [2] REPLACED (0 when written), rest 0
+========  ===========================================================
+
+6.5 KDP estimator
+-----------------
+
+The estimator tracks a phase phi (signed 24-bit, units 2*pi/4096/256 rad) and a
+slope s (signed 24-bit, units 2*pi/4096/65536 rad per gate) along the ray,
+modulo 2^24. It runs pass_count passes. Pass j runs forward (gate 0 to G-1)
+when pass_count - 1 - j is even and backward otherwise, so the last pass runs
+forward. Before pass 0, phi = z(first gate) and s = 0. Each later pass starts
+at the gate where the previous one ended, with phi and s carried over, and
+starts only after every write-back of the previous pass has completed. The
+outlier count is cleared at the start of every pass.
+
+For each gate, with dir = +1 forward and -1 backward, z = stored F << 8 and
+the gains g1 (phase, low six bits) and g2 (slope, high six bits) of bin
+rhoHV[15:12] of the stored word:
+
+1. Prediction: phip = phi + dir * (s >>> 8); innovation e = z - phip.
+2. A gate whose REPLACED flag is set: phi = phip, s unchanged, the outlier
+   count unchanged, and the word is written back with F = phip >>> 8 and the
+   flag kept.
+3. Otherwise, an outlier (|e| > outlier_threshold << 8): the count increments.
+   If it then equals outlier_run, phi = z, s = 0, the count clears and nothing
+   is written. Otherwise phi = phip, s is unchanged, and the word is written back
+   with F = phip >>> 8 and REPLACED set.
+4. Otherwise: phi = phip + ((g1 * e) >>> 6), s = s + ((g2 * e) >>> 2), and the
+   count clears.
+
+The KDP value of a gate is s >>> 8 (signed 16 bits) after the gate's update in
+the last pass. The state update takes one gate every two cycles. Six passes of
+512 gates take 6,144 cycles plus a drain of a few cycles per pass, within the
+7,168 cycles before the next dwell's last pulse.
+
+7 Output Stream
+===============
+
+7.1 Words
+---------
+
+Every output word has a 16-bit header in bits [127:112]: [127:126] kind,
+[125:122] ray number, [121:112] gate index of its first value. For each ray the
+stream carries the moment words of gates 0 to G-1 in order and then
+ceil(G/7) KDP words. ``m_last`` is high on the last KDP word of the ray.
+
+=========  ====================  ======================================
+Bits       Moment word (kind 1)  KDP word (kind 2)
+=========  ====================  ======================================
+[111:96]   Z                     KDP of gate first + 0
+[95:80]    ZDR                   KDP of gate first + 1
+[79:64]    velocity              KDP of gate first + 2
+[63:48]    width                 KDP of gate first + 3
+[47:32]    rhoHV                 KDP of gate first + 4
+[31:16]    PhiDP                 KDP of gate first + 5
+[15:0]     flags                 KDP of gate first + 6
+=========  ====================  ======================================
+
+KDP values of gates at or beyond G are zero.
+
+7.2 Flags
+---------
+
+The flag bits of a moment word are given below. The other bits are zero.
+
+=====  ==========  ================================================
+Bit    Name        Set when
+=====  ==========  ================================================
+0      LOW_SNR     H signal-to-noise ratio below snr_threshold
+1      LOW_RHO     rhoHV below rho_threshold
+2      SATURATED   a sum of the gate saturated
+3      ABORTED     the gate was issued as a zero sample of an abort
+4      CLIP_H      H power at or below noise_h
+5      CLIP_V      V power at or below noise_v
+=====  ==========  ================================================
+
+7.3 Flow control
+----------------
+
+The datapath from the gate bank read to the output FIFO advances on one enable,
+``adv``, which is high while the output FIFO has at least four free entries.
+Back-pressure on ``m_ready`` therefore stalls the dwell, then the input FIFO,
+then ``s_ready``, and loses nothing. The KDP estimator stalls on its own when
+the FIFO cannot take a word. ``st_busy`` is high while any dwell, ray or
+output word is in the block.
+
+7.4 Throughput
+--------------
+
+In a sustained run of 512-gate, 8-pulse dwells with the input always valid and
+the output always ready, a dwell takes 4,096 sample slots of two cycles plus
+the descriptor and data headers. The testbench's workload run prints
+``FIGURE dwell_cycles N``, the clk_core cycles between the first sample words
+of two consecutive such dwells. The goal is at most 8,300 cycles.
