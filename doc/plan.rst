@@ -231,7 +231,9 @@ slots up to D+1 slots, so that no gate is read before its update from the
 previous pulse is written.
 
 The sequencer starts the last pulse of a dwell only when the ray slot that the
-ray will use is free (6.1). At that start it copies the whole descriptor, with
+ray will use is free (4.5) and every KDP word of the previous ray has entered
+the output FIFO, so that the moment words of a ray never mix with the KDP
+words of the one before. At that start it copies the whole descriptor, with
 the ray number, into that slot's ray descriptor. Every unit after the lag array
 reads its fields from the ray descriptor of the gate's slot, so a new
 descriptor can be loaded while the ray is still in flight. The prescale travels
@@ -242,7 +244,12 @@ with each sample.
 
 The ray number counts rays that start their last pulse, from 0 after a reset of
 clk_core's domain, modulo 16. Ray slot 0 uses ray SRAM R0 and slot 1 uses R1.
-Rays take the slots alternately.
+Rays take the slots alternately, starting with slot 0 after a reset of
+clk_core's domain. A slot is busy from the start of its ray's last pulse until
+its last KDP word has entered the output FIFO. The KDP estimator starts on a ray
+once the range stage has written its last gate. The two slots let the range
+stage's trailing writes and the KDP estimator's write-backs of one ray overlap
+the start of the next.
 
 4.6 Abort
 ---------
@@ -480,4 +487,36 @@ In a sustained run of 512-gate, 8-pulse dwells with the input always valid and
 the output always ready, a dwell takes 4,096 sample slots of two cycles plus
 the descriptor and data headers. The testbench's workload run prints
 ``FIGURE dwell_cycles N``, the clk_core cycles between the first sample words
-of two consecutive such dwells. The goal is at most 8,300 cycles.
+of two consecutive such dwells. The goal is at most 8,300 cycles with 8 lanes. LANES may be 4 or 8, since
+only those divide 16. With 4 lanes a sample slot takes 4 cycles and the goal
+becomes 16,500 cycles.
+
+8 Floorplan
+===========
+
+The die is a 1.5:1 rectangle, wider than tall, whose area is set at RTL freeze
+so that cells, taps and macros fill 48% of the core. With ten macros of
+683.1 x 416.5 um (2.85 mm2) and about 0.50 mm2 of cells, the core is about
+3.35 / 0.48 = 6.98 mm2, or about 3,230 x 2,160 um.
+
+The eight bank SRAMs stand in a north row (G0 to G3) and a south row (G4 to
+G7), with port 0 facing the central channel and neighbours mirrored, so that
+each pair's side pins face a shared street of at least 40 um. The lag array
+sits in the channel at the centroid of the bank's pins. The input FIFO and the
+sequencer sit at the west end of the channel, and the two ray SRAMs at the east
+end, stacked, with port 0 facing a corridor between them that holds the KDP
+estimator and the output FIFO. Every macro keeps a 30 um placement ring.
+Input stream pins are on the west edge, output stream pins on the east edge at
+the corridor's mouth, and clock, reset, status and scan pins on the south edge.
+
+Signals route on met1 to met4. Power uses met1 rails, met4 straps and met5
+straps, joined to each SRAM's met4 supply pins. The supply pins are the met5
+strap ends on the west and east edges, and static IR drop is computed from
+those points alone, within 2% per rail with every SRAM at 6 mW on top of its
+own Liberty power.
+
+The SRAM inputs carry a Liberty transition limit of 0.04 ns that no approved
+cell meets. The constraints set a 1.5 ns limit on those pins instead, and the
+flow reads a run-time copy of the SRAM Liberty without the 0.04 ns figure.
+The SRAM views exist only at the typical corner, so SRAM timing at ss and ff
+takes a 10% derate and is an estimate.
