@@ -320,8 +320,11 @@ next rising edge by a register enabled by the read, not by the advance enable.
 6.1 Log2 unit
 -------------
 
-L(x) maps an unsigned 32-bit x to log2(x) in unsigned Q5.11 (16 bits, one unit
-is 1/2048 of an octave). L(0) = 0. For x >= 1:
+L(x) maps an unsigned 32-bit x to log2(x) in unsigned fixed point with 11
+fraction bits (one unit is 1/2048 of an octave). The result needs 17 bits,
+since L(2^32 - 1) = 65,544, and every later step keeps its full width with no
+wrap. Only sat16 and the stated modulo operations limit values. L(0) = 0.
+For x >= 1:
 
 1. e = position of the leading one (0 to 31).
 2. m = (x << (31 - e)) mod 2^31, the 31 fraction bits; f = m >> 20 (11 bits).
@@ -373,7 +376,9 @@ are WT[i] = round(65535 * min(1, (sqrt(2)/pi) * sqrt(ln2 * (32*i + 16)/2048)))
 and AT[j] = round(65535 * 2^(-(8*j + 4)/2048)), 256 entries each. sat16 clamps
 to [-32768, 32767]. The flag LOW_SNR is set when dB(Lh - L(noise_h)) <
 snr_threshold (signed), LOW_RHO when rhoHV < rho_threshold, and SATURATED when
-any of the six sums equals one of its saturation bounds.
+ph or pv equals 2^32 - 1 or any of r1re, r1im, cre and cim equals -2^31 or
+2^31 - 1. Note that a zero vector is not special: V(0, 0) gives the angle
+that the iterations produce with Y = 0 taken as Y >= 0.
 
 6.4 Range stage
 ---------------
