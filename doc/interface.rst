@@ -293,7 +293,7 @@ resource, with the outcome at the ports.
 Resource                  Requests that meet                         Outcome
 ========================  =========================================  ==============================================
 gate bank G0 to G7        read of gate g, write of gate g-D          no collision, every read sees the update of
-                          (D is BANK_DISTANCE, 4)                    the previous pulse
+                          (D is BANK_DISTANCE, 1)                    the previous pulse
 ray SRAMs R0 and R1       range stage writes, KDP reads and          never the same slot at once
                           write-backs
 output merge              moment words and KDP words                 moment words first, rays never interleaved

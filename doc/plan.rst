@@ -224,8 +224,9 @@ word is a header. ``st_error`` is sticky until a reset of clk_core's domain.
 4.4 Sample issue
 ----------------
 
-The sequencer issues one sample to the lag array every 16/LANES = 2 cycles
-while the datapath advances (7.1). A pulse shorter than D+1 gates, where D is
+The sequencer issues one sample to the lag array every 16/LANES = 2 advancing
+cycles (cycles in which ``adv`` is high, 7.3), and an idle slot also lasts
+16/LANES advancing cycles. A pulse shorter than D+1 gates, where D is
 the gate bank's read-to-write distance in gates (5.2), is followed by idle gate
 slots up to D+1 slots, so that no gate is read before its update from the
 previous pulse is written.
@@ -284,7 +285,8 @@ t_cim      hq*vi - hi*vq
 
 Each term is shifted right arithmetically by the dwell's prescale
 (``t >>> prescale``, rounding toward minus infinity). In pulse 0 the
-accumulators take the shifted terms, and t_r1re and t_r1im are taken as zero.
+accumulators take the shifted terms, saturated to the bounds below, and t_r1re
+and t_r1im are taken as zero (t_cre reaches +2^31 when every input is -32768).
 In later pulses each shifted term is added to its accumulator with saturation.
 The powers ph and pv saturate to [0, 2^32-1]; r1re, r1im, cre and cim saturate
 to [-2^31, 2^31-1]. An aborted zero sample gives zero terms.

@@ -13,7 +13,7 @@ package dpm_pkg;
   localparam int FIR_TAPS    = 17;
   localparam int GAIN_BINS   = 16;
   localparam int KDP_PER_WORD = 7;
-  localparam int BANK_DISTANCE = 4;            // gate bank read-to-write distance in gates
+  localparam int BANK_DISTANCE = (LANES == 8) ? 1 : 0; // gate bank read-to-write distance in gates
 
   // ---------------------------------------------------------------------------
   // Packet types (top byte of a header word)
