@@ -1,0 +1,76 @@
+# =============================================================================
+# 3_place.tcl : placement, scan stitch, repair and legalization
+# =============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage 2_floorplan
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# First placement and scan stitch
+# -----------------------------------------------------------------------------
+# The chains are stitched on a wire-length placement, before any timing work,
+# so that the scan inputs count in the timing-driven placement.
+global_placement -density $place_density
+log_step "first placement"
+
+source $flow_dir/scan_stitch.tcl
+log_step "scan stitch"
+
+# -----------------------------------------------------------------------------
+# Timing-driven placement
+# -----------------------------------------------------------------------------
+global_placement -incremental -timing_driven -density $place_density
+log_step "timing-driven placement"
+
+estimate_parasitics -placement
+report_corner_timing "placed"
+
+# -----------------------------------------------------------------------------
+# Electrical repair
+# -----------------------------------------------------------------------------
+buffer_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+log_step "repair design"
+
+# conb_1 next to some cells breaks npc.2
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_corner_timing "repaired"
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $setup_margin
+log_step "repair setup"
+
+repair_hold $hold_margin
+log_step "repair hold"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_corner_timing "final"
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -corner fast -group_path_count 3
+
+set placed_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getName] ne $tap_master} {
+    incr placed_cells
+  }
+}
+puts "PLACE cells without taps and macros: $placed_cells"
+
+save_stage 3_place 1
+log_step "done"
