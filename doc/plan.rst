@@ -14,8 +14,8 @@ processor. It accepts one dwell at a time from the beamformer's dwell buffer on
 a 64-bit input stream clocked by ``clk_in`` (62.5 MHz), computes the six base
 moments of every range gate and the specific differential phase (KDP) of every
 ray on ``clk_core`` (78.125 MHz), and returns them on a 128-bit output stream.
-It is built in sky130 (sky130_fd_sc_hd on the restricted cell list of
-``doc/cell_list.rst``) with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros, and
+It is built in sky130 (sky130_fd_sc_hd on the restricted cell list of the
+Cell List document) with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros, and
 is implemented flat as one level named ``dpm``.
 
 A dwell is a descriptor packet followed by a data packet of P pulses of G

@@ -20,7 +20,9 @@ module dpm_sram (
   assign csb0 = ~(read | write);
   assign web0 = ~write;
 
-  // Port 1 is unused: chip select high, clock and address held low
+  // Port 1 is unused: chip select high and address held low. Its clock runs
+  // with port 0, because a clock pin tied low leaves the port's registers
+  // unclocked in timing analysis.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),
     .csb0   (csb0),
@@ -29,7 +31,7 @@ module dpm_sram (
     .addr0  (addr),
     .din0   (wdata),
     .dout0  (dout0),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  (unused_dout1)

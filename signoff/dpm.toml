@@ -1,0 +1,46 @@
+# =============================================================================
+# dpm.toml : sign-off configuration of the moment processor
+# =============================================================================
+
+include = "signoff/dpm.limits.toml"
+design  = "design.json"
+patience = 3
+
+# -----------------------------------------------------------------------------
+# Build results
+# -----------------------------------------------------------------------------
+[files]
+synth = "build/synth/dpm.v"
+def   = "build/pnr/6_final.def"
+gds   = "build/pnr/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/dpm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dpm_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/cells/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name   = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
+reason = "the SRAM view limits input transition to 0.04 ns, which no approved cell meets; the SDC sets 1.5 ns on these pins"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
