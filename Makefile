@@ -19,7 +19,7 @@ export DPM_CELLS   = $(abspath $(CELLS))
 export DPM_NETLIST = $(abspath $(NETLIST))
 export DPM_SDC     = $(abspath $(SDC))
 
-.PHONY: floorplan place cts route eco finish check-floorplan check-floorplan-case picture FORCE
+.PHONY: floorplan place cts route eco finish check-floorplan check-floorplan-case picture ci audit-placed audit-all FORCE
 FORCE:
 
 # -----------------------------------------------------------------------------
@@ -120,3 +120,20 @@ check-layout-cases:
 	  if grep -q '^CHECK .* FAIL$$' $$log; then echo "$$check fails on $$input as it must"; \
 	  else echo "$$check did not fail by its verdict on $$input"; status=1; fi; \
 	done; exit $$status
+
+# -----------------------------------------------------------------------------
+# Cell audit of the layout netlists
+# -----------------------------------------------------------------------------
+STAGE_NETLISTS = $(wildcard $(addprefix $(PNR_BUILD)/,2_floorplan.v 3_place.v 4_cts.v 5_route.v 7_eco.v 6_final.v))
+
+audit-placed: $(PNR_BUILD)/3_place.odb
+	python3 scripts/audit_cells.py --cells $(CELLS)/cells.txt $(NETLIST) $(PNR_BUILD)/2_floorplan.v $(PNR_BUILD)/3_place.v
+
+audit-all:
+	python3 scripts/audit_cells.py --cells $(CELLS)/cells.txt $(NETLIST) $(STAGE_NETLISTS)
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+ci:
+	bash scripts/ci.sh

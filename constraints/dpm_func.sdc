@@ -101,6 +101,21 @@ set_false_path -hold -from [get_clocks clk_core] -to $in_data
 set_clock_uncertainty -hold 1.00 -from [get_clocks clk_in]   -to [get_clocks clk_core]
 set_clock_uncertainty -hold 1.00 -from [get_clocks clk_core] -to [get_clocks clk_in]
 
+# Scan inputs of each domain's registers, present once the flops are swapped
+set core_scan [get_pins -quiet -of_objects [all_registers -clock clk_core -edge_triggered] -filter "lib_pin_name == SCD"]
+set in_scan   [get_pins -quiet -of_objects [all_registers -clock clk_in   -edge_triggered] -filter "lib_pin_name == SCD"]
+
+# The one chain that changes domain shifts only in shift mode, where both ports
+# carry the scan clock. Between the asynchronous functional clocks its hop
+# gets the scan ports' loose bound in place of the 3.2 ns edge spacing, and
+# keeps the hold check above.
+if {[llength $in_scan]} {
+    set_max_delay 12.8 -ignore_clock_latency -from [get_clocks clk_core] -to $in_scan
+}
+if {[llength $core_scan]} {
+    set_max_delay 12.8 -ignore_clock_latency -from [get_clocks clk_in] -to $core_scan
+}
+
 # -----------------------------------------------------------------------------
 # Scan ports
 # -----------------------------------------------------------------------------

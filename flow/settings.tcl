@@ -190,9 +190,11 @@ proc open_stage {previous} {
   read_constraints
 }
 
+# Every stage leaves a netlist, so the cell list can be audited at each one
 proc save_stage {stage {with_def 0}} {
   global build_dir
   write_db $build_dir/$stage.odb
+  write_verilog $build_dir/$stage.v
   if {$with_def} {
     write_def $build_dir/$stage.def
   }

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci.sh : integration checks run on every landing
+# =============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  $((SECONDS - start)) s"
+        tail -n 40 "$log"
+    fi
+}
+
+# Function: specification lock, design, bench and mutants
+step signoff_function signoff run signoff/dpm.toml --only lock,design,bench,mutants --out build/signoff-ci/function -j 8
+
+# Cell list and its audit
+step cells          make cells
+step audit_case     make check-cells
+
+# Synthesis and equivalence of its netlist
+step synth          make synth
+step eqcheck        make eqcheck
+
+# Layout through placement, with its own checks
+step place          make place
+step floorplan      make check-floorplan
+step floorplan_case make check-floorplan-case
+step audit_placed   make audit-placed
+
+# Constraints and taps on the placed design
+step signoff_early  signoff run signoff/dpm.toml --early build/pnr/3_place.def --out build/signoff-ci/early -j 8
+
+echo "${passed} passed, ${failed} failed"
+if [ "$failed" -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+    exit 1
+fi
