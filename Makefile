@@ -137,3 +137,30 @@ audit-all:
 # -----------------------------------------------------------------------------
 ci:
 	bash scripts/ci.sh
+
+# -----------------------------------------------------------------------------
+# Testbench on the RTL
+# -----------------------------------------------------------------------------
+# The kit's SRAM model and an own model of the clock-gate cell; sign-off brings
+# its own cell models, so these stay out of design.json.
+BENCH_DIR    = build/bench-rtl
+BENCH_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+               tb/models/sky130_fd_sc_hd__sdlclkp_4.v
+DESIGN_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))")
+BENCH_FILES  = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['bench']['files']))")
+
+.PHONY: bench
+bench:
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 8 \
+	  --top-module dpm_tb --Mdir $(BENCH_DIR)/obj -o dpm_tb \
+	  $(DESIGN_FILES) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(BENCH_DIR)/runs.txt
+	@status=0; while read -r args; do \
+	  name=$$(echo "$$args" | tr -c 'a-zA-Z0-9\n' '_'); \
+	  $(BENCH_DIR)/obj/dpm_tb $$args +period_ns=12.8 > $(BENCH_DIR)/$$name.log 2>&1; \
+	  if grep -q '^BENCH PASS$$' $(BENCH_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then echo "PASS  $$args"; \
+	  else echo "FAIL  $$args"; grep -m 5 -E 'BENCH FAIL|Error|error' $(BENCH_DIR)/$$name.log; status=1; fi; \
+	  grep -h '^FIGURE' $(BENCH_DIR)/$$name.log || true; \
+	done < $(BENCH_DIR)/runs.txt; exit $$status

@@ -57,6 +57,7 @@
     "files": [
       "model/dpm_model.sv",
       "tb/dpm_tb_scene.sv",
+      "tb/dpm_tb_stream.sv",
       "tb/dpm_tb.sv"
     ],
     "inc": [],
@@ -70,8 +71,11 @@
       "+test=resets",
       "+test=gates",
       "+test=saturation",
-      "+test=rain"
-    ]
+      "+test=rain",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/dpm_model.sv",

@@ -367,7 +367,7 @@ Z              sat16(dB(Lh) + z_offset)
 ZDR            sat16(dB(Lh - Lv) + zdr_offset)
 velocity       angle of V(r1re, r1im), as signed 16-bit (32768 = pi)
 width          WT[min(max(Ls - Lm(mag of r1), 0) >> 5, 255)], Ls defined below
-rhoHV          65535 if Lc >= Lp, else AT[y[10:3]] >> (y >> 11), 0 if y >> 11 >= 16
+rhoHV          0 if CLIP_H or CLIP_V, else 65535 if Lc >= Lp, else AT[y[10:3]] >> (y >> 11), and 0 if y >> 11 >= 16
 PhiDP          (angle of V(cre, cim) + phidp_offset) mod 2^16
 flags          see the table of 7.2
 =============  ==================================================================
@@ -432,7 +432,13 @@ rhoHV[15:12] of the stored word:
    count clears.
 
 The KDP value of a gate is s >>> 8 (signed 16 bits) after the gate's update in
-the last pass. The state update takes one gate every two cycles. Six passes of
+the last pass.
+
+For a rain cell of constant PhiDP slope, the KDP values from 40 gates after the
+cell's start to 20 gates before its end must have a mean within 25% of the true
+slope, and every gate must lie within 75% of it. The testbench's rain run holds
+the design to this with two cells of different slope separated by a gap of
+random phase. The state update takes one gate every two cycles. Six passes of
 512 gates take 6,144 cycles plus a drain of a few cycles per pass, within the
 7,168 cycles before the next dwell's last pulse.
 

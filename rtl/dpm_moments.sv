@@ -390,12 +390,17 @@ module dpm_moments
 
   assign decay = 18'(level_p_10) - {1'b0, magnitude_log};
 
+  // A clipped channel carries no signal to correlate
+  logic clip_10;
+
+  assign clip_10 = result_10.info.clip_h | result_10.info.clip_v;
+
   always_ff @(posedge group_clk[12]) begin
     result_12    <= result_10;
     velocity_12  <= velocity_10;
     width_12     <= width_value;
-    rho_full_12  <= decay <= 0;
-    rho_zero_12  <= decay[17:15] != 3'd0;
+    rho_full_12  <= (decay <= 0) & ~clip_10;
+    rho_zero_12  <= (decay[17:15] != 3'd0) | clip_10;
     rho_index_12 <= decay[10:3];
     rho_shift_12 <= decay[14:11];
   end

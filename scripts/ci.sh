@@ -35,7 +35,7 @@ step audit_case     make check-cells
 
 # Synthesis and equivalence of its netlist
 step synth          make synth
-step eqcheck        make eqcheck
+step equivalence    make equivalence
 
 # Layout through placement, with its own checks
 step place          make place

@@ -17,7 +17,10 @@ ifeq ($(EQ_STITCHED),1)
 EQ_REMOVE := --remove-port scan_out
 endif
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
+
+# The name the rest of the project uses
+equivalence: eqcheck
 
 eqcheck: $(EQ_NETLIST) $(CELL_VIEWS) $(RTL_FILES)
 	rm -rf $(EQ_DIR)
