@@ -7,7 +7,7 @@ package dpm_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int LANES       = 8;              // multiplier lanes, 4 or 8
+  localparam int LANES       = 4;              // multiplier lanes, 4 or 8
   localparam int SAMPLE_CYC  = 16 / LANES;     // core cycles per sample slot
   localparam int MAX_GATES   = 512;
   localparam int FIR_TAPS    = 17;

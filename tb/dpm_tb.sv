@@ -254,6 +254,9 @@ module dpm_tb;
   // Everything sent has come out and st_busy has fallen
   task automatic drain(int limit = 40000);
     int waited = 0;
+
+    // Limits are set for two cycles a sample slot
+    limit = limit * dpm_pkg::SAMPLE_CYC / 2;
     while ((bench.input_queue.size() > 0 || bench.holding || bench.rays_pending > 0) && waited < limit) begin
       @(posedge clk_core);
       waited++;
