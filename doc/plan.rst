@@ -224,9 +224,9 @@ word is a header. ``st_error`` is sticky until a reset of clk_core's domain.
 4.4 Sample issue
 ----------------
 
-The sequencer issues one sample to the lag array every 16/LANES = 2 advancing
-cycles (cycles in which ``adv`` is high, 7.3), and an idle slot also lasts
-16/LANES advancing cycles. A pulse shorter than D+1 gates, where D is
+The sequencer issues one sample to the lag array every 16/LANES advancing
+cycles (cycles in which ``adv`` is high, 7.3), which is 4 at the chosen 4
+lanes, and an idle slot also lasts 16/LANES advancing cycles. A pulse shorter than D+1 gates, where D is
 the gate bank's read-to-write distance in gates (5.2), is followed by idle gate
 slots up to D+1 slots, so that no gate is read before its update from the
 previous pulse is written.
@@ -385,7 +385,9 @@ that the iterations produce with Y = 0 taken as Y >= 0.
 6.4 Range stage
 ---------------
 
-PhiDP is unwrapped along range in 20-bit two's complement, modulo 2^20:
+The FIR has ceil(17 / (16/LANES)) multipliers, five at 4 lanes, each used
+16/LANES times a gate. PhiDP is unwrapped along range in 20-bit two's
+complement, modulo 2^20:
 u[0] = PhiDP[0] zero-extended, and u[g] = u[g-1] + w(PhiDP[g] - PhiDP[g-1]), where w takes the
 16-bit difference as signed. The 17-tap FIR gives
 

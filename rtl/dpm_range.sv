@@ -62,34 +62,29 @@ module dpm_range
   // ---------------------------------------------------------------------------
   // Steps and flush
   // ---------------------------------------------------------------------------
-  logic       first_gate;
-  logic       step;
-  logic       flush_step;
-  logic [3:0] flush_left;
-  logic       phase_a;
-  logic       phase_b;
-  logic       phase_c;
-  logic       open;
+  logic                first_gate;
+  logic                step;
+  logic                flush_step;
+  logic [3:0]          flush_left;
+  logic [SAMPLE_CYC:0] phase;
+  logic                open;
 
   assign first_gate = input_gate == '0;
 
-  // Flush steps replicate the end gate and keep the two-cycle spacing of input
-  // gates, so the multipliers see each window for two cycles. No moment can
-  // arrive during a flush because the next ray needs at least seven pulses.
-  assign flush_step = (flush_left != '0) & ~phase_a;
+  // Each step holds the window for SAMPLE_CYC cycles of multiplier passes.
+  // Flush steps replicate the end gate at that spacing. No moment can arrive
+  // during a flush, because the sequencer holds the next ray's last pulse
+  // until this ray's KDP words are out.
+  assign flush_step = (flush_left != '0) & ~(|phase[SAMPLE_CYC-2:0]);
   assign step       = accept | flush_step;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       flush_left <= '0;
-      phase_a    <= 1'b0;
-      phase_b    <= 1'b0;
-      phase_c    <= 1'b0;
+      phase      <= '0;
       open       <= 1'b0;
     end else begin
-      phase_a <= step;
-      phase_b <= phase_a;
-      phase_c <= phase_b;
+      phase <= {phase[SAMPLE_CYC-1:0], step};
 
       if (take) begin
         open <= 1'b1;
@@ -187,25 +182,19 @@ module dpm_range
   logic [8:0] gate_b;
   logic       last_b;
   logic [9:0] side_b;
-  logic       emit_c;
-  logic [8:0] gate_c;
-  logic       last_c;
-  logic [9:0] side_c;
 
+  // Stage B is taken in the first pass and still holds in the write cycle,
+  // because the next first pass comes at least SAMPLE_CYC cycles later.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       emit_a <= 1'b0;
       emit_b <= 1'b0;
-      emit_c <= 1'b0;
     end else begin
       if (step) begin
         emit_a <= position_next >= 10'(CENTER);
       end
-      if (phase_a) begin
+      if (phase[0]) begin
         emit_b <= emit_a;
-      end
-      if (phase_b) begin
-        emit_c <= emit_b;
       end
     end
   end
@@ -215,15 +204,10 @@ module dpm_range
       gate_a <= 9'(position_next - 10'(CENTER));
       last_a <= flush_step & (flush_left == 4'd1);
     end
-    if (phase_a) begin
+    if (phase[0]) begin
       gate_b <= gate_a;
       last_b <= last_a;
       side_b <= side[0];
-    end
-    if (phase_b) begin
-      gate_c <= gate_b;
-      last_c <= last_b;
-      side_c <= side_b;
     end
   end
 
@@ -234,9 +218,7 @@ module dpm_range
 
   dpm_range_mac u_mac (
     .clk      (clk),
-    .phase_a  (phase_a),
-    .phase_b  (phase_b),
-    .phase_c  (phase_c),
+    .phase    (phase),
     .taps     (taps),
     .window   (window),
     .filtered (filtered)
@@ -259,8 +241,8 @@ module dpm_range
       ray_done      <= 1'b0;
       ray_done_slot <= 1'b0;
     end else begin
-      write_valid <= phase_c & emit_c;
-      write_last  <= phase_c & emit_c & last_c;
+      write_valid <= phase[SAMPLE_CYC] & emit_b;
+      write_last  <= phase[SAMPLE_CYC] & emit_b & last_b;
       ray_done    <= write_last;
       if (write_last) begin
         ray_done_slot <= write_slot;
@@ -269,11 +251,11 @@ module dpm_range
   end
 
   always_ff @(posedge clk) begin
-    if (phase_c) begin
+    if (phase[SAMPLE_CYC]) begin
       write_slot  <= slot;
-      write_gate  <= gate_c;
+      write_gate  <= gate_b;
       write_phase <= filtered;
-      write_side  <= side_c;
+      write_side  <= side_b;
     end
   end
 
