@@ -49,7 +49,12 @@ log_step "repair on global routes"
 
 # Antennas are cured by diodes while the wiring is still only guides
 set antenna_diode sky130_fd_sc_hd__diode_2
-repair_antennas $antenna_diode -ratio_margin 30
+
+# The router reads the side-area ratio of long met4 nets at under half the
+# figure that the open timer's antenna check gives them, so the repair aims
+# at 35% of each limit rather than at the limit.
+set antenna_margin 65
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement
 log_step "repair_antennas"
 
@@ -97,7 +102,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$antenna_count == 0} {
     break
   }
-  repair_antennas $antenna_diode -ratio_margin 30
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
   detailed_route \
     -output_drc           $drc_report \
     -bottom_routing_layer $signal_layer_min \

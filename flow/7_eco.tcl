@@ -147,7 +147,7 @@ if {$needs_eco} {
     if {$antenna_count == 0} {
       break
     }
-    repair_antennas $antenna_diode -ratio_margin 30
+    repair_antennas $antenna_diode -ratio_margin 65
     detailed_route \
       -output_drc           $drc_report \
       -bottom_routing_layer $signal_layer_min \

@@ -217,12 +217,14 @@ proc nearest_order {items start_x start_y} {
 }
 
 # Domains follow one another in a single walk, so only the chain that holds
-# the boundary changes clock domain, and only once.
+# the boundary changes clock domain, and only once. The clk_in domain comes
+# first, so that chain ends on a clk_core flop and every scan_out is driven
+# from the clock that the functional constraints give the port.
 set scan_in_box [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
 set x [$scan_in_box xMin]
 set y [$scan_in_box yMin]
 set walk {}
-foreach domain [lsort [dict keys $elements]] {
+foreach domain [lsort -decreasing [dict keys $elements]] {
   set items [dict get $elements $domain]
   foreach index [nearest_order $items $x $y] {
     lassign [lindex $items $index] members x y

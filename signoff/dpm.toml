@@ -44,3 +44,30 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.clear_request", "u_fifo.core_request", "u_fifo.u_clear_request_sync.q"]
+reason = "Gray-coded FIFO pointers and the restart request and acknowledge, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.g_entry[*].word"]
+reason = "a FIFO entry is read only once the synchronized write pointer shows it written, and it holds until read"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_in_n"]
+to     = ["u_rst_in.u_sync.stage1"]
+modes  = ["func"]
+reason = "asynchronous reset of the clk_in domain, through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_rst_core.u_sync.stage1"]
+modes  = ["func"]
+reason = "asynchronous reset of the clk_core domain, through its reset synchronizer"
