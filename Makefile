@@ -5,6 +5,9 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
+# Netlists and views reached through the content stamps are kept
+.SECONDARY:
+
 PNR_BUILD ?= build/pnr
 NETLIST   ?= build/synth/dpm.v
 CELLS     ?= build/cells

@@ -83,7 +83,7 @@ set sites [expr {int(round(($die_aspect * $die_h_est - 2.0 * $margin_x) / $site_
 set rows_est [expr {int(round(($die_h_est - 2.0 * $margin_y) / $row_height))}]
 
 # The north row is flush with the core top. Of the row counts whose top edge
-# lies within 0.35 um of the SRAM edge offset, the one nearest the estimate
+# lies within 0.45 um of the SRAM edge offset, the one nearest the estimate
 # is taken.
 proc edge_error {top pitch offset} {
   set phase [expr {fmod($top - $offset, $pitch)}]
@@ -96,7 +96,7 @@ set rows ""
 for {set step 0} {$step <= 12 && $rows eq ""} {incr step} {
   foreach count [list [expr {$rows_est - $step}] [expr {$rows_est + $step}]] {
     set top [expr {$margin_y + $count * $row_height}]
-    if {$rows eq "" && abs([edge_error $top $sram_edge_pitch $sram_edge_offset]) <= 0.35} {
+    if {$rows eq "" && abs([edge_error $top $sram_edge_pitch $sram_edge_offset]) <= 0.45} {
       set rows $count
     }
   }
@@ -105,12 +105,14 @@ if {$rows eq ""} {
   error "no row count near $rows_est puts the north SRAM edge on the 6.9 um grid"
 }
 
+# The width follows the chosen height, so the die keeps its 1.5:1 shape
 set core_x0 $margin_x
 set core_y0 $margin_y
-set core_x1 [expr {$margin_x + $sites * $site_width}]
 set core_y1 [expr {$margin_y + $rows * $row_height}]
-set die_x1  [expr {$core_x1 + $margin_x}]
 set die_y1  [expr {$core_y1 + $margin_y}]
+set sites   [expr {int(round(($die_aspect * $die_y1 - 2.0 * $margin_x) / $site_width))}]
+set core_x1 [expr {$margin_x + $sites * $site_width}]
+set die_x1  [expr {$core_x1 + $margin_x}]
 
 puts "FLOORPLAN cell area      [format %12.1f $cell_area] um2 (scan flops included)"
 puts "FLOORPLAN macro area     [format %12.1f $macro_area] um2"
