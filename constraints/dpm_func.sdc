@@ -24,11 +24,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has a typical view only, so its delays and checks carry 10%.
+# The SRAM has a typical view only, so its delays and checks carry 10%. A
+# check is made 10% longer at both ends, since a shorter hold would help.
 set sram_cell [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early 0.90 -cell_delay $sram_cell
 set_timing_derate -late  1.10 -cell_delay $sram_cell
-set_timing_derate -early 0.90 -cell_check $sram_cell
+set_timing_derate -early 1.10 -cell_check $sram_cell
 set_timing_derate -late  1.10 -cell_check $sram_cell
 
 # -----------------------------------------------------------------------------
@@ -103,15 +104,12 @@ set_clock_uncertainty -hold 1.00 -from [get_clocks clk_core] -to [get_clocks clk
 
 # Scan inputs of each domain's registers, present once the flops are swapped
 set core_scan [get_pins -quiet -of_objects [all_registers -clock clk_core -edge_triggered] -filter "lib_pin_name == SCD"]
-set in_scan   [get_pins -quiet -of_objects [all_registers -clock clk_in   -edge_triggered] -filter "lib_pin_name == SCD"]
 
-# The one chain that changes domain shifts only in shift mode, where both ports
-# carry the scan clock. Between the asynchronous functional clocks its hop
-# gets the scan ports' loose bound in place of the 3.2 ns edge spacing, and
-# keeps the hold check above.
-if {[llength $in_scan]} {
-    set_max_delay 12.8 -ignore_clock_latency -from [get_clocks clk_core] -to $in_scan
-}
+# The one chain that changes domain runs from clk_in flops into clk_core
+# flops, and shifts only in shift mode, where both ports carry the scan clock.
+# Between the asynchronous functional clocks its hop gets the scan ports'
+# loose bound in place of the 3.2 ns edge spacing, and keeps the hold check
+# above.
 if {[llength $core_scan]} {
     set_max_delay 12.8 -ignore_clock_latency -from [get_clocks clk_in] -to $core_scan
 }

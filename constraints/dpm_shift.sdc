@@ -40,11 +40,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has a typical view only, so its delays and checks carry 10%.
+# The SRAM has a typical view only, so its delays and checks carry 10%. A
+# check is made 10% longer at both ends, since a shorter hold would help.
 set sram_cell [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early 0.90 -cell_delay $sram_cell
 set_timing_derate -late  1.10 -cell_delay $sram_cell
-set_timing_derate -early 0.90 -cell_check $sram_cell
+set_timing_derate -early 1.10 -cell_check $sram_cell
 set_timing_derate -late  1.10 -cell_check $sram_cell
 
 # -----------------------------------------------------------------------------
@@ -70,18 +71,10 @@ set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[*]}]
 # -----------------------------------------------------------------------------
 # Stream and status ports
 # -----------------------------------------------------------------------------
-# The tester holds or ignores these during shift. They take the scan budget on
-# the clock of their own edge.
-set_input_delay  {*}$outside -max 16.0 [get_ports m_ready]
-set_input_delay  {*}$outside -min 0.0  [get_ports m_ready]
-set_output_delay {*}$outside -max 16.0 [get_ports {m_valid m_last m_data[*] st_busy st_error}]
-set_output_delay {*}$outside -min 0.0  [get_ports {m_valid m_last m_data[*] st_busy st_error}]
-
-set outside [at_mean_arrival shift_in]
-set_input_delay  {*}$outside -max 16.0 [get_ports {s_valid s_last s_data[*]}]
-set_input_delay  {*}$outside -min 0.0  [get_ports {s_valid s_last s_data[*]}]
-set_output_delay {*}$outside -max 16.0 [get_ports s_ready]
-set_output_delay {*}$outside -min 0.0  [get_ports s_ready]
+# The tester neither drives nor samples the stream and status ports while it
+# shifts, and they have no budget in this mode.
+set_false_path -from [get_ports {s_valid s_last s_data[*] m_ready}]
+set_false_path -to   [get_ports {s_ready m_valid m_last m_data[*] st_busy st_error}]
 
 # -----------------------------------------------------------------------------
 # Resets
