@@ -121,6 +121,14 @@ puts "FLOORPLAN core target    [format %12.1f $core_target] um2 at [expr {100 * 
 puts "FLOORPLAN core           [format %.2f $core_x0] [format %.2f $core_y0] [format %.2f $core_x1] [format %.2f $core_y1] ($sites sites, $rows rows)"
 puts "FLOORPLAN die            0 0 [format %.2f $die_x1] [format %.2f $die_y1] (aspect [format %.3f [expr {$die_x1 / $die_y1}]])"
 
+# The frozen outline is used once it exists; the derivation above stays as
+# the record of how it was found and of how far the netlist has moved since.
+if {[info exists frozen_die]} {
+  lassign $frozen_core core_x0 core_y0 core_x1 core_y1
+  lassign $frozen_die die_x0 die_y0 die_x1 die_y1
+  puts "FLOORPLAN frozen die     0 0 [format %.2f $die_x1] [format %.2f $die_y1]"
+}
+
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_x1 $die_y1] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]

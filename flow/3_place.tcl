@@ -18,6 +18,12 @@ log_step "first placement"
 source $flow_dir/scan_stitch.tcl
 log_step "scan stitch"
 
+# Synthesis leaves one tie cell for every tied pin of the ten SRAMs' idle
+# ports, and its long wires broke the antenna rule. Each load gets its own
+# tie cell beside it.
+repair_tie_fanout -separation 1
+log_step "tie cells"
+
 # -----------------------------------------------------------------------------
 # Timing-driven placement
 # -----------------------------------------------------------------------------

@@ -96,6 +96,10 @@ set ray_strip_min    80.0
 set sram_edge_pitch  6.9
 set sram_edge_offset 0.8
 
+# Outline frozen with the RTL, from the derivation at 48% on that netlist
+set frozen_die       {0.00 0.00 3260.02 2173.28}
+set frozen_core      {4.60 5.44 3255.42 2167.84}
+
 # -----------------------------------------------------------------------------
 # Placement and repair
 # -----------------------------------------------------------------------------
