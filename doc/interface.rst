@@ -47,6 +47,10 @@ scan_out        out  8      scan      scan chain outputs
 
 The chains are stitched after placement, so ``scan_out`` is held low in the
 RTL and carries the chain outputs only in the netlists from placement on.
+There it shows the last flop of each chain, which may have no reset, so
+``scan_out`` is defined only while ``scan_en`` is high. Every chain ends on a
+clk_core flop. SRAM contents are not kept across a scan shift, because the
+SRAM control pins are driven from shifting flops.
 
 3 Stream Protocol
 =================

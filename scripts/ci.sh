@@ -42,6 +42,10 @@ step place          make place
 step floorplan      make check-floorplan
 step floorplan_case make check-floorplan-case
 step audit_placed   make audit-placed
+step scan_sim       make scan-sim SCAN_STAGES=3_place
+step scan_sim_case  make scan-sim-case
+step xprop          make xprop
+step xprop_case     make xprop-case
 
 # Constraints and taps on the placed design
 step signoff_early  signoff run signoff/dpm.toml --early build/pnr/3_place.def --out build/signoff-ci/early -j 8
