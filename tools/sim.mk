@@ -1,0 +1,118 @@
+# =============================================================================
+# sim.mk : scan shift and four-state reset simulations
+# =============================================================================
+
+VER_DIR   := build/ver
+SIM       ?= poppy
+SIM_SEED  ?= 1
+SIM_LIMIT ?= 900
+KIT_CELLS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+KIT_SRAM   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+# Flops get one time unit of clock-to-output delay and every other cell none,
+# so a clock that passes gates and buffers still arrives before data moves.
+GATE_MODELS = -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify \
+              $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v $(KIT_SRAM)
+
+.PHONY: scan-sim scan-sim-case xprop xprop-case xprop-final
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+SCAN_NETLIST ?= $(PNR_BUILD)/3_place.v
+SCAN_CHAINS  ?= $(PNR_BUILD)/scan_chains.txt
+
+# run_scan,NAME,NETLIST: shifts every chain of NETLIST, log in VER_DIR/NAME.log
+define run_scan
+	@mkdir -p $(VER_DIR)
+	python3 scripts/scan_chains.py --chains $(SCAN_CHAINS) lengths --netlist $(2) > $(VER_DIR)/$(1).args
+	printf '%s\n' $(GATE_MODELS) $(2) tb/scan_tb.sv > $(VER_DIR)/$(1).f
+	@start=$$(date +%s); \
+	timeout $(SIM_LIMIT) $(SIM) sim -f $(VER_DIR)/$(1).f $$(cat $(VER_DIR)/$(1).args) --top scan_tb --seed $(SIM_SEED) --threads 4 \
+	    > $(VER_DIR)/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" | tee $(VER_DIR)/$(1).time; \
+	grep -E '^SCAN (chain|PASS|FAIL|MISMATCH)' $(VER_DIR)/$(1).log | head -40; \
+	test $$status -eq 0 && grep -q '^SCAN PASS' $(VER_DIR)/$(1).log && ! grep -q 'SCAN FAIL' $(VER_DIR)/$(1).log
+endef
+
+# Every stage netlist must exist and be newer than the chain list, because a
+# new placement rewrites the list and leaves older netlists behind.
+SCAN_STAGES ?= 3_place 4_cts 5_route 7_eco 6_final
+
+scan-sim:
+	@status=0; \
+	for stage in $(SCAN_STAGES); do \
+	  netlist=$(PNR_BUILD)/$$stage.v; \
+	  if [ ! -f $$netlist ]; then echo "SCAN FAIL $$netlist is missing"; status=1; continue; fi; \
+	  if [ $$netlist -ot $(SCAN_CHAINS) ]; then echo "SCAN FAIL $$netlist is older than $(SCAN_CHAINS)"; status=1; continue; fi; \
+	  $(MAKE) --no-print-directory scan-sim-run SCAN_RUN=scan_$$stage SCAN_RUN_NETLIST=$$netlist || status=1; \
+	done; exit $$status
+
+# One flop of chain 3 is bypassed in a copy of the netlist, so the chain is one
+# flop short and the run must report mismatches on that chain alone.
+scan-sim-case:
+	@mkdir -p $(VER_DIR)
+	rm -f $(VER_DIR)/scan_bypass.*
+	python3 scripts/scan_chains.py --chains $(SCAN_CHAINS) bypass --chain 3 --position 500 \
+	    --netlist $(SCAN_NETLIST) --output $(VER_DIR)/scan_bypass.v
+	! $(MAKE) --no-print-directory scan-sim-run SCAN_RUN=scan_bypass SCAN_RUN_NETLIST=$(VER_DIR)/scan_bypass.v
+	grep -q '^SCAN MISMATCH chain 3 ' $(VER_DIR)/scan_bypass.log
+	! grep -E '^SCAN MISMATCH chain [^3] ' $(VER_DIR)/scan_bypass.log
+	grep -q '^SCAN FAIL' $(VER_DIR)/scan_bypass.log
+	@echo "scan-sim-case: the bypassed chain fails as it must"
+
+.PHONY: scan-sim-run
+scan-sim-run:
+	$(call run_scan,$(SCAN_RUN),$(SCAN_RUN_NETLIST))
+
+# -----------------------------------------------------------------------------
+# Four-state reset
+# -----------------------------------------------------------------------------
+# RTL by default, or a netlist given as XPROP_NETLIST (build/synth/dpm.v)
+XPROP_NETLIST ?=
+XPROP_RTL     ?= $(RTL_FILES)
+XPROP_ARGS    ?=
+
+ifeq ($(XPROP_NETLIST),)
+XPROP_DESIGN = $(XPROP_RTL) $(KIT_SRAM) tb/models/sky130_fd_sc_hd__sdlclkp_4.v
+else
+XPROP_DESIGN = $(GATE_MODELS) $(XPROP_NETLIST)
+endif
+
+# run_xprop,NAME: four-state run of XPROP_DESIGN, log in VER_DIR/NAME.log
+define run_xprop
+	@mkdir -p $(VER_DIR)
+	printf '%s\n' $(XPROP_DESIGN) tb/xprop_tb.sv > $(VER_DIR)/$(1).f
+	@start=$$(date +%s); \
+	timeout $(SIM_LIMIT) $(SIM) sim -f $(VER_DIR)/$(1).f --top xprop_tb --seed $(SIM_SEED) --threads 4 $(XPROP_ARGS) \
+	    > $(VER_DIR)/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" | tee $(VER_DIR)/$(1).time; \
+	grep -E '^XPROP' $(VER_DIR)/$(1).log | head -30; \
+	test $$status -eq 0 && grep -q '^XPROP PASS' $(VER_DIR)/$(1).log && ! grep -q 'XPROP FAIL' $(VER_DIR)/$(1).log
+endef
+
+xprop:
+	$(call run_xprop,xprop$(if $(XPROP_NETLIST),_netlist))
+
+# The final netlist has its chains stitched, so scan_out is left out
+xprop-final:
+	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(PNR_BUILD)/6_final.v XPROP_ARGS=+stitched
+
+# The output FIFO's pointer register loses its reset in a copy of dpm_output,
+# so m_valid and m_last must be seen unknown after release.
+XPROP_CASE_DIR := $(VER_DIR)/xprop_case
+
+xprop-case:
+	@mkdir -p $(XPROP_CASE_DIR)
+	rm -f $(VER_DIR)/xprop_case.*
+	sed 's/^    if (rst_q) begin$$/    if (1'"'"'b0) begin/' rtl/dpm_output.sv > $(XPROP_CASE_DIR)/dpm_output.sv
+	test $$(diff rtl/dpm_output.sv $(XPROP_CASE_DIR)/dpm_output.sv | grep -c '^>') -eq 1
+	! $(MAKE) --no-print-directory xprop-run XPROP_RUN=xprop_case \
+	    XPROP_RTL="$(subst rtl/dpm_output.sv,$(XPROP_CASE_DIR)/dpm_output.sv,$(RTL_FILES))"
+	grep -q '^XPROP UNKNOWN .* m_valid x' $(VER_DIR)/xprop_case.log
+	grep -q '^XPROP FAIL .* samples had an unknown control output' $(VER_DIR)/xprop_case.log
+	@echo "xprop-case: the unreset pointer fails as it must"
+
+.PHONY: xprop-run
+xprop-run:
+	$(call run_xprop,$(XPROP_RUN))
