@@ -68,7 +68,7 @@ $(PNR_BUILD)/4_cts.odb: $(call stamps,flow/4_cts.tcl flow/stage_report.tcl $(PNR
 $(PNR_BUILD)/5_route.odb: $(call stamps,flow/5_route.tcl flow/stage_report.tcl $(PNR_BUILD)/4_cts.odb $(LAYOUT_INPUTS))
 	$(call run_stage,5_route)
 
-$(PNR_BUILD)/7_eco.odb: $(call stamps,flow/7_eco.tcl flow/stage_report.tcl $(PNR_BUILD)/5_route.odb $(LAYOUT_INPUTS))
+$(PNR_BUILD)/7_eco.odb: $(call stamps,flow/7_eco.tcl flow/stage_report.tcl scripts/antenna_check.tcl $(PNR_BUILD)/5_route.odb $(LAYOUT_INPUTS))
 	$(call run_stage,7_eco)
 
 $(PNR_BUILD)/6_final.odb: $(call stamps,flow/6_finish.tcl flow/6_views.tcl flow/stage_report.tcl $(PNR_BUILD)/7_eco.odb $(LAYOUT_INPUTS))

@@ -1,5 +1,5 @@
 # =============================================================================
-# 7_eco.tcl : timing ECO on the routed database
+# 7_eco.tcl : timing and antenna ECO on the routed database
 # =============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -19,6 +19,20 @@ foreach corner $corners {
 }
 report_stage "7_eco before"
 log_step "read_spef"
+
+# Detailed route of both ECOs
+set drc_report $build_dir/7_eco_drc.rpt
+set routed 0
+proc route_details {} {
+  global drc_report signal_layer_min signal_layer_max routed
+  detailed_route \
+    -output_drc           $drc_report \
+    -bottom_routing_layer $signal_layer_min \
+    -top_routing_layer    $signal_layer_max \
+    -verbose              1
+  set routed 1
+  report_figure drc_markers [drt::detailed_route_num_drvs]
+}
 
 # -----------------------------------------------------------------------------
 # Decision
@@ -131,32 +145,207 @@ if {$needs_eco} {
   # ---------------------------------------------------------------------------
   # Detailed route
   # ---------------------------------------------------------------------------
-  set drc_report $build_dir/7_eco_drc.rpt
-  set antenna_diode sky130_fd_sc_hd__diode_2
-  detailed_route \
-    -output_drc           $drc_report \
-    -bottom_routing_layer $signal_layer_min \
-    -top_routing_layer    $signal_layer_max \
-    -verbose              1
-  report_figure drc_markers [drt::detailed_route_num_drvs]
+  route_details
   log_step "detailed_route"
-
-  for {set round 1} {$round <= 3} {incr round} {
-    set antenna_count [check_antennas -report_file $build_dir/7_eco_antenna.rpt]
-    report_figure antenna_violations_$round $antenna_count
-    if {$antenna_count == 0} {
-      break
-    }
-    repair_antennas $antenna_diode -ratio_margin 65
-    detailed_route \
-      -output_drc           $drc_report \
-      -bottom_routing_layer $signal_layer_min \
-      -top_routing_layer    $signal_layer_max \
-      -verbose              1
-    report_figure drc_markers [drt::detailed_route_num_drvs]
-    log_step "antenna round $round"
-  }
 }
+
+# -----------------------------------------------------------------------------
+# Antenna closure
+# -----------------------------------------------------------------------------
+# The kit's LEF gives the DIODE pin of diode_2 a gate area, so the router's own
+# check reads every net that carries a diode at under half its ratio and passes
+# it. Each round therefore writes the DEF and judges it in a separate openroad
+# session that drops that gate area.
+proc antenna_violations {round} {
+  global build_dir root_dir
+  set def_file $build_dir/7_eco.def
+  set list_file $build_dir/7_eco_antenna_$round.txt
+  set log_file $build_dir/7_eco_antenna_$round.log
+  write_def $def_file
+  set ::env(DPM_ANTENNA_DEF) $def_file
+  set ::env(DPM_ANTENNA_LIST) $list_file
+  if {[catch {exec openroad -no_init -no_splash -threads 1 -exit $root_dir/scripts/antenna_check.tcl \
+                > $log_file 2>@1}]} {
+    error "7_eco: antenna check failed, see $log_file"
+  }
+  set handle [open $list_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set violations {}
+  foreach line $lines {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      error "7_eco: unreadable line in $list_file: $line"
+    }
+    lappend violations $line
+  }
+  return $violations
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_tie_output {iterm} {
+  global tie_cell
+  return [expr {$iterm ne "" && [[[$iterm getInst] getMaster] getName] eq $tie_cell}]
+}
+
+# Each diode_2 adds 0.4347 um2 of diffusion, and the PDK's side-area rule on
+# met1 to met4 raises the limit by 400 per um2 of diffusion. A net that needs
+# more than the diode limit is left as it is, so the stage fails on it.
+set diode_master   [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diode_step     [expr {400.0 * 0.4347}]
+set diode_limit    20
+set antenna_rounds 3
+set antenna_edits  0
+set new_cells      0
+
+for {set round 0} {1} {incr round} {
+  set violations [antenna_violations $round]
+  set by_net [dict create]
+  foreach violation $violations {
+    lassign $violation net_name inst_name pin_name layer ratio limit
+    dict lappend by_net $net_name [list $inst_name $pin_name [expr {$ratio - $limit}]]
+  }
+  report_figure antenna_nets_$round [dict size $by_net]
+  report_figure antenna_pins_$round [llength $violations]
+  log_step "antenna check $round"
+  if {[dict size $by_net] == 0 || $round == $antenna_rounds} {
+    break
+  }
+
+  global_route -start_incremental
+  set touched [dict create]
+  set placed [dict create]
+  dict for {net_name sinks} $by_net {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "7_eco: antenna net $net_name not in the database"
+    }
+
+    # Worst sink
+    set worst ""
+    set gap 0.0
+    foreach sink $sinks {
+      if {$worst eq "" || [lindex $sink 2] > $gap} {
+        set worst $sink
+        set gap [lindex $sink 2]
+      }
+    }
+    lassign $worst inst_name pin_name
+    set sink_inst [$block findInst $inst_name]
+    if {$sink_inst eq "NULL" || [set sink [$sink_inst findITerm $pin_name]] eq "NULL"} {
+      error "7_eco: antenna sink $inst_name/$pin_name not in the database"
+    }
+    lassign [$sink getAvgXY] found x y
+
+    # Tied macro pin
+    # A macro pin whose tie cell cannot stand near it joins the tie net of the
+    # nearest pin on the same macro that holds the same constant. The long
+    # wire then serves two gates, and the old tie cell and its diodes go.
+    set driver [net_driver $net]
+    if {[is_tie_output $driver] && [[$sink_inst getMaster] isBlock]} {
+      set constant [[$driver getMTerm] getName]
+      set sibling ""
+      set best 0
+      foreach other [$sink_inst getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || [$other_net getName] eq $net_name || [dict exists $by_net [$other_net getName]]} {
+          continue
+        }
+        set other_driver [net_driver $other_net]
+        if {![is_tie_output $other_driver] || [[$other_driver getMTerm] getName] ne $constant} {
+          continue
+        }
+        lassign [$other getAvgXY] found other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$sibling eq "" || $distance < $best} {
+          set sibling $other
+          set best $distance
+        }
+      }
+      if {$sibling ne ""} {
+        set old_cells {}
+        foreach iterm [$net getITerms] {
+          if {$iterm ne $sink} {
+            lappend old_cells [$iterm getInst]
+          }
+          $iterm disconnect
+        }
+        $sink connect [$sibling getNet]
+        foreach cell $old_cells {
+          set connected 0
+          foreach iterm [$cell getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+              incr connected
+            }
+          }
+          if {$connected == 0} {
+            odb::dbInst_destroy $cell
+          }
+        }
+        odb::dbNet_destroy $net
+        dict set touched [[$sibling getNet] getName] 1
+        puts "ANTENNA $net_name: $inst_name/$pin_name joins [[$sibling getNet] getName]"
+        incr antenna_edits
+        continue
+      }
+    }
+
+    # Diodes beside the worst sink
+    set count [expr {int(ceil($gap / $diode_step)) + 1}]
+    if {$count > $diode_limit} {
+      puts "ANTENNA $net_name: $count diodes needed, more than $diode_limit, left open"
+      continue
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      incr new_cells
+      set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$new_cells]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      dict set placed [$diode getName] 1
+    }
+    dict set touched $net_name 1
+    puts [format "ANTENNA %s: %d diodes at %s/%s, ratio over limit by %.2f" $net_name $count $inst_name $pin_name $gap]
+    incr antenna_edits
+  }
+  global_connect
+
+  # Only the new diodes move in legalization
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $placed [$inst getName]]} {
+      lappend held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+  }
+  check_placement
+
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  report_figure antenna_nets_rerouted_$round [dict size $touched]
+  global_route -end_incremental
+  route_details
+  log_step "antenna round $round"
+}
+report_figure antenna_diodes_added $new_cells
 
 save_stage 7_eco 1
 log_step "saved"
@@ -164,20 +353,23 @@ log_step "saved"
 # -----------------------------------------------------------------------------
 # Results
 # -----------------------------------------------------------------------------
-if {$needs_eco} {
+if {$needs_eco || $antenna_edits > 0} {
   extract_corners 7_eco
   log_step "extract_parasitics"
 }
 report_clock_figures
 report_stage "7_eco"
-set antenna_count [check_antennas]
-report_figure antenna_violations $antenna_count
+set router_antennas [check_antennas]
+report_figure router_antenna_violations $router_antennas
 report_checks -path_delay max -corner slow -group_path_count 3 -digits 3
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
 
-if {$needs_eco && [drt::detailed_route_num_drvs] > 0} {
+if {$routed && [drt::detailed_route_num_drvs] > 0} {
   error "7_eco: [drt::detailed_route_num_drvs] routing violations left"
 }
-if {$antenna_count > 0} {
-  error "7_eco: $antenna_count antenna violations left"
+if {[llength $violations] > 0} {
+  error "7_eco: antenna violations left on [dict size $by_net] nets"
+}
+if {$router_antennas > 0} {
+  error "7_eco: $router_antennas antenna violations left by the router's check"
 }
