@@ -125,6 +125,10 @@ set_output_delay 0.0 -clock clk_core [get_ports {scan_out[*]}]
 # with the functional clocks. The bound sizes the scan_en tree, which reaches
 # registers of both clocks.
 set_max_delay 12.8 -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_en scan_in[*]}]
+set_false_path -hold -from [get_ports scan_en]
+
+# scan_in keeps its hold check, so the layout pads the first hop of each
+# chain for shift. The chain that starts in clk_in takes the 1.0 ns between
+# the clocks on that hop.
 set_max_delay 12.8 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]

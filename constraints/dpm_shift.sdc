@@ -71,10 +71,18 @@ set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[*]}]
 # -----------------------------------------------------------------------------
 # Stream and status ports
 # -----------------------------------------------------------------------------
-# The tester neither drives nor samples the stream and status ports while it
-# shifts, and they have no budget in this mode.
-set_false_path -from [get_ports {s_valid s_last s_data[*] m_ready}]
-set_false_path -to   [get_ports {s_ready m_valid m_last m_data[*] st_busy st_error}]
+# The tester holds or ignores these while it shifts. They take the scan
+# ports' budget on the clock of their own edge.
+set_input_delay  {*}$outside -max 16.0 [get_ports m_ready]
+set_input_delay  {*}$outside -min 0.0  [get_ports m_ready]
+set_output_delay {*}$outside -max 16.0 [get_ports {m_valid m_last m_data[*] st_busy st_error}]
+set_output_delay {*}$outside -min 0.0  [get_ports {m_valid m_last m_data[*] st_busy st_error}]
+
+set outside [at_mean_arrival shift_in]
+set_input_delay  {*}$outside -max 16.0 [get_ports {s_valid s_last s_data[*]}]
+set_input_delay  {*}$outside -min 0.0  [get_ports {s_valid s_last s_data[*]}]
+set_output_delay {*}$outside -max 16.0 [get_ports s_ready]
+set_output_delay {*}$outside -min 0.0  [get_ports s_ready]
 
 # -----------------------------------------------------------------------------
 # Resets

@@ -18,11 +18,17 @@ log_step "open"
 set tree_buffers  {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set max_tree_skew 0.20
 
+# Sign-off holds register clock pins to 150 ps at the typical corner. The
+# tree is built at the slow corner, where gated branches of the output FIFO
+# read about 1.5 times that, so the sinks aim at 200 ps there.
+set max_sink_slew 0.20
+
 estimate_parasitics -placement
 clock_tree_synthesis \
   -buf_list     $tree_buffers \
   -root_buf     sky130_fd_sc_hd__clkbuf_16 \
   -max_skew     $max_tree_skew \
+  -max_sink_slew $max_sink_slew \
   -apply_ndr    none
 log_step "clock_tree_synthesis"
 

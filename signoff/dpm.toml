@@ -71,3 +71,26 @@ from   = ["rst_core_n"]
 to     = ["u_rst_core.u_sync.stage1"]
 modes  = ["func"]
 reason = "asynchronous reset of the clk_core domain, through its reset synchronizer"
+
+# -----------------------------------------------------------------------------
+# Stream and status ports in shift mode
+# -----------------------------------------------------------------------------
+# The specification gives these ports budgets in functional mode only. While
+# the tester shifts it holds or ignores them, so they take the scan ports'
+# budget, which keeps every port constrained in that mode.
+[[timing.port]]
+name      = "s_*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name      = "m_*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name      = "st_*"
+modes     = ["shift"]
+output_ns = [0.0, 16.0]
