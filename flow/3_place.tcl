@@ -37,6 +37,14 @@ report_corner_timing "placed"
 # Electrical repair
 # -----------------------------------------------------------------------------
 buffer_ports
+
+# The nets from the ports to their new buffers stay short and untouched.
+# Repair that hung a buffer far away on a scan_in net left millimetres of
+# met4 on a port, which no count of diodes could protect.
+set port_nets [get_nets -quiet {s_valid s_last s_data[*] m_ready s_ready m_valid m_last m_data[*]
+                                st_busy st_error scan_en scan_in[*] scan_out[*]}]
+set_dont_touch $port_nets
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 log_step "repair design"
 
