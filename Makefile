@@ -167,3 +167,20 @@ bench:
 	  else echo "FAIL  $$args"; grep -m 5 -E 'BENCH FAIL|Error|error' $(BENCH_DIR)/$$name.log; status=1; fi; \
 	  grep -h '^FIGURE' $(BENCH_DIR)/$$name.log || true; \
 	done < $(BENCH_DIR)/runs.txt; exit $$status
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff: $(PNR_BUILD)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $(PNR_BUILD)/6_final.gds $(HANDOFF)/dpm.gds
+	cp $(PNR_BUILD)/dpm.lef $(PNR_BUILD)/dpm.sdc $(HANDOFF)/
+	cp $(PNR_BUILD)/dpm_slow.lib $(PNR_BUILD)/dpm_typical.lib $(PNR_BUILD)/dpm_fast.lib $(HANDOFF)/
+	cp $(PNR_BUILD)/6_final.v $(HANDOFF)/dpm.v
+	cp $(PNR_BUILD)/6_final_pg.v $(HANDOFF)/dpm_pg.v
+	for corner in slow typical fast; do cp $(PNR_BUILD)/6_final.$$corner.spef $(HANDOFF)/dpm.$$corner.spef; done
+	cp constraints/dpm_func.sdc constraints/dpm_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)

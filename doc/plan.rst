@@ -510,9 +510,25 @@ becomes 16,500 cycles.
 ===========
 
 The die is a 1.5:1 rectangle, wider than tall, whose area is set at RTL freeze
-so that cells, taps and macros fill 48% of the core. With ten macros of
-683.1 x 416.5 um (2.85 mm2) and about 0.50 mm2 of cells, the core is about
-3.35 / 0.48 = 6.98 mm2, or about 3,230 x 2,160 um.
+so that cells, taps and macros fill 48% of the core. The ten macros of
+683.1 x 416.5 um take 2.845 mm2. The netlist at RTL freeze has 0.454 mm2 of
+cells with scan flops, and taps take 1.6% of the core, so the core needs
+(0.454 + 2.845 x 0.984) / (0.48 - 0.016) = 7.02 mm2. The row count is then
+chosen so that the SRAM edges fall within 0.45 um of 0.8 um above a multiple
+of the 6.9 um grid, and the width follows from the height at 1.5:1. The
+outline frozen at RTL freeze is given below.
+
+=========  =====================================  ==================
+Item       Value                                  Note
+=========  =====================================  ==================
+die        0 0 3260.02 2173.28 um                 1.500:1, 7.085 mm2
+core       4.60 5.44 3255.42 2167.84 um           795 rows
+start      47.8% utilization                      cells, taps, macros
+=========  =====================================  ==================
+
+RTL freeze was declared at that netlist (4 lanes, FIR folded to five
+multipliers). Later RTL changes need a reason from a report, a review or a
+failing test.
 
 The eight bank SRAMs stand in a north row (G0 to G3) and a south row (G4 to
 G7), with port 0 facing the central channel and neighbours mirrored, so that

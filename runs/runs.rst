@@ -1,0 +1,25 @@
+.. =============================================================================
+.. runs.rst : table of layout and sign-off runs
+.. =============================================================================
+
+==================
+Runs of the Block
+==================
+
+Every run that decided something is listed below, with the figures of its
+last stage. Setup is worst slack at ss_100C_1v60 and hold at ff_n40C_1v95,
+from the flow's own extracted report unless the sign-off ran. Cells are
+placed cells without taps, fill and macros. Area is standard-cell area.
+
+=====  =======  =========  ============  ==========  ==========  ==========  ===  ===========  =========
+Run    Commit   LANES      Stage         Setup (ns)  TNS (ns)    Hold (ns)   DRC  Overflow     Cells
+=====  =======  =========  ============  ==========  ==========  ==========  ===  ===========  =========
+r01    d5d15cb  8          GDS           -1.674      -1.674      +0.083      0    15 tracks    50,639
+r02    f6c108a  4          placement     +0.890      0.000       +0.164      .    .            45,026
+r03    f6c108a  4          sign-off      +0.504      0.000       -0.881      0    14 tracks    47,558
+r04    c9bb58c  4          sign-off      +0.338      0.000       -0.014      0    2 tracks     44,119
+r05    5176308  4          sign-off      see r05     see r05     see r05     0    2 tracks     44,550
+=====  =======  =========  ============  ==========  ==========  ==========  ===  ===========  =========
+
+Cell area was 526,515 um2 in r03 and 490,947 um2 in r05. Hold figures of the
+sign-off runs include the shift mode, where r03 and r04 failed.

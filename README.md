@@ -1,0 +1,67 @@
+# Kiltimagh-DPM moment processor (dpm)
+
+The dual-polarization moment processor of a weather-radar signal processor,
+as one hardened sky130 block. It takes one dwell at a time from the
+beamformer on a 64-bit valid/ready stream (`clk_in`, 62.5 MHz), accumulates
+lag-0, lag-1 and cross-correlation sums per gate in a bank of eight SRAMs,
+derives reflectivity, ZDR, velocity, spectrum width, rhoHV and PhiDP with a
+shared vectoring CORDIC, filters PhiDP along range, tracks KDP over up to six
+passes per ray, and returns the results on a 128-bit stream (`clk_core`,
+78.125 MHz). It uses sky130_fd_sc_hd on a restricted cell list and ten
+sky130_sram_2kbyte_1rw1r_32x512_8 macros.
+
+![Routed layout](doc/images/dpm_layout.png)
+
+The routed layout of run r05 (north and south rows: gate bank G0 to G7; east:
+ray SRAMs R0 and R1; signal wires on met2 to met4 shown).
+
+## Status
+
+**Not signed off.** RTL freeze is declared (4 lanes, outline frozen at
+3260.02 x 2173.28 um). The figures below come from commit `5176308`, run r05
+(the layout flow of that commit and the whole `signoff` run on it). The
+record of each run is in `runs/`, and each open item stands in
+`signoff/pending` with its figure.
+
+| Target | Specification | Measured (r05) | State |
+|---|---|---|---|
+| clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | 12.8 ns | see runs/r05_signoff.rst | see runs |
+| Hold at ff_n40C_1v95 | met | see runs/r05_signoff.rst | see runs |
+| clk_in | 16.0 ns, asynchronous | crossings listed and bounded | met |
+| Modes | func, shift at 25 MHz | both timed at three corners | see runs |
+| Scan | 8 balanced chains, clock gating | 8 x 1,101 flops, one domain change; scan shift simulation passes | met |
+| Input / output delay | 7.2 ns on clk_in / 5.1 ns on clk_core | from the mean clock arrival | met |
+| Outline | 1.5:1 at 48% starting utilization | 3260.02 x 2173.28 um (1.500:1), 47.8% | met |
+| Pin edges | s_* west, m_* east, test and status south | floorplan check passes | met |
+| Layers | signals met1-met4, power met4-met5 | routing check passes | met |
+| Static IR drop | within 2% per rail, SRAM at 6 mW | see runs/r05_signoff.rst | see runs |
+| Hold buffers | under 8% of cell area | 1.63% | met |
+| Cell list | no instance outside the list | audit passes on every netlist | met |
+| Size | about 40,000 placed cells | 41,384 after placement, 44,550 final | met |
+| Throughput, 512 gates x 8 pulses | 16,500 cycles at 4 lanes (8,300 at 8) | 16,396 | open against the locked 8,300 |
+
+## Building
+
+The project needs the machine's EDA tools (see `tools/README.rst` for the
+synthesis, place-and-route, simulation and equivalence tools, their versions
+and which one runs each step), the sky130A kit in `$PDK_ROOT`, Verilator,
+OpenROAD and KLayout, and the sign-off command `signoff`. Everything is
+rebuilt from the committed files into `build/`.
+
+| Command | Result |
+|---|---|
+| `make ci` | the checks run on every landing (what `.ci/run` calls) |
+| `make bench` | the ten testbench runs on the RTL |
+| `make synth` | restricted cell views and the synthesized netlist |
+| `make finish gds` | floorplan, placement, clock tree, route, ECO, final views and GDS in `build/pnr` |
+| `make check-floorplan check-layout audit-all scan-sim xprop-final` | the project's own layout, scan and reset checks |
+| `signoff run signoff/dpm.toml` | the sign-off; only SIGNOFF PASS signs the block off |
+
+## Documents
+
+- `doc/plan.rst`: the specification, with formats, arithmetic, floorplan and clocking
+- `doc/interface.rst`: ports, protocols and the outcome where requests meet
+- `doc/integration.rst`: notes for chip integration
+- `doc/design_review.rst`: the review findings and their tests
+- `doc/cell_list.rst`: the restricted cell list and its reasons
+- `runs/`: the table of runs and their records
