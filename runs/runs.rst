@@ -18,8 +18,13 @@ r01    d5d15cb  8          GDS           -1.674      -1.674      +0.083      0  
 r02    f6c108a  4          placement     +0.890      0.000       +0.164      .    .            45,026
 r03    f6c108a  4          sign-off      +0.504      0.000       -0.881      0    14 tracks    47,558
 r04    c9bb58c  4          sign-off      +0.338      0.000       -0.014      0    2 tracks     44,119
-r05    5176308  4          sign-off      see r05     see r05     see r05     0    2 tracks     44,550
+r05    5176308  4          sign-off      +0.347      0.000       +0.111      0    2 tracks     44,550
 =====  =======  =========  ============  ==========  ==========  ==========  ===  ===========  =========
 
 Cell area was 526,515 um2 in r03 and 490,947 um2 in r05. Hold figures of the
 sign-off runs include the shift mode, where r03 and r04 failed.
+
+Run r05 gave SIGNOFF FAIL with 27 checks passed and two failed: mutants (25 of
+30 caught, bar 26, new survivor 13 at rtl/dpm_range.sv line 197) and the goal
+bench_dwell_cycles (16,396 against the locked 8,300). DRC and LVS passed, the
+antenna ECO left no violation, IR drop was 0.43% and power 124.4 mW.

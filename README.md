@@ -19,22 +19,27 @@ ray SRAMs R0 and R1; signal wires on met2 to met4 shown).
 
 **Not signed off.** RTL freeze is declared (4 lanes, outline frozen at
 3260.02 x 2173.28 um). The figures below come from commit `5176308`, run r05
-(the layout flow of that commit and the whole `signoff` run on it). The
-record of each run is in `runs/`, and each open item stands in
-`signoff/pending` with its figure.
+(the layout flow of that commit and the whole `signoff` run on it, which
+gave SIGNOFF FAIL with 27 checks passed, DRC, LVS, antenna, slack and IR drop
+among them). Two checks fail: mutants (25 of 30 caught against a bar of 26;
+survivor 13 in the folded FIR has no test yet, and survivors 16, 26 and 30
+were read as changing no output at 4 lanes) and the goal bench_dwell_cycles
+(16,396 against the locked 8-lane 8,300). Both stand in `signoff/pending`.
+Power was 124.4 mW, of which 103.4 mW is the SRAMs. The record of each run
+is in `runs/`.
 
 | Target | Specification | Measured (r05) | State |
 |---|---|---|---|
-| clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | 12.8 ns | see runs/r05_signoff.rst | see runs |
-| Hold at ff_n40C_1v95 | met | see runs/r05_signoff.rst | see runs |
+| clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | 12.8 ns | +0.347 ns | met |
+| Hold at ff_n40C_1v95 | met | +0.111 ns | met |
 | clk_in | 16.0 ns, asynchronous | crossings listed and bounded | met |
-| Modes | func, shift at 25 MHz | both timed at three corners | see runs |
+| Modes | func, shift at 25 MHz | both timed at three corners, shift setup +5.25 ns | met |
 | Scan | 8 balanced chains, clock gating | 8 x 1,101 flops, one domain change; scan shift simulation passes | met |
 | Input / output delay | 7.2 ns on clk_in / 5.1 ns on clk_core | from the mean clock arrival | met |
 | Outline | 1.5:1 at 48% starting utilization | 3260.02 x 2173.28 um (1.500:1), 47.8% | met |
 | Pin edges | s_* west, m_* east, test and status south | floorplan check passes | met |
 | Layers | signals met1-met4, power met4-met5 | routing check passes | met |
-| Static IR drop | within 2% per rail, SRAM at 6 mW | see runs/r05_signoff.rst | see runs |
+| Static IR drop | within 2% per rail, SRAM at 6 mW | 0.43% (7.8 mV), estimate (typical-only SRAM view) | met |
 | Hold buffers | under 8% of cell area | 1.63% | met |
 | Cell list | no instance outside the list | audit passes on every netlist | met |
 | Size | about 40,000 placed cells | 41,384 after placement, 44,550 final | met |
