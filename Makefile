@@ -8,11 +8,35 @@ SHELL := /bin/bash
 # Netlists and views reached through the content stamps are kept
 .SECONDARY:
 
+# A bare make builds the final layout and its GDS
+.DEFAULT_GOAL := all
+
 PNR_BUILD ?= build/pnr
 NETLIST   ?= build/synth/dpm.v
 CELLS     ?= build/cells
 SDC       ?= constraints/dpm_func.sdc
 HASHES     = $(PNR_BUILD)/hash
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stamp changes only when the content of its file changes, so a stage runs
+# again after an edit and never after a touch. Layout stages keep their stamps
+# beside their databases, synthesis and the cell views in build/hash.
+define stamp_recipe
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(HASHES)/%.sha256: % FORCE
+	$(stamp_recipe)
+
+build/hash/%.sha256: % FORCE
+	$(stamp_recipe)
+
+stamps       = $(addprefix $(HASHES)/,$(addsuffix .sha256,$(1)))
+build_stamps = $(addprefix build/hash/,$(addsuffix .sha256,$(1)))
 
 include $(wildcard tools/*.mk)
 
@@ -24,18 +48,6 @@ export DPM_SDC     = $(abspath $(SDC))
 
 .PHONY: floorplan place cts route eco finish check-floorplan check-floorplan-case picture ci audit-placed audit-all FORCE
 FORCE:
-
-# -----------------------------------------------------------------------------
-# Content stamps
-# -----------------------------------------------------------------------------
-# A stamp changes only when the content of its file changes, so a stage runs
-# again after an edit and never after a touch.
-$(HASHES)/%.sha256: % FORCE
-	@mkdir -p $(@D)
-	@sha256sum $< | cut -d ' ' -f 1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-stamps = $(addprefix $(HASHES)/,$(addsuffix .sha256,$(1)))
 
 # -----------------------------------------------------------------------------
 # Layout stages
@@ -142,33 +154,6 @@ ci:
 	bash scripts/ci.sh
 
 # -----------------------------------------------------------------------------
-# Testbench on the RTL
-# -----------------------------------------------------------------------------
-# The kit's SRAM model and an own model of the clock-gate cell; sign-off brings
-# its own cell models, so these stay out of design.json.
-BENCH_DIR    = build/bench-rtl
-BENCH_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-               tb/models/sky130_fd_sc_hd__sdlclkp_4.v
-DESIGN_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files']))")
-BENCH_FILES  = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['bench']['files']))")
-
-.PHONY: bench
-bench:
-	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 8 \
-	  --top-module dpm_tb --Mdir $(BENCH_DIR)/obj -o dpm_tb \
-	  $(DESIGN_FILES) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
-	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
-	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(BENCH_DIR)/runs.txt
-	@status=0; while read -r args; do \
-	  name=$$(echo "$$args" | tr -c 'a-zA-Z0-9\n' '_'); \
-	  $(BENCH_DIR)/obj/dpm_tb $$args +period_ns=12.8 > $(BENCH_DIR)/$$name.log 2>&1; \
-	  if grep -q '^BENCH PASS$$' $(BENCH_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then echo "PASS  $$args"; \
-	  else echo "FAIL  $$args"; grep -m 5 -E 'BENCH FAIL|Error|error' $(BENCH_DIR)/$$name.log; status=1; fi; \
-	  grep -h '^FIGURE' $(BENCH_DIR)/$$name.log || true; \
-	done < $(BENCH_DIR)/runs.txt; exit $$status
-
-# -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 HANDOFF = build/handoff
@@ -184,3 +169,32 @@ handoff: $(PNR_BUILD)/6_final.gds
 	for corner in slow typical fast; do cp $(PNR_BUILD)/6_final.$$corner.spef $(HANDOFF)/dpm.$$corner.spef; done
 	cp constraints/dpm_func.sdc constraints/dpm_shift.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
+
+# -----------------------------------------------------------------------------
+# Whole build and sign-off
+# -----------------------------------------------------------------------------
+SIGNOFF_JOBS ?= 10
+
+.PHONY: all own-checks signoff
+
+all: $(PNR_BUILD)/6_final.gds
+
+# The project's own checks on every level, each with its bad case: bench, cell list,
+# equivalence of the synthesized and the final netlist, floorplan, layout,
+# cell audit of every netlist, scan shift through every chain of every stage
+# and the four-state reset runs.
+own-checks: all
+	$(MAKE) --no-print-directory bench bench-case
+	$(MAKE) --no-print-directory check-cells
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_BUILD)/6_final.v EQ_STITCHED=1
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-case
+	$(MAKE) --no-print-directory check-layout check-layout-cases
+	$(MAKE) --no-print-directory audit-all
+	$(MAKE) --no-print-directory scan-sim scan-sim-case
+	$(MAKE) --no-print-directory xprop xprop-final xprop-case
+
+# Rebuilds every level from the committed files, runs the own checks and then
+# the whole sign-off. Only its last line SIGNOFF PASS signs the block off.
+signoff: own-checks
+	signoff run signoff/dpm.toml -j $(SIGNOFF_JOBS)

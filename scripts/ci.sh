@@ -26,8 +26,12 @@ step() {
     fi
 }
 
-# Function: specification lock, design, bench and mutants
-step signoff_function signoff run signoff/dpm.toml --only lock,design,bench,mutants --out build/signoff-ci/function -j 8
+# Function: specification lock, design, bench, coverage and mutants
+step signoff_function signoff run signoff/dpm.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/function -j 8
+
+# Four-state bench runs on the RTL, and the bench failing on a bad sequencer
+step bench          make bench
+step bench_case     make bench-case
 
 # Cell list and its audit
 step cells          make cells
