@@ -116,3 +116,48 @@ xprop-case:
 .PHONY: xprop-run
 xprop-run:
 	$(call run_xprop,$(XPROP_RUN))
+
+# -----------------------------------------------------------------------------
+# Testbench on the RTL
+# -----------------------------------------------------------------------------
+# The ten runs of design.json in four states, with the kit's SRAM model and an
+# own model of the clock-gate cell. Sign-off runs the same bench in Verilator.
+BENCH_DIR    := build/bench-rtl
+BENCH_MODELS  = $(KIT_SRAM) tb/models/sky130_fd_sc_hd__sdlclkp_4.v
+BENCH_PERIOD ?= 12.8
+
+.PHONY: bench
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files']))" > $(BENCH_DIR)/files.f
+	@printf '%s\n' $(BENCH_MODELS) >> $(BENCH_DIR)/files.f
+	@python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['bench']['files']))" >> $(BENCH_DIR)/files.f
+	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(BENCH_DIR)/runs.txt
+	@status=0; while read -r args; do \
+	  name=$$(echo "$$args" | tr -c 'a-zA-Z0-9\n' '_'); \
+	  timeout $(SIM_LIMIT) $(SIM) sim -f $(BENCH_DIR)/files.f --timescale 1ns/1ps --top dpm_tb --seed $(SIM_SEED) \
+	    --threads 4 $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; run=$$?; \
+	  if [ $$run -eq 0 ] && grep -q '^BENCH PASS$$' $(BENCH_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
+	    echo "PASS  $$args"; \
+	  else echo "FAIL  $$args (exit $$run)"; grep -m 5 -E 'BENCH FAIL|Error|error' $(BENCH_DIR)/$$name.log; status=1; fi; \
+	  grep -h '^FIGURE' $(BENCH_DIR)/$$name.log || true; \
+	done < $(BENCH_DIR)/runs.txt; exit $$status
+
+# A copy of the sequencer rejects 512 gates, so the gates run must fail.
+BENCH_CASE_DIR := $(BENCH_DIR)/case
+
+.PHONY: bench-case
+bench-case:
+	@mkdir -p $(BENCH_CASE_DIR)
+	sed "s/(in_data\[9:0\] > 10'd512)/(in_data[9:0] > 10'd511)/" rtl/dpm_sequencer.sv > $(BENCH_CASE_DIR)/dpm_sequencer.sv
+	test $$(diff rtl/dpm_sequencer.sv $(BENCH_CASE_DIR)/dpm_sequencer.sv | grep -c '^>') -eq 1
+	@python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files']))" \
+	  | sed 's|^rtl/dpm_sequencer.sv$$|$(BENCH_CASE_DIR)/dpm_sequencer.sv|' > $(BENCH_CASE_DIR)/files.f
+	@printf '%s\n' $(BENCH_MODELS) >> $(BENCH_CASE_DIR)/files.f
+	@python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['bench']['files']))" >> $(BENCH_CASE_DIR)/files.f
+	grep -q '^$(BENCH_CASE_DIR)/dpm_sequencer.sv$$' $(BENCH_CASE_DIR)/files.f
+	! timeout $(SIM_LIMIT) $(SIM) sim -f $(BENCH_CASE_DIR)/files.f --timescale 1ns/1ps --top dpm_tb --seed $(SIM_SEED) \
+	    --threads 4 +test=gates +period_ns=$(BENCH_PERIOD) > $(BENCH_CASE_DIR)/gates.log 2>&1
+	grep -q 'BENCH FAIL' $(BENCH_CASE_DIR)/gates.log
+	! grep -q '^BENCH PASS$$' $(BENCH_CASE_DIR)/gates.log
+	@echo "bench-case: the sequencer that rejects 512 gates fails as it must"

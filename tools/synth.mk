@@ -23,11 +23,11 @@ export PDK_ROOT
 # -----------------------------------------------------------------------------
 # Restricted cell views
 # -----------------------------------------------------------------------------
-# The script rewrites only views whose content changed, so the stamp carries
-# the time of the last run.
+# The script rewrites only views whose content changed. It runs again when
+# the content of its script changes (content stamps of the Makefile).
 cells: $(CELL_VIEWS)
 
-$(CELLS_DIR)/stamp: scripts/cell_list.py
+$(CELLS_DIR)/stamp: $(call build_stamps,scripts/cell_list.py)
 	mkdir -p $(CELLS_DIR)
 	python3 scripts/cell_list.py --out $(CELLS_DIR)
 	touch $@
@@ -39,7 +39,9 @@ $(CELL_VIEWS): $(CELLS_DIR)/stamp ;
 # -----------------------------------------------------------------------------
 synth: $(SYNTH_DIR)/dpm.v
 
-$(SYNTH_DIR)/dpm.v: tools/synth.tcl constraints/dpm_func.sdc $(RTL_FILES) $(CELL_VIEWS)
+# Synthesis runs again when the content of a source, the constraints or a
+# cell view changes, never for a newer date alone.
+$(SYNTH_DIR)/dpm.v: $(call build_stamps,tools/synth.tcl constraints/dpm_func.sdc $(RTL_FILES) $(CELL_VIEWS))
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
