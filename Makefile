@@ -175,7 +175,12 @@ handoff: $(PNR_BUILD)/6_final.gds
 # -----------------------------------------------------------------------------
 SIGNOFF_JOBS ?= 10
 
-.PHONY: all own-checks signoff
+.PHONY: all own-checks signoff tables
+
+# The constant tables written again from their generator, for sign-off to
+# compare with the committed ones
+tables:
+	python3 scripts/gen_tables.py --out build/tables
 
 all: $(PNR_BUILD)/6_final.gds
 
@@ -196,5 +201,5 @@ own-checks: all
 
 # Rebuilds every level from the committed files, runs the own checks and then
 # the whole sign-off. Only its last line SIGNOFF PASS signs the block off.
-signoff: own-checks
+signoff: own-checks tables
 	signoff run signoff/dpm.toml -j $(SIGNOFF_JOBS)

@@ -26,8 +26,10 @@ step() {
     fi
 }
 
-# Function: specification lock, design, bench, coverage and mutants
-step signoff_function signoff run signoff/dpm.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/function -j 8
+# Function: specification lock, design, bench, coverage, mutants, and the
+# generated tables against a fresh copy from their generator
+step tables         make tables
+step signoff_function signoff run signoff/dpm.toml --only lock,design,bench,coverage,mutants,rebuilt --out build/signoff-ci/function -j 8
 
 # Four-state bench runs on the RTL, and the bench failing on a bad sequencer
 step bench          make bench

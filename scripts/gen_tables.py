@@ -89,13 +89,20 @@ TABLES = [
 
 
 def main():
+    # Into rtl/ by default, or into the folder given with --out
+    out = RTL
+    if len(sys.argv) == 3 and sys.argv[1] == "--out":
+        out = pathlib.Path(sys.argv[2]).resolve()
+        out.mkdir(parents=True, exist_ok=True)
+    elif len(sys.argv) != 1:
+        sys.exit("usage: gen_tables.py [--out DIR]")
     for name, description, index_bits, value_bits, port, values in TABLES:
         if len(values) != 2 ** index_bits:
             sys.exit(f"{name} has {len(values)} entries for a {index_bits}-bit index")
         check_range(values, value_bits)
-        path = RTL / f"{name}.sv"
+        path = out / f"{name}.sv"
         path.write_text(module_text(name, description, index_bits, value_bits, port, values))
-        print(f"wrote {path.relative_to(RTL.parent)}")
+        print(f"wrote {path}")
 
 
 if __name__ == "__main__":

@@ -37,6 +37,15 @@ name   = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
 reason = "the SRAM view limits input transition to 0.04 ns, which no approved cell meets; the SDC sets 1.5 ns on these pins"
 
 # -----------------------------------------------------------------------------
+# Generated RTL
+# -----------------------------------------------------------------------------
+# The moment unit's constant tables are committed; make tables writes them
+# again from scripts/gen_tables.py into build/tables.
+[[rebuilt]]
+committed = "rtl/dpm_tables_*.sv"
+built     = "build/tables/dpm_tables_*.sv"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 [[inserted]]
