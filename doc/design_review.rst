@@ -21,8 +21,8 @@ output after an error, a reset or an unusual setting, or for a check weaker than
 its target, and low for lost area, time or tool effort. The covering column
 names the test or run that exercises each fix. The bench tests are runs of the
 top-level testbench selected by ``+test``; all ten runs pass on the RTL in the
-sign-off bench check and on the synthesized netlist in its gatesim check (run
-r05). Runs are those of the table of runs.
+sign-off bench check and on the synthesized and the final netlist in its
+gatesim check (run r06). Runs are those of the table of runs.
 
 The findings are listed in the table below.
 
@@ -38,8 +38,8 @@ The findings are listed in the table below.
 |      | with B's gains.                          |          |                                      |                                        |
 +------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
 | 2    | A bank read was issued in the cycle      | high     | The capture register is enabled by   | +test=stalls on the RTL (sign-off      |
-|      | before a stall. The capture register was |          | the read of the cycle before, never  | bench) and on the synthesized netlist  |
-|      | held by the advance enable while the     |          | by the advance enable (section 5.2). | (sign-off gatesim), r05                |
+|      | before a stall. The capture register was |          | the read of the cycle before, never  | bench) and on the synthesized and      |
+|      | held by the advance enable while the     |          | by the advance enable (section 5.2). | final netlists (sign-off gatesim), r06 |
 |      | SRAM drove its read data unknown after   |          |                                      |                                        |
 |      | the next clock edge, so the gate's       |          |                                      |                                        |
 |      | accumulators were written back corrupt.  |          |                                      |                                        |
@@ -90,7 +90,7 @@ The findings are listed in the table below.
 |      |                                          |          | this reason.                         |                                        |
 +------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
 | 10   | The locked cell figure of 80,000 lets up | medium   | None. The figure is a ceiling at     | placed-cell count in each run record   |
-|      | to 120,000 synthesized cells pass, three |          | twice the estimate, because          | (runs r01 to r05)                      |
+|      | to 120,000 synthesized cells pass, three |          | twice the estimate, because          | (runs r01 to r06)                      |
 |      | times the 40,000-instance target.        |          | synthesis settings alone move the    |                                        |
 |      |                                          |          | count by half. The 40,000 target is  |                                        |
 |      |                                          |          | checked by the flow's own count of   |                                        |

@@ -149,8 +149,13 @@ reader on any other clock must synchronize them.
 7 Hand-off Views
 ================
 
-The Makefile builds the views listed below from the routed database. They are
-generated files and are not committed. No view has been built yet.
+``make handoff`` builds the views listed below from the routed database into
+``build/handoff``. They are generated files and are not committed; they were
+built from run r06's layout. The Liberty view of each corner (slow,
+typical, fast) is written in a session of its own with only that
+corner loaded, from the extracted parasitics of that corner, and without the
+SDC's driving cells, so that the integrating level's own drivers count once.
+Port delays in the Liberty views include the block's clock insertion delay.
 
 =========  ============================================================
 View       Contents
@@ -162,3 +167,13 @@ netlist    Verilog netlist of the routed design, scan chains included
 SPEF       parasitics extracted from the routed design
 SDC        constraints of the block, by mode (func and shift)
 =========  ============================================================
+
+8 Fill and Density
+==================
+
+The GDS holds filler cells (fill_1 to fill_8) in every free row site, no
+decap cells and no metal fill. The sign-off DRC ran the kit's rules without
+its density rules (run r06 noted that density was not checked), so metal
+density and fill are left to the chip level. The SRAMs are the kit's layouts
+and were checked as black boxes: their pins, and spacing and shorts to their
+metal.

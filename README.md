@@ -12,23 +12,32 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
 ![Routed layout](doc/images/dpm_layout.png)
 
-The routed layout of run r05 (north and south rows: gate bank G0 to G7; east:
+The routed layout of runs r05 and r06 (north and south rows: gate bank G0 to G7; east:
 ray SRAMs R0 and R1; signal wires on met2 to met4 shown).
 
 ## Status
 
 **Not signed off.** RTL freeze is declared (4 lanes, outline frozen at
-3260.02 x 2173.28 um). The figures below come from commit `5176308`, run r05
-(the layout flow of that commit and the whole `signoff` run on it, which
-gave SIGNOFF FAIL with 27 checks passed, DRC, LVS, antenna, slack and IR drop
-among them). Two checks fail: mutants (25 of 30 caught against a bar of 26;
-survivor 13 in the folded FIR has no test yet, and survivors 16, 26 and 30
-were read as changing no output at 4 lanes) and the goal bench_dwell_cycles
-(16,396 against the locked 8-lane 8,300). Both stand in `signoff/pending`.
-Power was 124.4 mW, of which 103.4 mW is the SRAMs. The record of each run
-is in `runs/`.
+3260.02 x 2173.28 um). The figures below come from run r06: the layout rebuilt
+from an empty build folder at commit `0dad512` (whose design, constraints and
+flow are those of run r05's commit `5176308`; later commits change only build
+scripts, CI and documents) and the whole `signoff` run on it, which gave
+SIGNOFF OPEN: 27 checks passed, DRC, LVS, antenna, slack, clocks, IR drop,
+gate-level simulation, equivalence and coverage among them, and every figure
+equalled run r05's. Two checks fail, and both stand in `signoff/pending`:
 
-| Target | Specification | Measured (r05) | State |
+- mutants: 25 of 30 caught against a bar of 26 (the control-logic draw passes,
+  20 of 20). The five survivors (13, 16, 26, 30, 31) were read as changing no
+  port output at 4 lanes, which no test can then catch; sign-off's proof gave
+  no answer on them within its time limit, and they are not proved here.
+- goal bench_dwell_cycles: 16,396 cycles against the locked 8,300, which is
+  the 8-lane figure; the specification's rate at the chosen 4 lanes is 16,500.
+
+Power was 124.4 mW, of which 103.4 mW is the SRAMs. Metal fill and density
+are left to the chip level (see `doc/integration.rst`). The record of each
+run is in `runs/`.
+
+| Target | Specification | Measured (r06) | State |
 |---|---|---|---|
 | clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | 12.8 ns | +0.347 ns | met |
 | Hold at ff_n40C_1v95 | met | +0.111 ns | met |
@@ -55,12 +64,17 @@ rebuilt from the committed files into `build/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the checks run on every landing (what `.ci/run` calls) |
-| `make bench` | the ten testbench runs on the RTL |
+| `make` | synthesis and every layout stage to the final GDS in `build/pnr` |
+| `make signoff` | everything, the own checks below with their bad cases, then the whole `signoff` run |
+| `make ci` | the checks run on every landing (what `.ci/run` calls), about 9 minutes |
+| `make bench` | the ten testbench runs on the RTL, in four states |
 | `make synth` | restricted cell views and the synthesized netlist |
-| `make finish gds` | floorplan, placement, clock tree, route, ECO, final views and GDS in `build/pnr` |
-| `make check-floorplan check-layout audit-all scan-sim xprop-final` | the project's own layout, scan and reset checks |
-| `signoff run signoff/dpm.toml` | the sign-off; only SIGNOFF PASS signs the block off |
+| `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlists and SDC in `build/handoff` |
+| `make own-checks` | bench, cell list, equivalence of the synthesized and final netlists, floorplan, layout, audit, scan and reset checks |
+| `signoff run signoff/dpm.toml` | the sign-off alone; only SIGNOFF PASS signs the block off |
+
+Each stage runs again only when the content of one of its inputs changes.
+The whole sign-off took 48 minutes in run r06 (`-j 12`); DRC, which ran alone for its last 24 minutes, is the longest check.
 
 ## Documents
 
