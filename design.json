@@ -73,7 +73,8 @@
       "+test=saturation",
       "+test=rain",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=bursts"
     ],
     "timescale": "1ns/1ps"
   },

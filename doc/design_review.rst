@@ -20,9 +20,9 @@ Severity is high for wrong or lost output in normal operation, medium for wrong
 output after an error, a reset or an unusual setting, or for a check weaker than
 its target, and low for lost area, time or tool effort. The covering column
 names the test or run that exercises each fix. The bench tests are runs of the
-top-level testbench selected by ``+test``; all ten runs pass on the RTL in the
-sign-off bench check and on the synthesized and the final netlist in its
-gatesim check (run r06). Runs are those of the table of runs.
+top-level testbench selected by ``+test``. The ten runs that run r06 had
+passed on the RTL in its bench check and on the synthesized and the final
+netlist in its gatesim check. Runs are those of the table of runs.
 
 The findings are listed in the table below.
 

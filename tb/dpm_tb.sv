@@ -185,6 +185,10 @@ module dpm_tb;
   bit     out_pending = 0;
   logic [128:0] out_previous;
 
+  // With kdp_hold set, the reader stops for that many cycles after the first
+  // KDP word of each ray.
+  int     kdp_hold = 0;
+
   always @(negedge clk_core) begin
     if (ready_forced_low || ready_hold > 0)
       m_ready = 1'b0;
@@ -210,6 +214,8 @@ module dpm_tb;
         if (st_busy !== 1'b1)
           bench.fail("st_busy low while an output word is delivered");
         bench.receive({m_last, m_data});
+        if (kdp_hold > 0 && bench.last_kind == 2 && bench.last_gate == 0)
+          ready_hold = kdp_hold;
       end
     end
 
@@ -306,6 +312,7 @@ module dpm_tb;
       "saturation":  run_saturation();
       "rain":        run_rain();
       "random":      run_random();
+      "bursts":      run_bursts();
       default:       bench.fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -917,6 +924,28 @@ module dpm_tb;
       bench.fail("mean KDP of the second cell outside its tolerance");
     if (worst > RAIN_GATE_TOLERANCE)
       bench.fail("KDP of a second-cell gate outside its tolerance");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Back-pressure bursts
+  // ---------------------------------------------------------------------------
+  // The reader stops for 200 cycles after the first KDP word of each ray, on
+  // top of 30% random back-pressure. The output FIFO then fills with KDP words
+  // while the next dwell accumulates, so the pipeline stalls in the middle of
+  // a pulse that is not the last, between a sample's history write and its
+  // advance (section 7.3). Every word must still come out as the model gives.
+  task automatic run_bursts();
+    int gates;
+
+    ready_low_percent = 30;
+    kdp_hold = 200;
+    for (int i = 0; i < 14; i++) begin
+      gates = random_range(36, 64);
+      dwell = default_dwell(gates, 8, random_range(1, 6));
+      weather_ray(samples, gates, 8, 30.0);
+      bench.send_dwell(dwell, samples);
+    end
+    drain(60000);
   endtask
 
   // ---------------------------------------------------------------------------

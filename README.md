@@ -67,7 +67,7 @@ rebuilt from the committed files into `build/`.
 | `make` | synthesis and every layout stage to the final GDS in `build/pnr` |
 | `make signoff` | everything, the own checks below with their bad cases, then the whole `signoff` run |
 | `make ci` | the checks run on every landing (what `.ci/run` calls), about 9 minutes |
-| `make bench` | the ten testbench runs on the RTL, in four states |
+| `make bench` | the eleven testbench runs on the RTL, in four states |
 | `make synth` | restricted cell views and the synthesized netlist |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlists and SDC in `build/handoff` |
 | `make own-checks` | bench, cell list, equivalence of the synthesized and final netlists, floorplan, layout, audit, scan and reset checks |
