@@ -120,7 +120,7 @@ xprop-run:
 # -----------------------------------------------------------------------------
 # Testbench on the RTL
 # -----------------------------------------------------------------------------
-# The ten runs of design.json in four states, with the kit's SRAM model and an
+# The runs of design.json in four states, with the kit's SRAM model and an
 # own model of the clock-gate cell. Sign-off runs the same bench in Verilator.
 BENCH_DIR    := build/bench-rtl
 BENCH_MODELS  = $(KIT_SRAM) tb/models/sky130_fd_sc_hd__sdlclkp_4.v
