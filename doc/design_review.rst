@@ -20,9 +20,9 @@ Severity is high for wrong or lost output in normal operation, medium for wrong
 output after an error, a reset or an unusual setting, or for a check weaker than
 its target, and low for lost area, time or tool effort. The covering column
 names the test or run that exercises each fix. The bench tests are runs of the
-top-level testbench selected by ``+test``. The ten runs that run r06 had
-passed on the RTL in its bench check and on the synthesized and the final
-netlist in its gatesim check. Runs are those of the table of runs.
+top-level testbench selected by ``+test``. All eleven runs passed on the RTL
+in the bench check of run r07 and on the synthesized and the final netlist
+in its gatesim check. Runs are those of the table of runs.
 
 The findings are listed in the table below.
 
@@ -39,7 +39,7 @@ The findings are listed in the table below.
 +------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
 | 2    | A bank read was issued in the cycle      | high     | The capture register is enabled by   | +test=stalls on the RTL (sign-off      |
 |      | before a stall. The capture register was |          | the read of the cycle before, never  | bench) and on the synthesized and      |
-|      | held by the advance enable while the     |          | by the advance enable (section 5.2). | final netlists (sign-off gatesim), r06 |
+|      | held by the advance enable while the     |          | by the advance enable (section 5.2). | final netlists (sign-off gatesim), r07 |
 |      | SRAM drove its read data unknown after   |          |                                      |                                        |
 |      | the next clock edge, so the gate's       |          |                                      |                                        |
 |      | accumulators were written back corrupt.  |          |                                      |                                        |

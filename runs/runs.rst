@@ -11,19 +11,21 @@ last stage. Setup is worst slack at ss_100C_1v60 and hold at ff_n40C_1v95,
 from the flow's own extracted report unless the sign-off ran. Cells are
 placed cells without taps, fill and macros. Area is standard-cell area.
 
-=====  =======  =========  ============  ==========  ==========  ==========  ===  ===========  =========
-Run    Commit   LANES      Stage         Setup (ns)  TNS (ns)    Hold (ns)   DRC  Overflow     Cells
-=====  =======  =========  ============  ==========  ==========  ==========  ===  ===========  =========
-r01    d5d15cb  8          GDS           -1.674      -1.674      +0.083      0    15 tracks    50,639
-r02    f6c108a  4          placement     +0.890      0.000       +0.164      .    .            45,026
-r03    f6c108a  4          sign-off      +0.504      0.000       -0.881      0    14 tracks    47,558
-r04    c9bb58c  4          sign-off      +0.338      0.000       -0.014      0    2 tracks     44,119
-r05    5176308  4          sign-off      +0.347      0.000       +0.111      0    2 tracks     44,550
-r06    0dad512  4          sign-off      +0.347      0.000       +0.111      0    2 tracks     44,550
-=====  =======  =========  ============  ==========  ==========  ==========  ===  ===========  =========
+=====  =======  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
+Run    Commit   LANES  Stage      Setup (ns)  TNS (ns)  Hold (ns)  DRC  Overflow   Cells   Area (um2)
+=====  =======  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
+r01    d5d15cb  8      GDS        -1.674      -1.674    +0.083     0    15 tracks  50,639  .
+r02    f6c108a  4      placement  +0.890      0.000     +0.164     .    .          45,026  .
+r03    f6c108a  4      sign-off   +0.504      0.000     -0.881     0    14 tracks  47,558  526,515
+r04    c9bb58c  4      sign-off   +0.338      0.000     -0.014     0    2 tracks   44,119  .
+r05    5176308  4      sign-off   +0.347      0.000     +0.111     0    2 tracks   44,550  490,947
+r06    0dad512  4      sign-off   +0.347      0.000     +0.111     0    2 tracks   44,550  490,947
+r07    2d7fa34  4      sign-off   +0.347      0.000     +0.111     0    2 tracks   44,550  490,947
+=====  =======  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
 
-Cell area was 526,515 um2 in r03 and 490,947 um2 in r05. Hold figures of the
-sign-off runs include the shift mode, where r03 and r04 failed.
+Area is given where the run recorded it; the records of r01, r02 and r04 do
+not give it. Hold figures of the sign-off runs include the shift mode, where
+r03 and r04 failed.
 
 Run r05 gave SIGNOFF FAIL with 27 checks passed and two failed: mutants (25 of
 30 caught, bar 26, new survivor 13 at rtl/dpm_range.sv line 197) and the goal
@@ -36,3 +38,11 @@ SIGNOFF OPEN: 27 checks passed, and the two that failed (mutants, 25 of 30
 caught with five survivors; the goal bench_dwell_cycles) both stand in
 ``signoff/pending``. Every recorded figure equalled run r05's. Its record,
 ``r06_rebuilt_signoff.rst``, gives the figures of every stage.
+
+Run r07 ran the whole sign-off again at commit ``2d7fa34`` on the layout of
+run r06, whose design, constraints and flow are unchanged. The bench now has
+eleven runs (the bursts run is new) and sign-off compares the generated
+constant tables with their generator's output. It gave SIGNOFF OPEN: 28
+checks passed, rebuilt among them, and the same two stand in
+``signoff/pending``. Every recorded figure equalled run r06's. Its record is
+``r07_final_signoff.rst``.

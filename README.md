@@ -18,26 +18,29 @@ ray SRAMs R0 and R1; signal wires on met2 to met4 shown).
 ## Status
 
 **Not signed off.** RTL freeze is declared (4 lanes, outline frozen at
-3260.02 x 2173.28 um). The figures below come from run r06: the layout rebuilt
-from an empty build folder at commit `0dad512` (whose design, constraints and
-flow are those of run r05's commit `5176308`; later commits change only build
-scripts, CI and documents) and the whole `signoff` run on it, which gave
-SIGNOFF OPEN: 27 checks passed, DRC, LVS, antenna, slack, clocks, IR drop,
-gate-level simulation, equivalence and coverage among them, and every figure
-equalled run r05's. Two checks fail, and both stand in `signoff/pending`:
+3260.02 x 2173.28 um). The figures below come from run r07: the whole
+`signoff` run at commit `2d7fa34` on the layout that run r06 rebuilt from an
+empty build folder (design, constraints and flow unchanged since run r05's
+commit `5176308`). It gave SIGNOFF OPEN: 28 checks passed, DRC, LVS, antenna,
+slack, clocks, IR drop, gate-level simulation, equivalence, coverage and the
+generated tables among them, and every recorded figure equalled runs r05 and
+r06. Two checks fail, and both stand in `signoff/pending`:
 
 - mutants: 25 of 30 caught against a bar of 26 (the control-logic draw passes,
   20 of 20). The five survivors (13, 16, 26, 30, 31) were read as changing no
-  port output at 4 lanes, which no test can then catch; sign-off's proof gave
-  no answer on them within its time limit, and they are not proved here.
+  port output at 4 lanes, which no bench test can then catch; two of them (26
+  and 31) change only gate-bank SRAM accesses, which the bench may not watch.
+  Sign-off's proof gave no answer on them within its time limit, and they are
+  not proved here.
 - goal bench_dwell_cycles: 16,396 cycles against the locked 8,300, which is
   the 8-lane figure; the specification's rate at the chosen 4 lanes is 16,500.
 
-Power was 124.4 mW, of which 103.4 mW is the SRAMs. Metal fill and density
+Power was 124.4 mW on the workload run, of which 103.4 mW is the SRAMs (an
+estimate, since the SRAM view is typical only). Metal fill and density
 are left to the chip level (see `doc/integration.rst`). The record of each
 run is in `runs/`.
 
-| Target | Specification | Measured (r06) | State |
+| Target | Specification | Measured (r07) | State |
 |---|---|---|---|
 | clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | 12.8 ns | +0.347 ns | met |
 | Hold at ff_n40C_1v95 | met | +0.111 ns | met |
@@ -66,7 +69,7 @@ rebuilt from the committed files into `build/`.
 |---|---|
 | `make` | synthesis and every layout stage to the final GDS in `build/pnr` |
 | `make signoff` | everything, the own checks below with their bad cases, then the whole `signoff` run |
-| `make ci` | the checks run on every landing (what `.ci/run` calls), about 9 minutes |
+| `make ci` | the checks run on every landing (what `.ci/run` calls), about 10 minutes |
 | `make bench` | the eleven testbench runs on the RTL, in four states |
 | `make synth` | restricted cell views and the synthesized netlist |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlists and SDC in `build/handoff` |
@@ -74,7 +77,7 @@ rebuilt from the committed files into `build/`.
 | `signoff run signoff/dpm.toml` | the sign-off alone; only SIGNOFF PASS signs the block off |
 
 Each stage runs again only when the content of one of its inputs changes.
-The whole sign-off took 48 minutes in run r06 (`-j 12`); DRC, which ran alone for its last 24 minutes, is the longest check.
+The whole sign-off took 48 minutes in runs r06 and r07 (`-j 12`); DRC, which ran alone for about its last 24 minutes, is the longest check.
 
 ## Documents
 
