@@ -88,5 +88,9 @@ sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
 # Goals
 # ---------------------------------------------------------------------------
 [[goal]]
-figure = "bench_dwell_cycles"        # 512 gates, 8 pulses, sustained, 8 lanes
-max    = 8300
+figure = "bench_dwell_cycles"        # 512 gates, 8 pulses, sustained, 4 lanes at 4 cycles a sample
+max    = 16500
+
+[[goal]]
+figure = "die_area_um2"              # outline frozen at RTL freeze: 3260.02 x 2173.28 um, 1.5:1, 48% starting utilization
+max    = 7085000
