@@ -23,13 +23,24 @@ set max_tree_skew 0.20
 # read about 1.5 times that, so the sinks aim at 200 ps there.
 set max_sink_slew 0.20
 
+# Leaf clusters of at most 30 sinks within 200 um. With the builder's own
+# clusters the tree ran 9 to 12 levels deep and reached 4.28 ns at ss; the
+# early/late window of the 5% derates on that insertion took most of the SRAM read
+# capture margin. The bounded clusters gave a shallower tree (8 to 11
+# levels): insertion 3.93 ns, capture margin 0.922 ns, hold buffers 1.24% of
+# cell area, and better setup at every stage (run r08's record).
+set sink_cluster_size     30
+set sink_cluster_diameter 200
+
 estimate_parasitics -placement
 clock_tree_synthesis \
   -buf_list     $tree_buffers \
   -root_buf     sky130_fd_sc_hd__clkbuf_16 \
   -max_skew     $max_tree_skew \
   -max_sink_slew $max_sink_slew \
-  -apply_ndr    none
+  -apply_ndr    none \
+  -sink_clustering_size $sink_cluster_size \
+  -sink_clustering_max_diameter $sink_cluster_diameter
 log_step "clock_tree_synthesis"
 
 # Non-default rules on tree nets upset the global router's heap later on
