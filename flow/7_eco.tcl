@@ -273,14 +273,19 @@ for {set round 0} {1} {incr round} {
         }
       }
       if {$sibling ne ""} {
+        # Every other sink of the net, an earlier joined pin among them, moves
+        # with it, so that no tied pin is left floating.
+        set sibling_net [$sibling getNet]
         set old_cells {}
         foreach iterm [$net getITerms] {
-          if {$iterm ne $sink} {
-            lappend old_cells [$iterm getInst]
-          }
+          set cell [$iterm getInst]
           $iterm disconnect
+          if {$iterm eq $driver || [$cell getMaster] eq $diode_master} {
+            lappend old_cells $cell
+          } else {
+            $iterm connect $sibling_net
+          }
         }
-        $sink connect [$sibling getNet]
         foreach cell $old_cells {
           set connected 0
           foreach iterm [$cell getITerms] {
@@ -293,7 +298,7 @@ for {set round 0} {1} {incr round} {
           }
         }
         odb::dbNet_destroy $net
-        dict set touched [[$sibling getNet] getName] 1
+        dict set touched [$sibling_net getName] 1
         puts "ANTENNA $net_name: $inst_name/$pin_name joins [[$sibling getNet] getName]"
         incr antenna_edits
         continue
@@ -346,6 +351,22 @@ for {set round 0} {1} {incr round} {
   log_step "antenna round $round"
 }
 report_figure antenna_diodes_added $new_cells
+
+# Macro inputs that the edits left without a net
+set floating {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating] > 0} {
+  error "7_eco: macro inputs left without a net: $floating"
+}
 
 save_stage 7_eco 1
 log_step "saved"
