@@ -157,18 +157,45 @@ ci:
 # Hand-off views
 # -----------------------------------------------------------------------------
 HANDOFF = build/handoff
+HANDOFF_NETLISTS = $(NETLIST) $(addprefix $(PNR_BUILD)/,2_floorplan.v 3_place.v 4_cts.v 5_route.v 7_eco.v 6_final.v)
 
-.PHONY: handoff
+.PHONY: handoff handoff-case
+
+# Every view comes from the final database. The constraints of each mode are
+# resolved against it, so that they source nothing at the integrating level.
 handoff: $(PNR_BUILD)/6_final.gds
-	mkdir -p $(HANDOFF)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF) $(PNR_BUILD)/logs
 	cp $(PNR_BUILD)/6_final.gds $(HANDOFF)/dpm.gds
-	cp $(PNR_BUILD)/dpm.lef $(PNR_BUILD)/dpm.sdc $(HANDOFF)/
-	cp $(PNR_BUILD)/dpm_slow.lib $(PNR_BUILD)/dpm_typical.lib $(PNR_BUILD)/dpm_fast.lib $(HANDOFF)/
+	cp $(PNR_BUILD)/dpm.lef $(HANDOFF)/dpm.lef
+	for corner in slow typical fast; do \
+	  cp $(PNR_BUILD)/dpm_$$corner.lib $(HANDOFF)/dpm_$$corner.lib; \
+	  cp $(PNR_BUILD)/6_final.$$corner.spef $(HANDOFF)/dpm.$$corner.spef; \
+	done
 	cp $(PNR_BUILD)/6_final.v $(HANDOFF)/dpm.v
 	cp $(PNR_BUILD)/6_final_pg.v $(HANDOFF)/dpm_pg.v
-	for corner in slow typical fast; do cp $(PNR_BUILD)/6_final.$$corner.spef $(HANDOFF)/dpm.$$corner.spef; done
-	cp constraints/dpm_func.sdc constraints/dpm_shift.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+	for mode in func shift; do \
+	  DPM_HANDOFF_MODE=$$mode DPM_HANDOFF_OUT=$(abspath $(HANDOFF))/dpm_$$mode.sdc \
+	    $(PNR) $(PNR_FLAGS) flow/handoff_sdc.tcl > $(PNR_BUILD)/logs/handoff_sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(PNR_BUILD)/logs/handoff_sdc_$$mode.log; exit 1; }; \
+	done
+	cp scripts/cell_list.py $(CELLS)/cells.txt doc/cell_list.rst $(HANDOFF)/
+	python3 scripts/audit_cells.py --cells $(CELLS)/cells.txt $(HANDOFF_NETLISTS) > $(HANDOFF)/cell_audit.txt
+	set -o pipefail; $(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF) | tee $(PNR_BUILD)/logs/check_handoff.log
+	python3 scripts/handoff_manifest.py --views $(HANDOFF) --gds $(PNR_BUILD)/6_final.gds
+	$(MAKE) --no-print-directory handoff-case
+
+# The check must refuse a LEF with a pin moved and renamed, and an SDC that
+# sources a file and names a port and a clock that do not exist
+handoff-case:
+	! $(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF) --lef tests/cases/handoff_bad.lef \
+	    --sdc-func tests/cases/handoff_bad.sdc > $(PNR_BUILD)/logs/check_handoff_case.out
+	grep -q '^FAIL   edges .* m_strobe on north, planned east$$' $(PNR_BUILD)/logs/check_handoff_case.out
+	grep -q '^FAIL   sdc-func .* sources /home/dpm/port_budgets.tcl on line 14$$' $(PNR_BUILD)/logs/check_handoff_case.out
+	grep -q '^FAIL   sdc-func .* m_first on line 17 matches no port$$' $(PNR_BUILD)/logs/check_handoff_case.out
+	grep -q '^FAIL   sdc-func .* -clock clk_out on line 18$$' $(PNR_BUILD)/logs/check_handoff_case.out
+	test $$(grep -c '^FAIL' $(PNR_BUILD)/logs/check_handoff_case.out) -eq 9
+	@echo "check_handoff fails on its bad case as it must"
 
 # -----------------------------------------------------------------------------
 # Whole build and sign-off
