@@ -200,7 +200,8 @@ handoff-case:
 # -----------------------------------------------------------------------------
 # Whole build and sign-off
 # -----------------------------------------------------------------------------
-SIGNOFF_JOBS ?= 10
+SIGNOFF_JOBS  ?= 10
+SIGNOFF_FLAGS ?=
 
 .PHONY: all own-checks signoff tables
 
@@ -229,4 +230,4 @@ own-checks: all
 # Rebuilds every level from the committed files, runs the own checks and then
 # the whole sign-off. Only its last line SIGNOFF PASS signs the block off.
 signoff: own-checks tables
-	signoff run signoff/dpm.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/dpm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
