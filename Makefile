@@ -11,6 +11,13 @@ SHELL := /bin/bash
 # A bare make builds the final layout and its GDS
 .DEFAULT_GOAL := all
 
+# The layout extractor that sign-off runs crashes without a HOME, so a user
+# without one gets an empty folder in the build tree.
+ifeq ($(origin HOME),undefined)
+export HOME := $(abspath build/home)
+$(shell mkdir -p build/home)
+endif
+
 PNR_BUILD ?= build/pnr
 NETLIST   ?= build/synth/dpm.v
 CELLS     ?= build/cells
@@ -159,7 +166,7 @@ ci:
 HANDOFF = build/handoff
 HANDOFF_NETLISTS = $(NETLIST) $(addprefix $(PNR_BUILD)/,2_floorplan.v 3_place.v 4_cts.v 5_route.v 7_eco.v 6_final.v)
 
-.PHONY: handoff handoff-case
+.PHONY: handoff handoff-case pin-table
 
 # Every view comes from the final database. The constraints of each mode are
 # resolved against it, so that they source nothing at the integrating level.
@@ -184,6 +191,10 @@ handoff: $(PNR_BUILD)/6_final.gds
 	set -o pipefail; $(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF) | tee $(PNR_BUILD)/logs/check_handoff.log
 	python3 scripts/handoff_manifest.py --views $(HANDOFF) --gds $(PNR_BUILD)/6_final.gds
 	$(MAKE) --no-print-directory handoff-case
+
+# Pin map of the integration notes, written from the LEF view
+pin-table:
+	$(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF) --pin-table doc/integration_pins.inc > /dev/null
 
 # The check must refuse a LEF with a pin moved and renamed, and an SDC that
 # sources a file and names a port and a clock that do not exist
