@@ -21,6 +21,8 @@ r04    c9bb58c  4      sign-off   +0.338      0.000     -0.014     0    2 tracks
 r05    5176308  4      sign-off   +0.347      0.000     +0.111     0    2 tracks   44,550  490,947
 r06    0dad512  4      sign-off   +0.347      0.000     +0.111     0    2 tracks   44,550  490,947
 r07    2d7fa34  4      sign-off   +0.347      0.000     +0.111     0    2 tracks   44,550  490,947
+r08    a13e81c  4      sign-off   +0.788      0.000     +0.114     0    4 tracks   44,376  492,291
+r09    0d3bae5  4      sign-off   +0.788      0.000     +0.114     0    4 tracks   44,376  492,291
 =====  =======  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
 
 Area is given where the run recorded it; the records of r01, r02 and r04 do
@@ -46,3 +48,16 @@ constant tables with their generator's output. It gave SIGNOFF OPEN: 28
 checks passed, rebuilt among them, and the same two stand in
 ``signoff/pending``. Every recorded figure equalled run r06's. Its record is
 ``r07_final_signoff.rst``.
+
+Run r08 was the closure run of the bounded clock-tree clusters and the fixed
+antenna ECO, from a fresh clone with ``HOME`` unset. The build and every own
+check passed, but sign-off's layout extractor crashed without ``HOME``, so
+LVS stopped and the run gave SIGNOFF FAIL with 28 checks passed. Its record
+is ``r08_closure_without_home.rst``.
+
+Run r09 repeated the closure run at commit ``0d3bae5``, whose Makefile gives
+a user without ``HOME`` an empty one. It gave SIGNOFF OPEN, with 29 checks passed and only the
+mutants row of ``signoff/pending`` open, and the release run on the same
+build gave SIGNOFF FAIL on that row alone. Its record,
+``r09_closure_signoff.rst``, gives every stage's figures, the release run and
+the answers to the findings read in runs r05 to r07.
