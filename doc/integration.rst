@@ -11,10 +11,12 @@ Kiltimagh-DPM Integration (dpm)
 
 The block ``dpm`` is hardened flat as one level in sky130A, on the restricted
 list of sky130_fd_sc_hd cells, with ten sky130_sram_2kbyte_1rw1r_32x512_8
-macros and about 40,000 placed standard cells. It runs on two asynchronous
-clocks, ``clk_in`` for the input stream and ``clk_core`` for the rest, and
-has one scan shift mode with 8 chains. The port behaviour is given in the
-interface document (Kiltimagh-DPM Interface, sections 2 to 8).
+macros and 41,384 placed standard cells (44,376 after the clock tree, repair
+and ECO). It runs on two asynchronous clocks, ``clk_in`` for the input stream
+and ``clk_core`` for the rest, and has one scan shift mode with 8 chains. The
+port behaviour is given in the interface document (Kiltimagh-DPM Interface,
+sections 2 to 8). Every figure below comes from run r09, the closure sign-off
+run recorded in ``runs/``, unless another run is named.
 
 2 Outline and Pins
 ==================
@@ -22,73 +24,49 @@ interface document (Kiltimagh-DPM Interface, sections 2 to 8).
 2.1 Outline
 -----------
 
-The outline is a rectangle with a width to height ratio of 1.5, wider than
-tall. Its size is fixed at RTL freeze so that cells, taps and macros fill 48%
-of the core. The first estimate is derived in the table below.
+The outline was frozen at RTL freeze (Kiltimagh-DPM Moment Processor,
+section 8) and is given in the table below.
 
-==================================  =================  ==========================
-Item                                Value              Basis
-==================================  =================  ==========================
-SRAM macro                          683.1 x 416.54 um  macro LEF
-SRAM area                           2.85 mm2           10 macros
-standard-cell area                  0.50 mm2           estimate, 40,000 cells
-core area                           6.97 mm2           3.35 mm2 at 48%
-core width x height                 3,230 x 2,150 um   ratio 1.5
-die outline                         set at RTL freeze
-==================================  =================  ==========================
+=========  ===================================  ==============================
+Item       Value                                Note
+=========  ===================================  ==============================
+die        0 0 3260.02 2173.28 um               1.500:1, 7.085 mm2
+core       4.60 5.44 3255.42 2167.84 um         795 rows of unithd
+layers     met1 to met4 signals, met4 and met5  the LEF obstructs li1 to met5
+           power                                over the whole outline
+=========  ===================================  ==============================
 
-The block uses every routing layer up to met5 inside its outline (signals on
-met1 to met4, power on met4 and met5), so chip signals are routed around it.
+Chip wires must be routed around the block. The block's cells stop 4.60 um
+inside the west and east edges and 5.44 um inside the south and north edges,
+while its pins and the met5 strap ends reach the outline.
 
-2.2 Pins
---------
+2.2 Pin map
+-----------
 
-Pins are placed by edge as the table below gives. Pin positions and layers are
-set at RTL freeze and are carried in the LEF view.
+.. include:: integration_pins.inc
 
-=====  ====  ==========================================================
-Edge   Pins  Ports
-=====  ====  ==========================================================
-west   69    clk_in, rst_in_n, s_valid, s_last, s_data[63:0], s_ready
-east   131   m_valid, m_last, m_data[127:0], m_ready
-south  21    clk_core, rst_core_n, st_busy, st_error, scan_en,
-             scan_in[7:0], scan_out[7:0]
-north  0
-=====  ====  ==========================================================
+Each bus is spread over its span in bit order, one pin to a track, so the
+east edge holds 131 pins in 124 um of met3. Every signal pin carries a pin
+shape on its metal's pin datatype and a label on its label datatype in the
+GDS, as the LEF gives.
 
-3 Power
-=======
+2.3 Halo and keep-out
+---------------------
 
-3.1 Supply pins
----------------
+The block needs no keep-out for its own function. The chip should leave a
+channel of at least 20 um free of its standard cells along the west and east
+edges over the pin spans (y 800 to 1150 um), and along the south edge over x
+1400 to 1520 um, so that its router can fan the dense met2 and met3 pins out
+to other layers. Elsewhere the kit's spacing rules to the block's edge shapes
+are enough, and the chip's DRC checks them.
 
-The block grid uses met1 rails, met4 straps and met5 straps across the core
-and over the macros, joined to the met4 vccd1 and vssd1 pins of each SRAM. The
-supply pins are the ends of the met5 straps on the west and east edges, and
-the chip grid must join the block at those points. The block's drop analysis
-feeds the grid from these points alone. The names of the supply pins are set at
-RTL freeze and are carried in the LEF view.
+3 Clocks
+========
 
-3.2 IR drop budget
-------------------
+3.1 Clocks and modes
+--------------------
 
-The static IR drop inside the block is held within 2% of the supply on each
-rail, measured from the feed points. Drops add along a hierarchy, so the 2% is
-the block's share of the chip limit. The chip must hold its own drop up to the
-feed points within the rest of that limit.
-
-Each SRAM is taken at 6 mW on top of the power of its Liberty model, which is
-stricter than 6 mW alone. The chip power estimate should add the same 6 mW for
-each of the ten macros, 60 mW in total.
-
-The SRAM Liberty model on this machine exists only at the typical corner
-(tt, 1.8 V, 25 C). Every timing or power figure of an SRAM path at ss or ff is
-therefore an estimate.
-
-4 Clocks and Modes
-==================
-
-The block clocks are listed in the table below.
+The block's clocks are listed in the table below.
 
 ==========  ==========  =========  =====  ================================================
 Clock       Port        Period     Mode   Requirement at the ports
@@ -103,29 +81,97 @@ chip must not time paths between them. The only crossings inside the block are
 the input FIFO's Gray pointers, its restart handshake and the two resets, all
 behind two-flop synchronizers.
 
-In shift mode the tester's scan clock drives both clock ports, and
-``scan_en`` is high. The block's shift constraints allow 1.0 ns of skew between
-the two ports, so the chip must deliver them within 1.0 ns of each other. Each
-chain changes clock domain at most once. ``scan_en`` must be low in functional
-mode. The 8 chains run from ``scan_in[i]`` to ``scan_out[i]``.
+3.2 Insertion delay and skew
+----------------------------
 
-5 Resets
+The block's clock trees are built from its clock ports, with no latency
+assumed outside them. The table below gives the insertion delay from the
+clock port to the register and SRAM clock pins at each corner, early and
+late derates applied, and the difference between the two, from the clock
+check of run r09 (``make check-layout``). Clock-gate pins are not counted.
+
+==========  =============  =================  ============
+Clock       Corner         Insertion (ns)     Spread (ns)
+==========  =============  =================  ============
+clk_core    ss_100C_1v60   3.220 to 3.933     0.712
+clk_core    tt_025C_1v80   1.777 to 2.171     0.394
+clk_core    ff_n40C_1v95   1.179 to 1.437     0.258
+clk_in      ss_100C_1v60   1.963 to 2.261     0.298
+clk_in      tt_025C_1v80   1.088 to 1.243     0.155
+clk_in      ff_n40C_1v95   0.723 to 0.830     0.107
+==========  =============  =================  ============
+
+About half of each spread is the 5% early and late derates on the insertion
+itself. Compared at their late arrivals alone, the registers of clk_core lie
+0.327 ns apart at ss.
+
+3.3 Latency that the port budgets assume
+----------------------------------------
+
+The port delays of section 5 count from the clock arrival at one register
+near the mean arrival of its clock's registers. The hand-off SDC names that
+register with ``-reference_pin``, and its header gives the latencies in the
+table below, midway between early and late, from the final database with
+each corner's extracted parasitics.
+
+==========  ======================================  =========  =========  =========
+Clock       Reference register clock pin            ss (ns)    tt (ns)    ff (ns)
+==========  ======================================  =========  =========  =========
+clk_core    u_range/input_side[4]$_DFFE_PP_/CLK     3.573      1.967      1.305
+clk_in      u_fifo/g_entry[7].word[2]$_DFF_P_/CLK   2.122      1.168      0.778
+==========  ======================================  =========  =========  =========
+
+A chip that drives the block's clock port with latency L at a corner sees the
+block's registers at L plus the latency above. The chip's own budgets for the
+stream ports must be derived from that sum, not from the clock pin.
+
+3.4 Skew between the clock ports in shift mode
+----------------------------------------------
+
+In shift mode the tester's scan clock drives both clock ports. Chain 0 starts
+on clk_in registers and continues on clk_core registers, and no lockup latch
+is on the approved list, so the hop between the two trees is a plain
+register-to-register path on one clock edge. Its hold check carries 1.0 ns of
+uncertainty between the two clocks, and the layout padded the hop for it.
+The chip must therefore deliver the scan clock to ``clk_in`` and ``clk_core``
+within 1.0 ns of each other at every corner. A larger skew can break the hold
+of that hop and shift a wrong bit into chain 0.
+
+4 Resets
 ========
 
-``rst_in_n`` and ``rst_core_n`` are asynchronous and active low, and each is
-synchronized inside the block. The chip can assert and release them in any
-order and can reset either domain alone. The clock of a domain must run for at
-least four cycles while its reset is low, because every flip-flop has a
-synchronous reset. A reset released with its clock stopped leaves the domain in
-an unknown state.
+``rst_in_n`` and ``rst_core_n`` are asynchronous and active low. Each is
+synchronized inside the block by two flip-flops, and every flip-flop has a
+synchronous reset or none, so a domain's clock must run for at least four
+cycles while its reset is low. The chip can assert and release the two resets
+in any order and can reset either domain alone. The effect of each at the
+ports is given in the table below. The full outcome is in the interface
+document (Kiltimagh-DPM Interface, section 7).
 
-6 Port Budgets
+========================  ===============================  ===============================
+Item                      ``rst_in_n`` alone               ``rst_core_n`` alone
+========================  ===============================  ===============================
+``s_ready`` falls         by the 3rd ``clk_in`` edge       by the 6th ``clk_in`` edge
+``s_ready`` rises         within 12 ``clk_in`` cycles      within 12 ``clk_in`` cycles
+input FIFO                cleared, unread words lost       cleared, unread words lost
+``m_valid``               unchanged                        low by the 4th ``clk_core`` edge
+``st_busy``               unchanged                        low with ``m_valid``
+``st_error``              unchanged                        cleared
+output FIFO               words delivered                  cleared
+first input word          must be a header                 a header, or words discarded
+                                                           through the next ``s_last``
+========================  ===============================  ===============================
+
+``s_ready`` rises only once both domains are out of reset, and the 12 cycles
+count from the later of the two releases. A reset released with its clock
+stopped leaves the domain in an unknown state. A ray whose words were partly delivered when ``rst_core_n`` fell ends
+without ``m_last``.
+
+5 Port Budgets
 ==============
 
 The budget in the table below is the share of the period left to the chip
-outside the pin. Port delays count from the mean clock arrival at the block's
-registers, not from the clock pin, so the block's clock insertion delay must be
-added when the chip's own budgets are derived.
+outside the pin, counted from the reference register of section 3.3.
 
 ==========================  ========  ======  ========  =====================
 Ports                       Clock     Dir     Budget    Share of period
@@ -141,39 +187,130 @@ scan_out                    scan      output  16 ns     40% of 40.0 ns
 
 The budgets assume a sky130_fd_sc_hd__buf_4 driving each input pin and a
 10 fF load on each output pin. A weaker driver or a larger load must be
-buffered next to the pin.
+buffered next to the pin. ``st_busy`` and ``st_error`` come from registers on
+``clk_core``, and a reader on any other clock must synchronize them.
 
-``st_busy`` and ``st_error`` come from registers on ``clk_core``. A chip
-reader on any other clock must synchronize them.
+6 Scan
+======
 
-7 Hand-off Views
+The block has 8 scan chains of multiplexed-scan flip-flops, stitched by
+location after placement, as the table below gives. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells whose test enable is ``scan_en``.
+
+=======  ======  ========================  ================================
+Chain    Flops   Clock                     Ports
+=======  ======  ========================  ================================
+0        1,101   clk_in, then clk_core     ``scan_in[0]`` to ``scan_out[0]``
+1 to 7   1,101   clk_core                  ``scan_in[i]`` to ``scan_out[i]``
+=======  ======  ========================  ================================
+
+The 15 synchronizer stages are kept in their order inside the chains, and no
+chain ends on a synchronizer's first stage. ``scan_en`` reaches the 8,808
+scan flops and the clock gates through a tree of 512 buffers, 11 levels deep,
+with a largest fanout of 45. ``scan_en`` must be low in functional mode, and
+``scan_out`` is driven in both modes.
+
+7 Power
+=======
+
+7.1 Feed points
+---------------
+
+The block's grid uses met1 rails, met4 straps and met5 straps across the core
+and over the macros, joined to the met4 vccd1 and vssd1 pins of each SRAM.
+The supply pins ``VDD`` and ``VSS`` are the ends of the met5 straps on the
+west and east edges (78 ends of ``VDD``, 80 of ``VSS``), and the chip grid
+must join the block at those points.
+
+7.2 Static drop and current
+---------------------------
+
+The static IR drop is computed from the feed points alone, with every SRAM
+at 6 mW on top of its Liberty power, as the table below gives. Drops add
+along a hierarchy, so the 2% within the block is its share of the chip's
+limit, and the chip must hold its own drop up to the feed points within the
+rest.
+
+==========================  ====================  ======================================
+Item                        Value                 Note
+==========================  ====================  ======================================
+static drop, VDD            0.42% (7.56 mV)       limit 2% (36 mV), from the feed points
+static drop, VSS            0.43% (7.81 mV)       limit 2% (36 mV), from the feed points
+power, workload run         124.3 mW              of which 103.4 mW in the ten SRAMs
+supply current              69 mA at 1.80 V       power divided by the supply voltage
+==========================  ====================  ======================================
+
+The power was computed at the typical corner with the activity of the
+bench's workload run. The SRAMs' 103.4 mW holds their Liberty power and the
+6 mW taken on top for each macro, and is an estimate, because the SRAM's
+Liberty view exists only at the typical corner.
+
+8 SRAM Views
+============
+
+The SRAM's Liberty view on this machine exists only at tt_025C_1v80. Its
+cell delays and checks carry a 10% derate at ss and ff, and every timing or
+power figure of an SRAM path at those corners, including the block's own
+Liberty views, is an estimate. The view's 0.04 ns limit on input transition
+is met by no approved cell, so the block holds those pins to 1.5 ns instead.
+The SRAMs are the kit's layouts. The sign-off LVS took them as black boxes,
+and its DRC checked their pins and the spacing and shorts of the block's
+metal to them.
+
+9 Hand-off Views
 ================
 
-``make handoff`` builds the views listed below from the routed database into
-``build/handoff``. They are generated files and are not committed; they were
-built from run r06's layout. The Liberty view of each corner (slow,
-typical, fast) is written in a session of its own with only that
-corner loaded, from the extracted parasitics of that corner, and without the
-SDC's driving cells, so that the integrating level's own drivers count once.
-Port delays in the Liberty views include the block's clock insertion delay.
+``make handoff`` builds the views in the table below from the final database
+into ``build/handoff``. They are generated and not committed. The Liberty
+view of each corner is written in a session of its own with only that corner
+loaded, from that corner's extracted parasitics and without the SDC's driving
+cells, so that the chip's own drivers count once. Its area is the outline's.
 
-=========  ============================================================
-View       Contents
-=========  ============================================================
-GDS        routed layout merged with the cell and SRAM layouts
-LEF        abstract with outline, pins, supply pins and obstructions
-Liberty    timing model of the ports
-netlist    Verilog netlist of the routed design, scan chains included
-SPEF       parasitics extracted from the routed design
-SDC        constraints of the block, by mode (func and shift)
-=========  ============================================================
+============  ==================================  ===========================================
+View          Files                               Contents
+============  ==================================  ===========================================
+GDS           dpm.gds                             final layout merged with cells and SRAMs
+LEF           dpm.lef                             outline, pins with layers, obstructions
+Liberty       dpm_slow.lib, dpm_typical.lib,      timing model of the ports at each corner,
+              dpm_fast.lib                        marked as estimates
+netlist       dpm.v, dpm_pg.v                     final netlist, without and with power pins
+SPEF          dpm.slow.spef, dpm.typical.spef,    extracted parasitics of each corner
+              dpm.fast.spef
+SDC           dpm_func.sdc, dpm_shift.sdc         constraints of each mode, self-contained
+cell list     cell_list.py, cells.txt,            the restriction script, the approved list
+              cell_list.rst, cell_audit.txt       and its reasons, the audit of every netlist
+manifest      MANIFEST                            size and SHA-256 of each file, the commit
+                                                  and the sign-off report that read the GDS
+============  ==================================  ===========================================
 
-8 Fill and Density
-==================
+The hand-off SDC holds the port delays as numbers against the reference
+registers of section 3.3, and sources no file. ``make handoff`` then runs
+``scripts/check_handoff.py``, which holds the views to each other: the same
+pins in the LEF, both netlists, the three Liberty views and the GDS labels,
+each on its planned edge and layer, GDS pin shapes and labels inside the LEF
+pins, SDCs that name only existing ports and clocks, and Liberty areas equal
+to the outline. It fails on its bad case in ``tests/cases/``.
 
-The GDS holds filler cells (fill_1 to fill_8) in every free row site, no
-decap cells and no metal fill. The sign-off DRC ran the kit's rules without
-its density rules (run r06 noted that density was not checked), so metal
-density and fill are left to the chip level. The SRAMs are the kit's layouts
-and were checked as black boxes: their pins, and spacing and shorts to their
-metal.
+10 Cell List and Audit
+======================
+
+The approved list and the reason for each class of removed cells are given
+in the cell list document (Kiltimagh-DPM Approved Cell List). ``scripts/cell_list.py
+--out DIR`` writes the restricted views and the list ``cells.txt`` from the
+installed kit. A changed netlist is audited against the list with::
+
+    python3 scripts/audit_cells.py --cells build/cells/cells.txt NETLIST.v
+
+It prints one PASS or FAIL line for each netlist, with the cell outside the
+list, and exits with an error on any failure. ``make audit-all`` audits the
+synthesized netlist and the netlist of every layout stage.
+
+11 Work Left to the Chip
+========================
+
+The GDS holds filler cells in every free row site, no decap cells and no
+metal fill. The sign-off DRC ran the kit's rules without its
+density rules, so metal density was not checked. The chip must add metal
+fill over and around the block, check density on the whole die, and run DRC
+again with the fill in place. The SRAMs' insides were not checked by the
+block's DRC or LVS (section 8).

@@ -426,7 +426,7 @@ rhoHV[15:12] of the stored word:
 2. A gate whose REPLACED flag is set: phi = phip, s unchanged, the outlier
    count unchanged, and the word is written back with F = phip >>> 8 and the
    flag kept.
-3. Otherwise, an outlier (|e| > outlier_threshold << 8): the count increments.
+3. Otherwise, an outlier (``|e| > outlier_threshold << 8``): the count increments.
    If it then equals outlier_run, phi = z, s = 0, the count clears and nothing
    is written. Otherwise phi = phip, s is unchanged, and the word is written back
    with F = phip >>> 8 and REPLACED set.
@@ -532,13 +532,41 @@ failing test.
 
 The eight bank SRAMs stand in a north row (G0 to G3) and a south row (G4 to
 G7), with port 0 facing the central channel and neighbours mirrored, so that
-each pair's side pins face a shared street of at least 40 um. The lag array
-sits in the channel at the centroid of the bank's pins. The input FIFO and the
-sequencer sit at the west end of the channel, and the two ray SRAMs at the east
-end, stacked, with port 0 facing a corridor between them that holds the KDP
-estimator and the output FIFO. Every macro keeps a 30 um placement ring.
-Input stream pins are on the west edge, output stream pins on the east edge at
-the corridor's mouth, and clock, reset, status and scan pins on the south edge.
+each pair's side pins face a shared street of at least 40 um. The two ray
+SRAMs stand at the east end, stacked, with port 0 facing a corridor between
+them. Every macro keeps a 30 um placement ring. Input stream pins are on the
+west edge, output stream pins on the east edge at the corridor's mouth, and
+clock, reset, status and scan pins on the south edge.
+
+The units are placed by the global placer from their connections, with no
+region or fence. The table below gives where each unit's cells lie in run
+r09 (the 5th to 95th percentile of cell origins, in um) and why it sits
+there.
+
+==============  ======  ============  ============  ===================================================
+Unit            Cells   x             y             Reason
+==============  ======  ============  ============  ===================================================
+input FIFO      2,024   1409 to 1669  753 to 1015   between the west pins and the sequencer that reads it
+sequencer       3,423   1705 to 2198  783 to 1191   between the FIFO, the lag array and the moment unit
+lag array       7,864   1120 to 1917  476 to 1686   across the channel, between the bank rows' port 0 pins
+moment unit     14,273  1621 to 2287  1216 to 1569  beside the lag array's outputs, north of the sequencer
+range stage     7,195   1969 to 2438  579 to 919    toward R1 and the FIR's ray writes
+KDP estimator   3,131   1878 to 2724  947 to 1221   in the corridor between R0 and R1
+output FIFO     2,144   2438 to 2896  1044 to 1268  at the corridor's mouth, next to the east pins
+==============  ======  ============  ============  ===================================================
+
+The input FIFO therefore sits about 1.4 mm east of its pins, and the 65
+input wires (``s_valid``, ``s_last``, ``s_data``) cross the empty west part
+of the channel. This is the cheaper side for the long wires. The write side
+has the 8.8 ns that the 7.2 ns input budget leaves in a 16 ns period, while
+the FIFO's words are read across the clock crossing under a 6.4 ns bound.
+In run r09 the worst clk_in input path had +3.29 ns of setup slack at ss in
+sign-off timing, to an entry's clock-gate enable. The flow's own timing of
+the same database gave +5.06 ns to an entry's data, +0.305 ns of hold at ff
+and +6.03 ns on ``s_ready``. Global routing left 4 gcell
+edges one track over capacity after its repair, all inside the moment unit
+and none on these wires. No path or congestion figure calls for a region,
+so none is set.
 
 Signals route on met1 to met4. Power uses met1 rails, met4 straps and met5
 straps, joined to each SRAM's met4 supply pins. The supply pins are the met5
