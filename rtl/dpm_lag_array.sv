@@ -102,10 +102,14 @@ module dpm_lag_array
   // ---------------------------------------------------------------------------
   // G6 and G7 hold the previous sample. They are read in stage 1 and written
   // in stage 2. G0 to G5 hold the sums, are read in stage SAMPLE_CYC+2 and are
-  // written in the cycle after the accumulate stage. With 8 lanes, a sample
-  // that follows the last one by three cycles reads in that cycle. The write
-  // then waits one cycle, which is always free because reads are at least two
-  // cycles apart.
+  // written in the cycle after the accumulate stage: the read is requested in
+  // stage SAMPLE_CYC+1 and the write in stage SAMPLE_CYC+4, three stages on.
+  // Samples enter only in phase 0 of the sequencer's slot, whose phase counts
+  // the same advancing cycles from the same reset, so any two samples are a
+  // multiple of SAMPLE_CYC (4, or 2 with 8 lanes) advancing cycles apart and
+  // never three. A read and a write request therefore never meet, at either
+  // lane count, and write_waiting stays low. The wait logic is kept as the
+  // guard for a slot of another length; the assertion below holds it low.
   logic            history_read;
   logic            history_write;
   logic            sum_read;
@@ -135,6 +139,10 @@ module dpm_lag_array
       write_waiting <= write_wanted & read_next;
     end
   end
+
+  // No gate bank write ever waits for a read (see above)
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b0) !write_waiting)
+    else $error("lag array: a gate bank write waited for a read");
 
   // Address registers of G0 to G5, one per SRAM
   logic            address_clk;

@@ -7,7 +7,13 @@ package dpm_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int LANES       = 4;              // multiplier lanes, 4 or 8
+  // Multiplier lanes, 4 or 8: 4 in the released block, 8 in the derivative
+  // dpm8, whose design description defines DPM_LANES.
+`ifdef DPM_LANES
+  localparam int LANES       = `DPM_LANES;
+`else
+  localparam int LANES       = 4;
+`endif
   localparam int SAMPLE_CYC  = 16 / LANES;     // core cycles per sample slot
   localparam int MAX_GATES   = 512;
   localparam int FIR_TAPS    = 17;
