@@ -18,8 +18,28 @@ export HOME := $(abspath build/home)
 $(shell mkdir -p build/home)
 endif
 
-PNR_BUILD ?= build/pnr
-NETLIST   ?= build/synth/dpm.v
+# -----------------------------------------------------------------------------
+# Block
+# -----------------------------------------------------------------------------
+# BLOCK=dpm, the default, builds the released 4-lane block into build/ from
+# design.json. BLOCK=dpm8 builds the 8-lane derivative into build/dpm8 from
+# designs/dpm8.json, whose defines set the lane count. Both share the cell
+# views in build/cells and the constant tables.
+BLOCK ?= dpm
+ifeq ($(BLOCK),dpm)
+BLOCK_BUILD := build
+DESIGN_JSON := design.json
+else ifeq ($(BLOCK),dpm8)
+BLOCK_BUILD := build/dpm8
+DESIGN_JSON := designs/dpm8.json
+else
+$(error BLOCK is dpm or dpm8, not $(BLOCK))
+endif
+RTL_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines') or []))")
+export BLOCK
+
+PNR_BUILD ?= $(BLOCK_BUILD)/pnr
+NETLIST   ?= $(BLOCK_BUILD)/synth/dpm.v
 CELLS     ?= build/cells
 SDC       ?= constraints/dpm_func.sdc
 HASHES     = $(PNR_BUILD)/hash
@@ -52,6 +72,7 @@ export DPM_THREADS
 export DPM_CELLS   = $(abspath $(CELLS))
 export DPM_NETLIST = $(abspath $(NETLIST))
 export DPM_SDC     = $(abspath $(SDC))
+export DPM_BLOCK   = $(BLOCK)
 
 .PHONY: floorplan place cts route eco finish check-floorplan check-floorplan-case picture ci audit-placed audit-all FORCE
 FORCE:
@@ -66,7 +87,7 @@ LAYOUT_VIEWS  = $(addprefix $(CELLS)/,cells.txt sky130_fd_sc_hd.lef sky130_fd_sc
 LAYOUT_INPUTS = flow/settings.tcl $(SDC) $(LAYOUT_VIEWS)
 
 # The floorplan reads no constraints
-FLOORPLAN_INPUTS = flow/settings.tcl $(LAYOUT_VIEWS)
+FLOORPLAN_INPUTS = flow/settings.tcl flow/pins_dpm.tcl $(LAYOUT_VIEWS)
 
 floorplan: $(PNR_BUILD)/2_floorplan.odb
 place:     $(PNR_BUILD)/3_place.odb
@@ -163,13 +184,21 @@ ci:
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-HANDOFF = build/handoff
+HANDOFF = $(BLOCK_BUILD)/handoff
 HANDOFF_NETLISTS = $(NETLIST) $(addprefix $(PNR_BUILD)/,2_floorplan.v 3_place.v 4_cts.v 5_route.v 7_eco.v 6_final.v)
 
 .PHONY: handoff handoff-case pin-table
 
 # Every view comes from the final database. The constraints of each mode are
 # resolved against it, so that they source nothing at the integrating level.
+# dpm8's LEF is held pin for pin to the 4-lane block's, which is built first.
+ifeq ($(BLOCK),dpm8)
+TWIN_LEF = --twin-lef build/pnr/dpm.lef
+handoff: build/pnr/dpm.lef
+build/pnr/dpm.lef:
+	$(MAKE) --no-print-directory BLOCK=dpm build/pnr/6_final.odb
+endif
+
 handoff: $(PNR_BUILD)/6_final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF) $(PNR_BUILD)/logs
@@ -188,9 +217,28 @@ handoff: $(PNR_BUILD)/6_final.gds
 	done
 	cp scripts/cell_list.py $(CELLS)/cells.txt doc/cell_list.rst $(HANDOFF)/
 	python3 scripts/audit_cells.py --cells $(CELLS)/cells.txt $(HANDOFF_NETLISTS) > $(HANDOFF)/cell_audit.txt
-	set -o pipefail; $(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF) | tee $(PNR_BUILD)/logs/check_handoff.log
-	python3 scripts/handoff_manifest.py --views $(HANDOFF) --gds $(PNR_BUILD)/6_final.gds
-	$(MAKE) --no-print-directory handoff-case
+	set -o pipefail; $(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF) $(TWIN_LEF) | tee $(PNR_BUILD)/logs/check_handoff.log
+	python3 scripts/handoff_manifest.py --views $(HANDOFF) --gds $(PNR_BUILD)/6_final.gds \
+	    --report build/signoff/$(BLOCK)/report.json --block $(BLOCK)
+	$(MAKE) --no-print-directory handoff-case handoff-twin-case
+
+# The 4-lane block's signal pins as a list for the floorplan of dpm8, written
+# from the 4-lane floorplan
+.PHONY: pin-placement
+pin-placement:
+	$(MAKE) --no-print-directory BLOCK=dpm build/pnr/2_floorplan.odb
+	python3 scripts/pin_placement.py --def build/pnr/2_floorplan.def --out flow/pins_dpm.tcl
+
+# The twin check must refuse a LEF with one pin moved and one direction changed
+.PHONY: handoff-twin-case
+handoff-twin-case:
+	! $(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF) --lef tests/cases/handoff_bad.lef \
+	    --twin-lef tests/cases/twin_bad.lef > $(PNR_BUILD)/logs/check_twin_case.out
+	grep -q '^FAIL   twin .* st_busy output signal against inout signal$$' $(PNR_BUILD)/logs/check_twin_case.out
+	grep -q "^FAIL   twin .* s_last ('met3', 0.0, 958.99, 0.8, 959.29) against ('met3', 0.0, 959.67, 0.8, 959.97)$$" \
+	    $(PNR_BUILD)/logs/check_twin_case.out
+	test $$(grep -c '^FAIL   twin' $(PNR_BUILD)/logs/check_twin_case.out) -eq 2
+	@echo "check_handoff --twin-lef fails on its bad case as it must"
 
 # Pin map of the integration notes, written from the LEF view
 pin-table:
@@ -241,4 +289,23 @@ own-checks: all
 # Rebuilds every level from the committed files, runs the own checks and then
 # the whole sign-off. Only its last line SIGNOFF PASS signs the block off.
 signoff: own-checks tables
-	signoff run signoff/dpm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# -----------------------------------------------------------------------------
+# The 8-lane derivative
+# -----------------------------------------------------------------------------
+# The same targets with BLOCK=dpm8: make dpm8 builds its layout and GDS,
+# make signoff-dpm8 its own checks and sign-off, make handoff-dpm8 its views.
+.PHONY: dpm8 signoff-dpm8 handoff-dpm8 own-checks-dpm8
+
+dpm8:
+	$(MAKE) --no-print-directory BLOCK=dpm8 all
+
+signoff-dpm8:
+	$(MAKE) --no-print-directory BLOCK=dpm8 signoff
+
+handoff-dpm8:
+	$(MAKE) --no-print-directory BLOCK=dpm8 handoff
+
+own-checks-dpm8:
+	$(MAKE) --no-print-directory BLOCK=dpm8 own-checks

@@ -270,23 +270,56 @@ log_step "blockages"
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
-set west_pins  [get_ports {s_* clk_in rst_in_n}]
-set east_pins  [get_ports {m_*}]
-set south_pins [get_ports {clk_core rst_core_n st_* scan_*}]
+if {[info exists pin_placement]} {
+  # The released block's pins, shape for shape, so that either block fits the
+  # same slot; every port of this netlist must have one.
+  source $pin_placement
+  if {$released_pin_units != $dbu} {
+    error "pin list in $released_pin_units units a micron, database in $dbu"
+  }
+  set tech [[ord::get_db] getTech]
+  foreach entry $released_pins {
+    lassign $entry name layer_name x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "released pin $name is no port of this netlist"
+    }
+    if {[llength [$bterm getBPins]] != 0} {
+      error "released pin $name is listed twice"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "released pin $name is on unknown layer $layer_name"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+  }
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+      error "port [$bterm getName] has no released pin"
+    }
+  }
+  puts "FLOORPLAN released pins  [llength $released_pins] from [file tail $pin_placement]"
+} else {
+  set west_pins  [get_ports {s_* clk_in rst_in_n}]
+  set east_pins  [get_ports {m_*}]
+  set south_pins [get_ports {clk_core rst_core_n st_* scan_*}]
 
-set corridor_y0 [expr {$r1_y + $sram_height}]
-set corridor_y1 $r0_y
-set street_x0   [expr {[lindex $column_x 1] + $sram_width}]
-set street_x1   [lindex $column_x 2]
+  set corridor_y0 [expr {$r1_y + $sram_height}]
+  set corridor_y1 $r0_y
+  set street_x0   [expr {[lindex $column_x 1] + $sram_width}]
+  set street_x1   [lindex $column_x 2]
 
-set_io_pin_constraint -pin_names $west_pins \
-  -region left:[format %.2f [expr {$channel_y0 + $keepout}]]-[format %.2f [expr {$channel_y1 - $keepout}]]
-set_io_pin_constraint -pin_names $east_pins \
-  -region right:[format %.2f [expr {$corridor_y0 + 10.0}]]-[format %.2f [expr {$corridor_y1 - 10.0}]]
-set_io_pin_constraint -pin_names $south_pins \
-  -region bottom:[format %.2f [expr {$street_x0 + 10.0}]]-[format %.2f [expr {$street_x1 - 10.0}]]
+  set_io_pin_constraint -pin_names $west_pins \
+    -region left:[format %.2f [expr {$channel_y0 + $keepout}]]-[format %.2f [expr {$channel_y1 - $keepout}]]
+  set_io_pin_constraint -pin_names $east_pins \
+    -region right:[format %.2f [expr {$corridor_y0 + 10.0}]]-[format %.2f [expr {$corridor_y1 - 10.0}]]
+  set_io_pin_constraint -pin_names $south_pins \
+    -region bottom:[format %.2f [expr {$street_x0 + 10.0}]]-[format %.2f [expr {$street_x1 - 10.0}]]
 
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+  place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+}
 log_step "pins"
 
 # -----------------------------------------------------------------------------

@@ -50,6 +50,23 @@ foreach view [list $tech_lef $cell_lef $sram_lef $sram_lib $corner_lib(slow) $co
 }
 
 # -----------------------------------------------------------------------------
+# Block
+# -----------------------------------------------------------------------------
+# dpm, the released 4-lane block, or dpm8, the 8-lane derivative. dpm8 takes
+# the 4-lane block's pins as its floorplan placed them, from a generated list,
+# so that either block drops into the same slot.
+if {[info exists ::env(DPM_BLOCK)]} {
+  set block_name $::env(DPM_BLOCK)
+} else {
+  set block_name dpm
+}
+if {$block_name eq "dpm8"} {
+  set pin_placement $flow_dir/pins_dpm.tcl
+} elseif {$block_name ne "dpm"} {
+  error "unknown block $block_name"
+}
+
+# -----------------------------------------------------------------------------
 # Cells
 # -----------------------------------------------------------------------------
 set site_name     unithd

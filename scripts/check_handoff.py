@@ -1328,6 +1328,66 @@ def write_pin_table(lef, path):
 
 
 # -----------------------------------------------------------------------------
+# Twin blocks
+# -----------------------------------------------------------------------------
+# The 4-lane block and its 8-lane derivative drop into the same slot, so their
+# LEF views must agree pin for pin: outline, names, directions, uses, and each
+# shape's layer and rectangle, supply pins included.
+def rounded(shape):
+    return (shape[0],) + tuple(round(value, 4) for value in shape[1:])
+
+
+def check_twin(views, twin_path, report):
+    if missing_views(report, "twin", views, ["lef"]):
+        return
+    try:
+        twin = LefView(twin_path)
+    except Exception as error:
+        report.result("twin", False, "%s could not be read: %s" % (twin_path, error))
+        return
+    if twin.problems:
+        report.result("twin", False, "%s: %s" % (twin_path, "; ".join(twin.problems[:5])))
+        return
+    lef = views["lef"]
+    size = (round(lef.width, 4), round(lef.height, 4))
+    twin_size = (round(twin.width, 4), round(twin.height, 4))
+    report.result("twin", size == twin_size, "outline %g by %g um, %s %g by %g um"
+                  % (size + (os.path.basename(twin_path),) + twin_size))
+
+    names, twin_names = set(lef.pins), set(twin.pins)
+    problems = []
+    if names - twin_names:
+        problems.append("only here: %s" % short_list(sorted(names - twin_names)))
+    if twin_names - names:
+        problems.append("only in %s: %s" % (os.path.basename(twin_path), short_list(sorted(twin_names - names))))
+    report.result("twin", not problems, "%d pins here, %d in %s%s" % (
+        len(names), len(twin_names), os.path.basename(twin_path),
+        ": " + "; ".join(problems) if problems else ", the same names"))
+
+    kinds = []
+    moved = []
+    for name in sorted(names & twin_names):
+        pin, other = lef.pins[name], twin.pins[name]
+        if (pin["direction"], pin["use"]) != (other["direction"], other["use"]):
+            kinds.append("%s %s %s against %s %s" % (name, pin["direction"], pin["use"].lower(),
+                                                     other["direction"], other["use"].lower()))
+        shapes = sorted(rounded(shape) for shape in pin["shapes"])
+        twin_shapes = sorted(rounded(shape) for shape in other["shapes"])
+        if shapes != twin_shapes:
+            first = next((a, b) for a, b in zip(shapes + [None] * len(twin_shapes), twin_shapes + [None] * len(shapes))
+                         if a != b)
+            moved.append("%s %s against %s" % (name, first[0], first[1]))
+    common = len(names & twin_names)
+    report.result("twin", not kinds, "directions and uses of %d common pins%s" % (
+        common, ": " + "; ".join(kinds[:6]) + (" and %d more" % (len(kinds) - 6) if len(kinds) > 6 else "")
+        if kinds else " are the same"))
+    shape_count = sum(len(lef.pins[name]["shapes"]) for name in names & twin_names)
+    report.result("twin", not moved, "%d shapes of %d common pins%s" % (
+        shape_count, common, ": " + "; ".join(moved[:6]) + (" and %d more" % (len(moved) - 6) if len(moved) > 6 else "")
+        if moved else " on the same layers at the same places"))
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 def parse_arguments():
@@ -1342,6 +1402,7 @@ def parse_arguments():
     for mode in MODES:
         parser.add_argument("--sdc-" + mode, help="%s constraints in place of the folder's" % mode)
     parser.add_argument("--pin-table", help="write the pin map as a reStructuredText table")
+    parser.add_argument("--twin-lef", help="LEF view of the other block of the slot, held pin for pin to this one")
     return parser.parse_args()
 
 
@@ -1390,6 +1451,12 @@ def main():
             check(views, report)
         except Exception as error:
             report.result("run", False, "a check stopped: %s: %s" % (type(error).__name__, error))
+
+    if options.twin_lef:
+        try:
+            check_twin(views, options.twin_lef, report)
+        except Exception as error:
+            report.result("run", False, "the twin check stopped: %s: %s" % (type(error).__name__, error))
 
     if options.pin_table:
         try:

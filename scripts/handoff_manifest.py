@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--views", default="build/handoff")
     parser.add_argument("--gds", default="build/pnr/6_final.gds", help="the GDS that sign-off reads")
     parser.add_argument("--report", default="build/signoff/dpm/report.json")
+    parser.add_argument("--block", default="dpm", help="dpm, or dpm8 for the 8-lane derivative")
     args = parser.parse_args()
 
     names = sorted(name for name in os.listdir(args.views) if name != "MANIFEST")
@@ -62,7 +63,8 @@ def main():
                 ", not passed: " + ", ".join(missed) if missed else "")
 
     lines = [
-        "# Hand-off views of dpm, written by scripts/handoff_manifest.py",
+        "# Hand-off views of %s%s, written by scripts/handoff_manifest.py"
+        % (args.block, ", the 8-lane derivative; its cell is named dpm" if args.block == "dpm8" else ""),
         "commit   %s (%s)" % (commit, state),
         "signoff  %s" % signoff_line,
         "",
