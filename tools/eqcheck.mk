@@ -4,12 +4,12 @@
 
 # The synthesized netlist by default. A netlist with stitched chains needs
 # EQ_STITCHED=1, so that scan_out is taken off both sides.
-EQ_NETLIST  ?= build/synth/dpm.v
-EQ_STAGES   ?= build/synth/stages
+EQ_NETLIST  ?= $(BLOCK_BUILD)/synth/dpm.v
+EQ_STAGES   ?= $(BLOCK_BUILD)/synth/stages
 EQ_STITCHED ?= 0
 
 # eqcheck refuses paths through a link, and build/ is one
-EQ_DIR = $(shell readlink -f build)/eqcheck
+EQ_DIR = $(shell readlink -f build)$(patsubst build%,%,$(BLOCK_BUILD))/eqcheck
 
 EQ_LIBS := sky130_fd_sc_hd__ss_100C_1v60.lib sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
@@ -30,7 +30,7 @@ eqcheck: $(EQ_NETLIST) $(CELL_VIEWS) $(RTL_FILES)
 
 # Reference from the RTL
 	gatesyn ref --top dpm $(addprefix --lib $(EQ_DIR)/in/,$(EQ_LIBS)) --hierarchical $(EQ_REMOVE) \
-	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	    --findings $(EQ_DIR)/in/findings.txt $(addprefix -D ,$(RTL_DEFINES)) -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	    || { cat $(EQ_DIR)/ref.log; exit 1; }
 
 # Candidate netlist

@@ -2,12 +2,15 @@
 # sim.mk : scan shift and four-state reset simulations
 # =============================================================================
 
-VER_DIR   := build/ver
+VER_DIR   := $(BLOCK_BUILD)/ver
 SIM       ?= poppy
 SIM_SEED  ?= 1
 SIM_LIMIT ?= 900
 KIT_CELLS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 KIT_SRAM   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+# The design description's defines, for runs of the RTL
+SIM_DEFINES = $(addprefix -D ,$(RTL_DEFINES))
 
 # Flops get one time unit of clock-to-output delay and every other cell none,
 # so a clock that passes gates and buffers still arrives before data moves.
@@ -84,7 +87,7 @@ define run_xprop
 	@mkdir -p $(VER_DIR)
 	printf '%s\n' $(XPROP_DESIGN) tb/xprop_tb.sv > $(VER_DIR)/$(1).f
 	@start=$$(date +%s); \
-	timeout $(SIM_LIMIT) $(SIM) sim -f $(VER_DIR)/$(1).f --top xprop_tb --seed $(SIM_SEED) --threads 4 $(XPROP_ARGS) \
+	timeout $(SIM_LIMIT) $(SIM) sim -f $(VER_DIR)/$(1).f $(SIM_DEFINES) --top xprop_tb --seed $(SIM_SEED) --threads 4 $(XPROP_ARGS) \
 	    > $(VER_DIR)/$(1).log 2>&1; status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" | tee $(VER_DIR)/$(1).time; \
 	grep -E '^XPROP' $(VER_DIR)/$(1).log | head -30; \
@@ -120,22 +123,22 @@ xprop-run:
 # -----------------------------------------------------------------------------
 # Testbench on the RTL
 # -----------------------------------------------------------------------------
-# The runs of design.json in four states, with the kit's SRAM model and an
+# The runs of the design description in four states, with the kit's SRAM model and an
 # own model of the clock-gate cell. Sign-off runs the same bench in Verilator.
-BENCH_DIR    := build/bench-rtl
+BENCH_DIR    := $(BLOCK_BUILD)/bench-rtl
 BENCH_MODELS  = $(KIT_SRAM) tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 BENCH_PERIOD ?= 12.8
 
 .PHONY: bench
 bench:
 	@mkdir -p $(BENCH_DIR)
-	@python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files']))" > $(BENCH_DIR)/files.f
+	@python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['files']))" > $(BENCH_DIR)/files.f
 	@printf '%s\n' $(BENCH_MODELS) >> $(BENCH_DIR)/files.f
-	@python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['bench']['files']))" >> $(BENCH_DIR)/files.f
-	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(BENCH_DIR)/runs.txt
+	@python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['bench']['files']))" >> $(BENCH_DIR)/files.f
+	@python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))" > $(BENCH_DIR)/runs.txt
 	@status=0; while read -r args; do \
 	  name=$$(echo "$$args" | tr -c 'a-zA-Z0-9\n' '_'); \
-	  timeout $(SIM_LIMIT) $(SIM) sim -f $(BENCH_DIR)/files.f --timescale 1ns/1ps --top dpm_tb --seed $(SIM_SEED) \
+	  timeout $(SIM_LIMIT) $(SIM) sim -f $(BENCH_DIR)/files.f $(SIM_DEFINES) --timescale 1ns/1ps --top dpm_tb --seed $(SIM_SEED) \
 	    --threads 4 $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; run=$$?; \
 	  if [ $$run -eq 0 ] && grep -q '^BENCH PASS$$' $(BENCH_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
 	    echo "PASS  $$args"; \
@@ -151,13 +154,52 @@ bench-case:
 	@mkdir -p $(BENCH_CASE_DIR)
 	sed "s/(in_data\[9:0\] > 10'd512)/(in_data[9:0] > 10'd511)/" rtl/dpm_sequencer.sv > $(BENCH_CASE_DIR)/dpm_sequencer.sv
 	test $$(diff rtl/dpm_sequencer.sv $(BENCH_CASE_DIR)/dpm_sequencer.sv | grep -c '^>') -eq 1
-	@python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files']))" \
+	@python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['files']))" \
 	  | sed 's|^rtl/dpm_sequencer.sv$$|$(BENCH_CASE_DIR)/dpm_sequencer.sv|' > $(BENCH_CASE_DIR)/files.f
 	@printf '%s\n' $(BENCH_MODELS) >> $(BENCH_CASE_DIR)/files.f
-	@python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['bench']['files']))" >> $(BENCH_CASE_DIR)/files.f
+	@python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['bench']['files']))" >> $(BENCH_CASE_DIR)/files.f
 	grep -q '^$(BENCH_CASE_DIR)/dpm_sequencer.sv$$' $(BENCH_CASE_DIR)/files.f
-	! timeout $(SIM_LIMIT) $(SIM) sim -f $(BENCH_CASE_DIR)/files.f --timescale 1ns/1ps --top dpm_tb --seed $(SIM_SEED) \
+	! timeout $(SIM_LIMIT) $(SIM) sim -f $(BENCH_CASE_DIR)/files.f $(SIM_DEFINES) --timescale 1ns/1ps --top dpm_tb --seed $(SIM_SEED) \
 	    --threads 4 +test=gates +period_ns=$(BENCH_PERIOD) > $(BENCH_CASE_DIR)/gates.log 2>&1
 	grep -q 'BENCH FAIL' $(BENCH_CASE_DIR)/gates.log
 	! grep -q '^BENCH PASS$$' $(BENCH_CASE_DIR)/gates.log
 	@echo "bench-case: the sequencer that rejects 512 gates fails as it must"
+
+# A copy of the lag array resets write_waiting high, so the assertion that it
+# stays low must fail as soon as the reset is released.
+ASSERT_CASE_DIR := $(BENCH_DIR)/assert_case
+
+.PHONY: assert-case
+assert-case:
+	@mkdir -p $(ASSERT_CASE_DIR)
+	sed "s/^      write_waiting <= 1'b0;$$/      write_waiting <= 1'b1;/" rtl/dpm_lag_array.sv > $(ASSERT_CASE_DIR)/dpm_lag_array.sv
+	test $$(diff rtl/dpm_lag_array.sv $(ASSERT_CASE_DIR)/dpm_lag_array.sv | grep -c '^>') -eq 1
+	@python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['files']))" \
+	  | sed 's|^rtl/dpm_lag_array.sv$$|$(ASSERT_CASE_DIR)/dpm_lag_array.sv|' > $(ASSERT_CASE_DIR)/files.f
+	@printf '%s\n' $(BENCH_MODELS) >> $(ASSERT_CASE_DIR)/files.f
+	@python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['bench']['files']))" >> $(ASSERT_CASE_DIR)/files.f
+	grep -q '^$(ASSERT_CASE_DIR)/dpm_lag_array.sv$$' $(ASSERT_CASE_DIR)/files.f
+	! timeout $(SIM_LIMIT) $(SIM) sim -f $(ASSERT_CASE_DIR)/files.f $(SIM_DEFINES) --timescale 1ns/1ps --top dpm_tb --seed $(SIM_SEED) \
+	    --threads 4 +test=gates +period_ns=$(BENCH_PERIOD) > $(ASSERT_CASE_DIR)/gates.log 2>&1
+	grep -q 'lag array: a gate bank write waited for a read' $(ASSERT_CASE_DIR)/gates.log
+	@echo "assert-case: the lag array whose write waits after reset fails as it must"
+
+# -----------------------------------------------------------------------------
+# Throughput
+# -----------------------------------------------------------------------------
+# The workload run with tests/throughput_monitor.sv as a second top: where the
+# sample stream waits, and how long each KDP tracker run takes against the
+# dwell. Its THROUGHPUT lines go to THROUGHPUT_DIR/workload.txt.
+THROUGHPUT_DIR := $(BLOCK_BUILD)/throughput
+
+.PHONY: throughput
+throughput: bench
+	@mkdir -p $(THROUGHPUT_DIR)
+	cp $(BENCH_DIR)/files.f $(THROUGHPUT_DIR)/files.f
+	echo tests/throughput_monitor.sv >> $(THROUGHPUT_DIR)/files.f
+	timeout $(SIM_LIMIT) $(SIM) sim -f $(THROUGHPUT_DIR)/files.f $(SIM_DEFINES) --timescale 1ns/1ps \
+	    --top dpm_tb --top dpm_throughput --seed $(SIM_SEED) --threads 4 +test=workload +period_ns=$(BENCH_PERIOD) \
+	    > $(THROUGHPUT_DIR)/workload.log 2>&1
+	grep -q '^BENCH PASS$$' $(THROUGHPUT_DIR)/workload.log
+	grep -E '^(THROUGHPUT|dwell|FIGURE)' $(THROUGHPUT_DIR)/workload.log | tee $(THROUGHPUT_DIR)/workload.txt
+	test $$(grep -c '^THROUGHPUT' $(THROUGHPUT_DIR)/workload.txt) -ge 5

@@ -3,10 +3,10 @@
 # =============================================================================
 
 PDK_ROOT  ?= /opt/pdk
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 CELLS_DIR := build/cells
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BLOCK_BUILD)/synth
 
 CELL_VIEWS := $(CELLS_DIR)/cells.txt \
               $(CELLS_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -41,10 +41,12 @@ synth: $(SYNTH_DIR)/dpm.v
 
 # Synthesis runs again when the content of a source, the constraints or a
 # cell view changes, never for a newer date alone.
-$(SYNTH_DIR)/dpm.v: $(call build_stamps,tools/synth.tcl constraints/dpm_func.sdc $(RTL_FILES) $(CELL_VIEWS))
+# The design description's defines (the lane count of dpm8) reach read_slang
+# through DPM_RTL_DEFINES.
+$(SYNTH_DIR)/dpm.v: $(call build_stamps,tools/synth.tcl constraints/dpm_func.sdc $(DESIGN_JSON) $(RTL_FILES) $(CELL_VIEWS))
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	DPM_RTL_DEFINES="$(RTL_DEFINES)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	grep -E 'ERROR|WARNING|FLOW-040|FLOW-046|PROOF-001|SDC-' $(SYNTH_DIR)/synth.log > $(SYNTH_DIR)/excerpt.txt || true
 	head -8 $(SYNTH_DIR)/results.rpt >> $(SYNTH_DIR)/excerpt.txt

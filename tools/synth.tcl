@@ -23,7 +23,14 @@ read_lef build/cells/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 # -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
-read_slang -top dpm {*}$rtl_files
+# Defines of the design description, such as DPM_LANES=8 for dpm8
+set defines {}
+if {[info exists ::env(DPM_RTL_DEFINES)]} {
+  foreach define $::env(DPM_RTL_DEFINES) {
+    lappend defines -D $define
+  }
+}
+read_slang -top dpm {*}$defines {*}$rtl_files
 
 set_thread_count 4
 
