@@ -132,6 +132,11 @@ check-floorplan-case:
 picture: $(PNR_BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
+# Routing congestion of the placed layout, from the open viewer's own router
+.PHONY: congestion-map
+congestion-map: $(PNR_BUILD)/3_place.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/congestion_map.tcl
+
 # -----------------------------------------------------------------------------
 # GDS and layout checks
 # -----------------------------------------------------------------------------
@@ -232,6 +237,7 @@ pin-placement:
 # The twin check must refuse a LEF with one pin moved and one direction changed
 .PHONY: handoff-twin-case
 handoff-twin-case:
+	@mkdir -p $(PNR_BUILD)/logs
 	! $(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF) --lef tests/cases/handoff_bad.lef \
 	    --twin-lef tests/cases/twin_bad.lef > $(PNR_BUILD)/logs/check_twin_case.out
 	grep -q '^FAIL   twin .* st_busy output signal against inout signal$$' $(PNR_BUILD)/logs/check_twin_case.out
@@ -290,6 +296,24 @@ own-checks: all
 # the whole sign-off. Only its last line SIGNOFF PASS signs the block off.
 signoff: own-checks tables
 	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Power and static drop over the sustained part of the workload run, from the
+# variant signoff/BLOCK_sustained.toml, whose window must be the one that the
+# throughput run prints. Its verdict is PARTIAL by design: power and ir alone.
+.PHONY: power-sustained
+power-sustained: all throughput
+	python3 scripts/check_window.py --config signoff/$(BLOCK)_sustained.toml \
+	    --throughput $(BLOCK_BUILD)/throughput/workload.txt
+	signoff run signoff/$(BLOCK)_sustained.toml --only power,ir --out build/signoff-sustained/$(BLOCK) -j 8
+
+# The window check must refuse a window that is not the bench's
+.PHONY: check-window-case
+check-window-case:
+	! python3 scripts/check_window.py --config signoff/dpm_sustained.toml --throughput tests/cases/window_bad.txt \
+	    > build/check_window_case.out 2>&1
+	grep -q 'FAIL, signoff/dpm_sustained.toml window 761.6 to 840019.2 ns, the bench.s 761.6 to 420691.2 ns' \
+	    build/check_window_case.out
+	@echo "check_window fails on its bad case as it must"
 
 # -----------------------------------------------------------------------------
 # The 8-lane derivative

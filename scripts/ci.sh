@@ -56,6 +56,20 @@ step xprop_case     make xprop-case
 # Constraints and taps on the placed design
 step signoff_early  signoff run signoff/dpm.toml --early build/pnr/3_place.def --out build/signoff-ci/early -j 8
 
+# The lag array assertion, the power window and the twin LEF check, each on its bad case
+step assert_case       make assert-case
+step window_case       make check-window-case
+step twin_case         make handoff-twin-case
+
+# The 8-lane derivative dpm8: lock, design and bench, its layout through
+# placement with the floorplan and scan checks, and its early run
+step dpm8_function      signoff run signoff/dpm8.toml --only lock,design,bench --out build/signoff-ci/dpm8-function -j 8
+step dpm8_bench         make bench BLOCK=dpm8
+step dpm8_place         make place BLOCK=dpm8
+step dpm8_floorplan     make check-floorplan BLOCK=dpm8
+step dpm8_scan_sim      make scan-sim BLOCK=dpm8 SCAN_STAGES=3_place
+step dpm8_signoff_early signoff run signoff/dpm8.toml --early build/dpm8/pnr/3_place.def --out build/signoff-ci/dpm8-early -j 8
+
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"

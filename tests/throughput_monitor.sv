@@ -28,14 +28,19 @@ module dpm_throughput;
   longint kdp_longest    = 0;
   longint first_data     = -1;
   longint last_data      = 0;
+  realtime first_data_ns = 0;
+  realtime last_data_ns  = 0;
 
   always @(posedge dpm_tb.dut.clk_core) begin
     if (dpm_tb.dut.u_seq.rst_q === 1'b0) begin
       core_cycles++;
       if (dpm_tb.dut.u_seq.in_valid && dpm_tb.dut.u_seq.data_accept) begin
-        if (first_data < 0)
-          first_data = core_cycles;
-        last_data = core_cycles;
+        if (first_data < 0) begin
+          first_data    = core_cycles;
+          first_data_ns = $realtime;
+        end
+        last_data    = core_cycles;
+        last_data_ns = $realtime;
       end
       if (dpm_tb.dut.u_seq.in_valid && !dpm_tb.dut.u_seq.in_ready) begin
         if (!dpm_tb.dut.u_seq.adv)
@@ -72,6 +77,8 @@ module dpm_throughput;
   final begin
     $display("THROUGHPUT lanes %0d, %0d core cycles a sample", dpm_pkg::LANES, dpm_pkg::SAMPLE_CYC);
     $display("THROUGHPUT core cycles after reset %0d, data words taken from cycle %0d to %0d", core_cycles, first_data, last_data);
+    $display("THROUGHPUT sustained window %0.1f ns to %0.1f ns, run ends at %0.1f ns, tail %0.1f%% of the cycles",
+             first_data_ns, last_data_ns, $realtime, 100.0 * (core_cycles - last_data) / core_cycles);
     $display("THROUGHPUT data word held back: output %0d, slot %0d, kdp %0d, other %0d cycles",
              held_output, held_slot, held_kdp, held_other);
     $display("THROUGHPUT kdp tracker busy %0d cycles in %0d runs, longest run %0d cycles", kdp_busy, kdp_runs, kdp_longest);
