@@ -169,6 +169,14 @@ check-layout-cases:
 	  else echo "$$check did not fail by its verdict on $$input"; status=1; fi; \
 	done; exit $$status
 
+# Worst setup paths into the lag array at ss, from the final database
+.PHONY: lag-paths
+lag-paths: $(PNR_BUILD)/6_final.odb
+	@mkdir -p $(PNR_BUILD)/logs
+	$(PNR) $(PNR_FLAGS) scripts/lag_paths.tcl > $(PNR_BUILD)/logs/lag_paths.log 2>&1 \
+	    || { tail -n 20 $(PNR_BUILD)/logs/lag_paths.log; exit 1; }
+	grep -E '^PATH' $(PNR_BUILD)/logs/lag_paths.log
+
 # -----------------------------------------------------------------------------
 # Cell audit of the layout netlists
 # -----------------------------------------------------------------------------

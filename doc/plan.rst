@@ -579,3 +579,70 @@ cell meets. The constraints set a 1.5 ns limit on those pins instead, and the
 flow reads a run-time copy of the SRAM Liberty without the 0.04 ns figure.
 The SRAM views exist only at the typical corner, so SRAM timing at ss and ff
 takes a 10% derate and is an estimate.
+
+8.1 The 8-lane derivative
+-------------------------
+
+The 8-lane block ``dpm8`` (LANES = 8, set by the define ``DPM_LANES`` of its
+design description) keeps the 4-lane block's die, core, rows, SRAM positions
+and orientations, placement rings, street blockages, taps and power grid: its
+floorplan runs the same script on its own netlist, and the frozen outline
+sets every macro position. Only the pins are not derived again. The 4-lane
+floorplan places them for wire length from its own netlist, so the 8-lane one
+would place them elsewhere; instead ``flow/pins_dpm.tcl``, written by
+``scripts/pin_placement.py`` from the 4-lane floorplan (``make
+pin-placement``), gives each of the 221 signal pins its layer and rectangle,
+and the floorplan stops on a port without one. The hand-off check holds the
+two blocks' LEF views to each other pin for pin.
+
+The extra logic is the second group of four lane multipliers with its term
+adders in the lag array, and the range stage's FIR, which at two cycles a
+sample needs nine multipliers where the 4-lane block folds it onto five. The
+table below gives where each unit lies in the two placed layouts
+(``scripts/unit_placement.py`` on each ``3_place.def`` of the layouts built
+at commit ``40c170f``, the 5th to 95th percentile of cell origins in um; the
+registers of the lanes and of the term adders are listed apart, since the
+units keep only their registers' names).
+
+==================  =======  ============  ============  =======  ============  ============
+Unit                Cells 4  x, 4 lanes    y, 4 lanes    Cells 8  x, 8 lanes    y, 8 lanes
+==================  =======  ============  ============  =======  ============  ============
+input FIFO          2,023    1409 to 1669  753 to 1017   2,033    1179 to 1442  800 to 1044
+sequencer           3,296    1704 to 2199  781 to 1191   3,355    1508 to 2306  870 to 1227
+lag array           7,725    1123 to 1909  479 to 1681   10,875   1287 to 1705  492 to 1635
+lane registers      259      1636 to 1907  468 to 688    515      1386 to 1690  500 to 906
+term registers      208      1133 to 1827  718 to 1651   206      1336 to 1493  609 to 1439
+moment unit         14,278   1621 to 2287  1219 to 1569  14,398   1533 to 2279  1251 to 1599
+range stage         7,199    1968 to 2438  579 to 919    10,601   1810 to 2318  656 to 1096
+KDP estimator       3,124    1878 to 2721  947 to 1221   3,146    1749 to 2732  903 to 1248
+output FIFO         2,143    2438 to 2896  1044 to 1268  2,124    2432 to 2934  1050 to 1303
+==================  =======  ============  ============  =======  ============  ============
+
+The global placer sets the extra lanes, again with no region or fence, in the
+south half of the channel at 1386 to 1690 um, across the middle street
+between the G1 and G2 columns (1411 to 1511 um), where the lag array's
+port-0 wires to both bank rows meet. The lag array packs into a narrower band
+(418 um wide against 786 um), and the input FIFO moves 230 um further west,
+towards its pins. The range stage grows by 3,400 cells and reaches 180 um
+further north and 160 um further west, between the lag array and R1. Placed utilization of the
+core (cells, taps and macros) is 49.1% against 48.2%, and the cells without
+the macros fill 14.3% of the free core against 12.5%.
+
+.. image:: images/dpm_congestion.png
+   :width: 49%
+.. image:: images/dpm8_congestion.png
+   :width: 49%
+
+The maps above (``make congestion-map``; 4 lanes left, 8 lanes right) colour
+each gcell of the placed layout by the share of its met1 to met4 tracks that
+the open layout viewer's global router uses, from blue (free) to red (full);
+the SRAMs show full. That router is not the flow's, so the maps show where the
+demand lies, and the flow's global route gives the figures. At 8 lanes the
+demand is higher in the narrower lag array, and a red column runs north to
+south in the middle street, where its tracks are nearly full. The
+flow's global route of the 8-lane layout left 17 gcell edges one track over
+capacity before repair and 14 after it (4 lanes: 8 and 4), with the tightest
+window at 109% of what detailed routing can fill and no part of the die above
+100%; detailed routing ended with no violation in either block. So the same
+outline holds the 8-lane logic without a region or a change of the
+placement density.

@@ -64,7 +64,7 @@ def main():
 
     lines = [
         "# Hand-off views of %s%s, written by scripts/handoff_manifest.py"
-        % (args.block, ", the 8-lane derivative; its cell is named dpm" if args.block == "dpm8" else ""),
+        % (args.block, " (the 8-lane derivative, cell name dpm)" if args.block == "dpm8" else ""),
         "commit   %s (%s)" % (commit, state),
         "signoff  %s" % signoff_line,
         "",
