@@ -23,6 +23,9 @@ r06    0dad512  4      sign-off   +0.347      0.000     +0.111     0    2 tracks
 r07    2d7fa34  4      sign-off   +0.347      0.000     +0.111     0    2 tracks   44,550  490,947
 r08    a13e81c  4      sign-off   +0.788      0.000     +0.114     0    4 tracks   44,376  492,291
 r09    0d3bae5  4      sign-off   +0.788      0.000     +0.114     0    4 tracks   44,376  492,291
+r10    c1a47c7  8      flow       +0.712      0.000     +0.120     0    14 tracks  51,482  569,198
+r11    039f47d  4      sign-off   +0.788      0.000     +0.114     0    4 tracks   44,376  492,291
+r11    039f47d  8      sign-off   +0.882      0.000     +0.110     0    14 tracks  51,482  569,198
 =====  =======  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
 
 Area is given where the run recorded it; the records of r01, r02 and r04 do
@@ -61,3 +64,21 @@ mutants row of ``signoff/pending`` open, and the release run on the same
 build gave SIGNOFF FAIL on that row alone. Its record,
 ``r09_closure_signoff.rst``, gives every stage's figures, the release run and
 the answers to the findings read in runs r05 to r07.
+
+Run r10 laid out the 8-lane block ``dpm8`` for the first time, in the
+4-lane outline with the 4-lane pins, and ran its sign-off, which passed
+every check that finished, mutants (27 of 30) and LVS among them, until the
+machine's memory ran out during its DRC. Its setup and hold figures above
+are the flow's, since the sign-off did not finish. The same run measured
+both blocks' power over the sustained part of the workload run and checked
+that the 4-lane rebuild is unchanged. Its record is
+``r10_dpm8_first_signoff.rst``.
+
+Run r11 is the sign-off of release 1.1 (commit ``039f47d``): ``make
+signoff`` and ``make signoff-dpm8`` from two fresh clones with empty build
+folders and no ``HOME``, side by side. The 4-lane block gave SIGNOFF OPEN
+with 30 checks passed, its record check against run r09's figures among
+them, and only the mutants row open; every figure equalled run r09's. The
+8-lane block gave SIGNOFF PASS with 30 checks passed, and wrote its first
+record. Its record is ``r11_release_1_1.rst``.
+
