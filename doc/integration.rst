@@ -16,7 +16,9 @@ and ECO). It runs on two asynchronous clocks, ``clk_in`` for the input stream
 and ``clk_core`` for the rest, and has one scan shift mode with 8 chains. The
 port behaviour is given in the interface document (Kiltimagh-DPM Interface,
 sections 2 to 8). Every figure below comes from run r09, the closure sign-off
-run recorded in ``runs/``, unless another run is named.
+run recorded in ``runs/``, unless another run is named. The 8-lane
+derivative ``dpm8``, a drop-in replacement in the same outline, is covered in
+section 12.
 
 2 Outline and Pins
 ==================
@@ -237,13 +239,19 @@ Item                        Value                 Note
 static drop, VDD            0.42% (7.56 mV)       limit 2% (36 mV), from the feed points
 static drop, VSS            0.43% (7.81 mV)       limit 2% (36 mV), from the feed points
 power, workload run         124.3 mW              of which 103.4 mW in the ten SRAMs
-supply current              69 mA at 1.80 V       power divided by the supply voltage
+power, sustained part       125.1 mW              dwells back to back (run r10)
+supply current              69.5 mA at 1.80 V     sustained power divided by the supply
 ==========================  ====================  ======================================
 
 The power was computed at the typical corner with the activity of the
-bench's workload run. The SRAMs' 103.4 mW holds their Liberty power and the
-6 mW taken on top for each macro, and is an estimate, because the SRAM's
-Liberty view exists only at the typical corner.
+bench's workload run. That run ends with the last ray's six KDP passes while
+the gate bank idles, 8.7% of its cycles at 4 lanes, so its whole-run average
+reads low. The sustained part, from the first data word that the sequencer
+takes to the last (761.6 to 840,019.2 ns of the run), is the figure to plan
+the supply for; its static drop was 0.42% (7.59 mV) on VDD and 0.43% (7.83
+mV) on VSS (run r10, ``make power-sustained``). The SRAMs' 103.4 mW holds
+their Liberty power and the 6 mW taken on top for each macro, and is an
+estimate, because the SRAM's Liberty view exists only at the typical corner.
 
 8 SRAM Views
 ============
@@ -314,3 +322,58 @@ density rules, so metal density was not checked. The chip must add metal
 fill over and around the block, check density on the whole die, and run DRC
 again with the fill in place. The SRAMs' insides were not checked by the
 block's DRC or LVS (section 8).
+
+12 The 8-lane Derivative
+========================
+
+``dpm8`` is the 8-lane grade of the block, built from the same RTL with
+``DPM_LANES=8`` (``make dpm8``, ``make signoff-dpm8``, ``make handoff-dpm8``;
+results in ``build/dpm8``). It is a drop-in replacement for ``dpm``: its cell
+is also named ``dpm``, and it has the same outline, the same pins at the same
+places on the same layers, the same SRAM positions and orientations, the
+same power grid and supply pins, and the same ports, clocks, modes, port
+budgets and constraint files. ``make handoff-dpm8`` holds its LEF view to the
+4-lane block's pin for pin (outline, names, directions, uses, layers and
+rectangles of all 223 pins) and fails on a moved pin and a changed
+direction in ``tests/cases/twin_bad.lef``. Sections 2, 4, 5, 8, 10 and 11
+hold for it as written. What differs is given in the table below, with the
+run that gave each figure.
+
+====================================  ============================  ============================  ======
+Item                                  dpm (4 lanes)                 dpm8 (8 lanes)                Run
+====================================  ============================  ============================  ======
+cycles per sample slot                4                             2                             .
+dwell, 512 gates x 8 pulses           16,396 cycles (210 us)        8,206 cycles (105 us)         r11
+KDP tracker run per ray               6,167 cycles                  6,167 cycles                  r10
+placed cells (final)                  41,384 (44,376)               48,111 (51,482)               r11
+power, workload run                   124.3 mW                      133.4 mW                      r11
+power, sustained part                 125.1 mW                      136.7 mW                      r10
+supply current, sustained             69.5 mA at 1.80 V             75.9 mA at 1.80 V             r10
+static drop, sustained, VDD / VSS     0.42% / 0.43%                 0.43% / 0.45%                 r10
+clk_core insertion, ss                3.220 to 3.933 ns             3.409 to 4.148 ns             r10
+clk_core insertion, tt                1.777 to 2.171 ns             1.878 to 2.283 ns             r10
+clk_core insertion, ff                1.179 to 1.437 ns             1.252 to 1.514 ns             r10
+clk_in insertion, ss / tt / ff        1.963-2.261 / 1.088-1.243 /   2.013-2.355 / 1.114-1.301 /   r10
+                                      0.723-0.830 ns                0.745-0.869 ns
+clk_core latency, ss / tt / ff        3.573 / 1.967 / 1.305 ns      3.821 / 2.100 / 1.395 ns      r10
+clk_in latency, ss / tt / ff          2.122 / 1.168 / 0.778 ns      2.191 / 1.200 / 0.799 ns      r10
+scan chains                           8 x 1,101 flops (8,808)       8 x 1,149 or 1,150 (9,195)    r10
+====================================  ============================  ============================  ======
+
+The 4-lane figures of the KDP tracker, power on the sustained part, drop on
+the sustained part and scan chains come from run r10 too, on a layout equal
+to run r09's; its other figures are run r09's (sections 3, 6 and 7). The
+latency is that of the reference register of each block's hand-off SDC
+(section 3.3): ``u_mom/info_3[10]$_DFF_P_/CLK`` for clk_core and
+``u_fifo/g_entry[11].word[8]$_DFF_P_/CLK`` for clk_in in ``dpm8``. A chip
+that takes either block must therefore derive its stream-port budgets from
+the latency of the block it holds, and supply the higher current of
+``dpm8`` where it may hold either. In ``dpm8`` chain 0 also starts on the
+clk_in registers and changes domain once, to clk_core.
+
+At 8 lanes the KDP tracker's six passes of a ray take 6,167 cycles, against
+the 8,206 of a dwell, so they keep pace: in the workload run no data word
+waited for the tracker, and every cycle in which the sequencer held a word
+back was one of the sample slot's pace (``make throughput BLOCK=dpm8``). The
+sustained part of the workload run at 8 lanes is 761.6 to 420,691.2 ns, 84.1%
+of its cycles.

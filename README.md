@@ -1,4 +1,4 @@
-# Kiltimagh-DPM moment processor (dpm)
+# Kiltimagh-DPM moment processor (dpm, dpm8)
 
 The dual-polarization moment processor of a weather-radar signal processor,
 as one hardened sky130 block. It takes one dwell at a time from the
@@ -10,80 +10,111 @@ passes per ray, and returns the results on a 128-bit stream (`clk_core`,
 78.125 MHz). It uses sky130_fd_sc_hd on a restricted cell list and ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
+Two grades are built from the same RTL and the same constraints:
+
+- `dpm`, 4 multiplier lanes (4 cycles a sample), the block of release 1.0;
+- `dpm8`, 8 lanes (2 cycles a sample) at twice the dwell rate, a drop-in
+  replacement in the same outline, with the same pins at the same places,
+  the same SRAM positions, power grid, ports, clocks, modes and timing
+  targets (`designs/dpm8.json` defines `DPM_LANES=8`).
+
 ![Routed layout](doc/images/dpm_layout.png)
 
-The routed layout of run r09 (north and south rows: gate bank G0 to G7; east:
-ray SRAMs R0 and R1; signal wires on met2 to met4 shown).
+The routed layout of the 4-lane block, run r09 (north and south rows: gate
+bank G0 to G7; east: ray SRAMs R0 and R1; signal wires on met2 to met4
+shown). The congestion maps of both placed blocks are in the plan's
+floorplan section (`doc/plan.rst`, section 8.1).
 
 ## Targets
 
-The figures below come from run r09, `make signoff` from a clean checkout of
-commit `0d3bae5` with an empty build folder and no `HOME`. Figures that rest on the
-typical-only SRAM view are estimates.
+The figures below come from run r11, `make signoff` and `make signoff-dpm8`
+from two clean checkouts of commit `039f47d` with empty build folders and no
+`HOME`, and for `dpm` equally from run r09 (commit `0d3bae5`), whose layout
+r11 rebuilt unchanged. Figures that rest on the typical-only SRAM view are
+estimates.
 
-| Target | Specification | Measured (r09) | State |
-|---|---|---|---|
-| clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | 12.8 ns | +0.788 ns | met |
-| Hold at ff_n40C_1v95 | met | +0.114 ns (both modes) | met |
-| clk_in | 16.0 ns, asynchronous | crossings listed and bounded, +3.29 ns on the input ports | met |
-| Modes | func, shift at 25 MHz | both timed at three corners, shift setup +5.16 ns | met |
-| Scan | 8 balanced chains, clock gating | 8 x 1,101 flops, one domain change; scan shift simulation passes | met |
-| Input / output delay | 7.2 ns on clk_in / 5.1 ns on clk_core | from the mean clock arrival | met |
-| Outline | 1.5:1 at 48% starting utilization | 3260.02 x 2173.28 um (1.500:1), 47.8% | met |
-| Die area | at most 7.085 mm2 (frozen outline) | 7.085 mm2 | met |
-| Pin edges | s_* west, m_* east, test and status south | floorplan check passes | met |
-| Layers | signals met1-met4, power met4-met5 | routing check passes | met |
-| Static IR drop | within 2% per rail, SRAM at 6 mW | 0.42% on VDD (7.56 mV), 0.43% on VSS (7.81 mV), estimate | met |
-| Hold buffers | under 8% of cell area | 1.24% | met |
-| Cell list | no instance outside the list | audit passes on every netlist | met |
-| Size | about 40,000 placed cells | 41,384 after placement, 44,376 final | met |
-| Throughput, 512 gates x 8 pulses | at most 16,500 cycles at 4 lanes | 16,396 | met |
+| Target | Specification | dpm, 4 lanes (r11) | dpm8, 8 lanes (r11) | State |
+|---|---|---|---|---|
+| clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | 12.8 ns | +0.788 ns | +0.882 ns | met, both |
+| Hold at ff_n40C_1v95 | met | +0.114 ns (both modes) | +0.110 ns (both modes) | met, both |
+| clk_in | 16.0 ns, asynchronous | crossings listed and bounded | crossings listed and bounded | met, both |
+| Modes | func, shift at 25 MHz | both timed at three corners | both timed at three corners | met, both |
+| Scan | 8 balanced chains, clock gating | 8 x 1,101 flops | 8 x 1,149 or 1,150 flops | met, both |
+| Input / output delay | 7.2 ns on clk_in / 5.1 ns on clk_core | from the mean clock arrival | from the mean clock arrival | met, both |
+| Outline | 1.5:1, frozen at RTL freeze | 3260.02 x 2173.28 um (1.500:1) | the same outline | met, both |
+| Die area | at most 7.085 mm2 | 7.085 mm2 | 7.085 mm2 | met, both |
+| Pins and SRAM positions | those of the 4-lane block | planned edges, floorplan check | LEF equal pin for pin, floorplan check | met, both |
+| Layers | signals met1-met4, power met4-met5 | routing check passes | routing check passes | met, both |
+| Static IR drop | within 2% per rail, SRAM at 6 mW | 0.42% VDD, 0.43% VSS | 0.43% VDD, 0.44% VSS | met, both |
+| Hold buffers | under 8% of cell area | 1.24% | 1.39% | met, both |
+| Cell list | no instance outside the list | audit passes on every netlist | audit passes on every netlist | met, both |
+| Size | about 40,000 placed cells | 41,384 placed, 44,376 final | 48,111 placed, 51,482 final | dpm met; dpm8 about 20% over 40,000, as planned for 8 lanes (estimate about 48,000) |
+| Throughput, 512 gates x 8 pulses | at most 16,500 cycles at 4 lanes, 8,300 at 8 | 16,396 | 8,206 | met, both |
+| Power, workload run (typical) | . | 124.3 mW | 133.4 mW | estimate |
+| Power, sustained part (typical) | . | 125.1 mW, 69.5 mA (r10) | 136.7 mW, 75.9 mA (r10) | estimate |
+
+## Release 1.1
+
+Release 1.1 is commit `039f47d`, with both blocks. Its sign-off is run r11
+(`runs/r11_release_1_1.rst`). The commits after it change only documents and
+run records (`runs/signoff.csv`, to which run r11 added the figures of
+`dpm8`), none of which the build reads. A tag `v1.1` marks the commit where
+tags are kept; the commit named here is the release.
+
+**`dpm8` is signed off: SIGNOFF PASS**, 30 checks passed (frozen, levels,
+faults and record had nothing to judge, since the run wrote the block's first
+record). **`dpm` is not signed off: SIGNOFF OPEN**, 30 checks passed with
+the record check against run r09's figures among them (16 of 16), and only
+the mutants row of `signoff/pending` open. DRC, LVS, antenna, slack in both
+modes at three corners, clocks, IR drop, gate-level simulation of both
+netlists, equivalence, coverage and the goals passed for both blocks. The
+last lines of the two reports:
+
+```
+SIGNOFF OPEN dpm (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
+SIGNOFF PASS dpm8: 30 passed; not applicable: frozen, levels, faults, record
+```
+
+To build each block from a clean checkout: `make signoff` (4 lanes) and
+`make signoff-dpm8` (8 lanes), about 67 minutes each when run side by side
+(run r11), and `make handoff` and `make handoff-dpm8` for the views.
+
+Open in release 1.1:
+
+- `dpm`, mutants: 25 of 30 caught against a bar of 26 (the control-logic
+  draw passes). The survivors 13, 16, 26, 30 and 31 change no port output by
+  reading of the RTL, as `signoff/pending` says for each. 13, 26 and 31
+  survive the 8-lane draw too (there 14, 26 and 31), where 27 of 30 are
+  caught and the bar is met. The locked testbench may not change in this
+  release, so no better test was added.
+- `dpm8`, size: 48,111 placed cells, about 20% over the requirements'
+  40,000. That is the 8-lane estimate of about 48,000 for which the 8-lane
+  limits set a ceiling of 96,000, and the reason that release 1.0 has 4
+  lanes; it is not a met target of the 40,000-cell plan.
+- Weakness, both blocks: sign-off's RTL comparison leaves some compare
+  points to 20,000 random cycles rather than a proof. The count follows the
+  proof's time limit and the machine's load: over runs r07, r09 and r11 it
+  was 361 to 571 of 27,147 for `dpm` (a rebuild of release 1.0 from a fresh
+  clone gave 359), and 768 of 28,308 for `dpm8` in both runs r10 and r11.
+
+Closed in release 1.1: the 8-lane block is built, laid out in the released
+outline with the released pins and SRAM positions, and signed off; the lag
+array's gate bank write never waits, at either lane count, which an
+assertion in the RTL now holds in every bench run of both blocks (it fails on
+a copy whose wait register resets high, `make assert-case`), and the comment
+above that logic says why; the sustained-part power of both blocks is
+measured (`make power-sustained`); the hand-off of either block holds its
+LEF to the other's. The 4-lane block is unchanged: its synthesized netlist is
+byte-identical to run r09's, its final DEF and LEF equal run r09's, and run
+r11 passed sign-off's record check against run r09's figures.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its sign-off is run r09, made at
-commit `0d3bae5`. The commits since then change only documents, run records
-(`runs/signoff.csv` among them, as run r09 wrote it) and the layout picture,
-none of which the build reads.
-
-**Not signed off.** Run r09 gave SIGNOFF OPEN: 29 checks passed, DRC,
-LVS, antenna, slack in both modes at three corners, clocks, IR drop,
-gate-level simulation of both netlists, equivalence, coverage and the goals
-among them. The release run (`signoff run signoff/dpm.toml --release`) on the
-same build gave SIGNOFF FAIL, with 30 checks passed and the mutants row as
-its only failure, since the release bars allow nothing open. One item stays
-open, in `signoff/pending`:
-
-- mutants: 25 of 30 caught against a bar of 26 (the control-logic draw passes,
-  20 of 20). Each of the five survivors (13, 16, 26, 30, 31) is a
-  power-saving enable or logic that is redundant at 4 lanes, so no port
-  output changes, by reading of the RTL. Three attempts missed them: every
-  bench run with each mutant applied; a scratch bench copy that counted SRAM
-  accesses (it saw 26 and 31, but the bench may not reach inside the design,
-  so it was not kept); and sign-off's proof with its patience raised from 3
-  to 10, which stopped at the same CPU time limit without an answer.
-
-Closed in this release: the clock tree's leaf clusters were bounded, which
-cut clk_core's insertion at ss from 4.28 to 3.93 ns and raised the least
-SRAM read capture margin from 0.796 to 0.922 ns, with hold buffers down from
-1.63% to 1.24% of cell area; the antenna ECO no longer leaves a tied SRAM pin
-floating; the hand-off views are built by `make handoff`, with self-contained
-constraints and a check that holds the views to each other; and `make` gives
-a user without `HOME` an empty one, since the sign-off's layout extractor
-crashed without it in run r08.
-
-Power was 124.3 mW on the workload run, of which 103.4 mW is the SRAMs (an
-estimate, since the SRAM view is typical only). Metal fill and density are
-left to the chip level (see `doc/integration.rst`). The record of each run is
-in `runs/`.
-
-To rebuild from a clean checkout:
-
-| Command | Result |
-|---|---|
-| `make` | synthesis and every layout stage to the final GDS in `build/pnr`, about 6 minutes |
-| `make signoff` | everything, the own checks with their bad cases, then the whole `signoff` run, about 60 minutes |
-| `make handoff` | the hand-off views in `build/handoff`, their manifest and their consistency check |
+Release 1.0 is commit `24ce5bd` (4 lanes), signed off in run r09 at commit
+`0d3bae5`; the commits between them change only documents and run records.
+A tag `v1.0` marks it where tags are kept. Run r09 gave SIGNOFF OPEN with
+29 checks passed and only the mutants row open, and its release run SIGNOFF
+FAIL on the mutants alone (`runs/r09_closure_signoff.rst`).
 
 ## Building
 
@@ -91,18 +122,23 @@ The project needs the machine's EDA tools (see `tools/README.rst` for the
 synthesis, place-and-route, simulation and equivalence tools, their versions
 and which one runs each step), the sky130A kit in `$PDK_ROOT`, Verilator,
 OpenROAD and KLayout, and the sign-off command `signoff`. Everything is
-rebuilt from the committed files into `build/`.
+rebuilt from the committed files into `build/` (`build/dpm8` for the 8-lane
+block). Every target takes `BLOCK=dpm8` for the 8-lane block.
 
 | Command | Result |
 |---|---|
-| `make` | synthesis and every layout stage to the final GDS in `build/pnr` |
-| `make signoff` | everything, the own checks below with their bad cases, then the whole `signoff` run |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC of each mode, cell list and audit, manifest, in `build/handoff` |
-| `make ci` | the checks run on every landing (what `.ci/run` calls), about 10 minutes |
+| `make` | the 4-lane block: synthesis and every layout stage to the final GDS in `build/pnr`, about 6 minutes |
+| `make dpm8` | the same for the 8-lane block, in `build/dpm8/pnr` |
+| `make signoff` | the 4-lane block: the own checks with their bad cases, then the whole `signoff` run, about 60 minutes |
+| `make signoff-dpm8` | the same for the 8-lane block |
+| `make handoff` | the 4-lane hand-off views in `build/handoff`, their manifest and their consistency check |
+| `make handoff-dpm8` | the 8-lane views in `build/dpm8/handoff`, with the check that holds their LEF to the 4-lane block's |
+| `make power-sustained` | power and static drop over the sustained part of the workload run (`BLOCK=dpm8` for the 8-lane block) |
+| `make throughput` | where the sample stream waits in the workload run, and the KDP tracker's pace |
+| `make ci` | the checks run on every landing (what `.ci/run` calls), both blocks |
 | `make bench` | the eleven testbench runs on the RTL, in four states |
-| `make synth` | restricted cell views and the synthesized netlist |
 | `make own-checks` | bench, cell list, equivalence of the synthesized and final netlists, floorplan, layout, audit, scan and reset checks |
-| `signoff run signoff/dpm.toml` | the sign-off alone; only SIGNOFF PASS signs the block off |
+| `signoff run signoff/dpm.toml` | the sign-off alone (`signoff/dpm8.toml` for the 8-lane block); only SIGNOFF PASS signs a block off |
 
 Each stage runs again only when the content of one of its inputs changes.
 `make signoff SIGNOFF_FLAGS=--record` also writes the figures to
@@ -110,9 +146,9 @@ Each stage runs again only when the content of one of its inputs changes.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with formats, arithmetic, floorplan and clocking
+- `doc/plan.rst`: the specification, with formats, arithmetic, floorplan (both blocks) and clocking
 - `doc/interface.rst`: ports, protocols and the outcome where requests meet
-- `doc/integration.rst`: notes for chip integration
+- `doc/integration.rst`: notes for chip integration, with the 8-lane block in section 12
 - `doc/design_review.rst`: the review findings and their tests
 - `doc/cell_list.rst`: the restricted cell list and its reasons
 - `runs/`: the table of runs and their records
