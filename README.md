@@ -135,7 +135,7 @@ block). Every target takes `BLOCK=dpm8` for the 8-lane block.
 | `make handoff-dpm8` | the 8-lane views in `build/dpm8/handoff`, with the check that holds their LEF to the 4-lane block's |
 | `make power-sustained` | power and static drop over the sustained part of the workload run (`BLOCK=dpm8` for the 8-lane block) |
 | `make throughput` | where the sample stream waits in the workload run, and the KDP tracker's pace |
-| `make ci` | the checks run on every landing (what `.ci/run` calls), both blocks |
+| `make ci` | the checks run on every landing (what `.ci/run` calls), both blocks: 26 steps, 16 minutes from a clean clone of `039f47d` with no `HOME` |
 | `make bench` | the eleven testbench runs on the RTL, in four states |
 | `make own-checks` | bench, cell list, equivalence of the synthesized and final netlists, floorplan, layout, audit, scan and reset checks |
 | `signoff run signoff/dpm.toml` | the sign-off alone (`signoff/dpm8.toml` for the 8-lane block); only SIGNOFF PASS signs a block off |
