@@ -308,21 +308,23 @@ module dpm_kdp
   end
 
   dpm_sram u_r0 (
-    .clk   (clk),
-    .read  (sram_read[0]),
-    .write (sram_write[0]),
-    .addr  (sram_address[0]),
-    .wdata (sram_wdata[0]),
-    .rdata (r0_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (sram_read[0]),
+    .write   (sram_write[0]),
+    .addr    (sram_address[0]),
+    .wdata   (sram_wdata[0]),
+    .rdata   (r0_rdata)
   );
 
   dpm_sram u_r1 (
-    .clk   (clk),
-    .read  (sram_read[1]),
-    .write (sram_write[1]),
-    .addr  (sram_address[1]),
-    .wdata (sram_wdata[1]),
-    .rdata (r1_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (sram_read[1]),
+    .write   (sram_write[1]),
+    .addr    (sram_address[1]),
+    .wdata   (sram_wdata[1]),
+    .rdata   (r1_rdata)
   );
 
   // ---------------------------------------------------------------------------

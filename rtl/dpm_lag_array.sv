@@ -182,75 +182,83 @@ module dpm_lag_array
   assign history_write_strobe = history_write & adv;
 
   dpm_sram u_g0 (
-    .clk   (clk),
-    .read  (sum_read_strobe),
-    .write (sum_write_strobe),
-    .addr  (sum_address[0]),
-    .wdata (result_sum[0]),
-    .rdata (bank_data[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (sum_read_strobe),
+    .write   (sum_write_strobe),
+    .addr    (sum_address[0]),
+    .wdata   (result_sum[0]),
+    .rdata   (bank_data[0])
   );
 
   dpm_sram u_g1 (
-    .clk   (clk),
-    .read  (sum_read_strobe),
-    .write (sum_write_strobe),
-    .addr  (sum_address[1]),
-    .wdata (result_sum[1]),
-    .rdata (bank_data[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (sum_read_strobe),
+    .write   (sum_write_strobe),
+    .addr    (sum_address[1]),
+    .wdata   (result_sum[1]),
+    .rdata   (bank_data[1])
   );
 
   dpm_sram u_g2 (
-    .clk   (clk),
-    .read  (sum_read_strobe),
-    .write (sum_write_strobe),
-    .addr  (sum_address[2]),
-    .wdata (result_sum[2]),
-    .rdata (bank_data[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (sum_read_strobe),
+    .write   (sum_write_strobe),
+    .addr    (sum_address[2]),
+    .wdata   (result_sum[2]),
+    .rdata   (bank_data[2])
   );
 
   dpm_sram u_g3 (
-    .clk   (clk),
-    .read  (sum_read_strobe),
-    .write (sum_write_strobe),
-    .addr  (sum_address[3]),
-    .wdata (result_sum[3]),
-    .rdata (bank_data[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (sum_read_strobe),
+    .write   (sum_write_strobe),
+    .addr    (sum_address[3]),
+    .wdata   (result_sum[3]),
+    .rdata   (bank_data[3])
   );
 
   dpm_sram u_g4 (
-    .clk   (clk),
-    .read  (sum_read_strobe),
-    .write (sum_write_strobe),
-    .addr  (sum_address[4]),
-    .wdata (result_sum[4]),
-    .rdata (bank_data[4])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (sum_read_strobe),
+    .write   (sum_write_strobe),
+    .addr    (sum_address[4]),
+    .wdata   (result_sum[4]),
+    .rdata   (bank_data[4])
   );
 
   dpm_sram u_g5 (
-    .clk   (clk),
-    .read  (sum_read_strobe),
-    .write (sum_write_strobe),
-    .addr  (sum_address[5]),
-    .wdata (result_sum[5]),
-    .rdata (bank_data[5])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (sum_read_strobe),
+    .write   (sum_write_strobe),
+    .addr    (sum_address[5]),
+    .wdata   (result_sum[5]),
+    .rdata   (bank_data[5])
   );
 
   dpm_sram u_g6 (
-    .clk   (clk),
-    .read  (history_read_strobe),
-    .write (history_write_strobe),
-    .addr  (history_address[0]),
-    .wdata (input_data[63:32]),
-    .rdata (bank_data[6])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (history_read_strobe),
+    .write   (history_write_strobe),
+    .addr    (history_address[0]),
+    .wdata   (input_data[63:32]),
+    .rdata   (bank_data[6])
   );
 
   dpm_sram u_g7 (
-    .clk   (clk),
-    .read  (history_read_strobe),
-    .write (history_write_strobe),
-    .addr  (history_address[1]),
-    .wdata (input_data[31:0]),
-    .rdata (bank_data[7])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (history_read_strobe),
+    .write   (history_write_strobe),
+    .addr    (history_address[1]),
+    .wdata   (input_data[31:0]),
+    .rdata   (bank_data[7])
   );
 
   // ---------------------------------------------------------------------------
