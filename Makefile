@@ -177,6 +177,15 @@ lag-paths: $(PNR_BUILD)/6_final.odb
 	    || { tail -n 20 $(PNR_BUILD)/logs/lag_paths.log; exit 1; }
 	grep -E '^PATH' $(PNR_BUILD)/logs/lag_paths.log
 
+# Gated SRAM clocks of the final layout at ss and ff: insertion at clk0 against
+# the read-capture registers, gate enable setup slack, hold at the SRAM inputs
+.PHONY: sram-clocks
+sram-clocks: $(PNR_BUILD)/6_final.odb
+	@mkdir -p $(PNR_BUILD)/logs
+	$(PNR) $(PNR_FLAGS) scripts/sram_clocks.tcl > $(PNR_BUILD)/logs/sram_clocks.log 2>&1 \
+	    || { tail -n 20 $(PNR_BUILD)/logs/sram_clocks.log; exit 1; }
+	grep -E '^(SRAMCLK|FIGURE|REPORT)' $(PNR_BUILD)/logs/sram_clocks.log
+
 # -----------------------------------------------------------------------------
 # Cell audit of the layout netlists
 # -----------------------------------------------------------------------------
@@ -322,6 +331,22 @@ check-window-case:
 	grep -q 'FAIL, signoff/dpm_sustained.toml window 761.6 to 840019.2 ns, the bench.s 761.6 to 420691.2 ns' \
 	    build/check_window_case.out
 	@echo "check_window fails on its bad case as it must"
+
+# Split of the sign-off run's workload power: SRAM Liberty power, the SRAM
+# allowance, clock tree, registers and other logic, from sign-off's
+# per-instance table (POWER_RUN names another output folder of sign-off)
+POWER_RUN ?= build/signoff/$(BLOCK)
+
+.PHONY: power-split power-split-case
+power-split:
+	python3 scripts/power_split.py --run $(POWER_RUN) --limits signoff/$(BLOCK).limits.toml
+
+# The split must refuse parts that do not add up to the run's total
+power-split-case:
+	! python3 scripts/power_split.py --run $(POWER_RUN) --limits signoff/$(BLOCK).limits.toml \
+	    --total-mw 1000 > build/power_split_case.out 2>&1
+	grep -q '^FAIL, the parts add up to .* mW, the run.s power_mw is 1000.000 mW$$' build/power_split_case.out
+	@echo "power_split fails on its bad case as it must"
 
 # -----------------------------------------------------------------------------
 # The 8-lane derivative

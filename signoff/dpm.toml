@@ -13,3 +13,12 @@ patience = 3
 synth = "build/synth/dpm.v"
 def   = "build/pnr/6_final.def"
 gds   = "build/pnr/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Goals of this block beyond the locked ones
+# -----------------------------------------------------------------------------
+# Workload power with the SRAM clocks gated by access. Release 1.1, whose
+# SRAM ports were clocked on every cycle, gave 124.26 mW (run r11).
+[[goal]]
+figure = "power_mw"
+max    = 100.0

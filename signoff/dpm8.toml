@@ -14,3 +14,12 @@ patience = 3
 synth = "build/dpm8/synth/dpm.v"
 def   = "build/dpm8/pnr/6_final.def"
 gds   = "build/dpm8/pnr/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Goals of this block beyond the locked ones
+# -----------------------------------------------------------------------------
+# Workload power with the SRAM clocks gated by access. Release 1.1, whose
+# SRAM ports were clocked on every cycle, gave 133.43 mW (run r11).
+[[goal]]
+figure = "power_mw"
+max    = 115.0
