@@ -244,8 +244,10 @@ handoff: $(PNR_BUILD)/6_final.gds
 	    --report build/signoff/$(BLOCK)/report.json --block $(BLOCK)
 	$(MAKE) --no-print-directory handoff-case handoff-twin-case
 
-# The 4-lane block's signal pins as a list for the floorplan of dpm8, written
-# from the 4-lane floorplan
+# The released 4-lane block's signal pins as a list for the floorplans of both
+# blocks. It was written from the 4-lane floorplan of release 1.1, whose pins
+# that floorplan placed itself; since release 1.2 both floorplans read the
+# list, so this target writes the same list back.
 .PHONY: pin-placement
 pin-placement:
 	$(MAKE) --no-print-directory BLOCK=dpm build/pnr/2_floorplan.odb

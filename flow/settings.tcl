@@ -52,17 +52,20 @@ foreach view [list $tech_lef $cell_lef $sram_lef $sram_lib $corner_lib(slow) $co
 # -----------------------------------------------------------------------------
 # Block
 # -----------------------------------------------------------------------------
-# dpm, the released 4-lane block, or dpm8, the 8-lane derivative. dpm8 takes
-# the 4-lane block's pins as its floorplan placed them, from a generated list,
-# so that either block drops into the same slot.
+# dpm, the released 4-lane block, or dpm8, the 8-lane derivative. Both take
+# the pins of the released 4-lane block, as its floorplan placed them for
+# releases 1.0 and 1.1, from a generated list, so that either block drops
+# into the same slot. The floorplan's own pin placement follows the netlist,
+# and the gated SRAM clocks of release 1.2 moved it, so it no longer serves
+# the 4-lane block either.
 if {[info exists ::env(DPM_BLOCK)]} {
   set block_name $::env(DPM_BLOCK)
 } else {
   set block_name dpm
 }
-if {$block_name eq "dpm8"} {
+if {$block_name eq "dpm" || $block_name eq "dpm8"} {
   set pin_placement $flow_dir/pins_dpm.tcl
-} elseif {$block_name ne "dpm"} {
+} else {
   error "unknown block $block_name"
 }
 
