@@ -1,18 +1,18 @@
 name,figure,value
 dpm,bench_dwell_cycles,16396
-dpm,cell_area_um2,497284
+dpm,cell_area_um2,500035
 dpm,core_area_um2,7.02957e+06
 dpm,die_area_um2,7.08494e+06
-dpm,excepted_endpoints,20098
+dpm,excepted_endpoints,20099
 dpm,exceptions,16
-dpm,hold_slack_ns,0.114504
+dpm,hold_slack_ns,0.095851
 dpm,max_delays_ns,19.2
 dpm,period_ns,12.8
-dpm,power_mw,88.6015
-dpm,setup_slack_ns,1.05345
+dpm,power_mw,88.3919
+dpm,setup_slack_ns,0.835566
 dpm,synth_cells,38694
-dpm,timed_endpoints,48885
-dpm,wire_length_um,2.60839e+06
+dpm,timed_endpoints,48883
+dpm,wire_length_um,2.60245e+06
 dpm8,bench_dwell_cycles,8206
 dpm8,cell_area_um2,575099
 dpm8,core_area_um2,7.02957e+06
