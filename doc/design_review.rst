@@ -149,3 +149,57 @@ repair with the two delay cells, the input rate against the core rate, the 16
 products and the port 0 slot schedule, the CORDIC and FIR rates, the KDP budget
 of 6,144 cycles and a throughput of about 8,205 cycles against 8,300. These are
 hand figures, and none of them comes from a run.
+
+3 SRAM Clock Power Change
+=========================
+
+Release 1.1 clocked both ports of all ten SRAMs on every cycle, and the
+SRAM's Liberty view charges each clock edge whether the port is selected or
+not. Release 1.2 clocks each port only when it is accessed (plan, section
+5.3). The change was reviewed once more, from the requirements, the plan and
+the released project, and four findings were kept, each with a failing case.
+The covering column names the check or run that exercises each fix; runs r12
+(closure) and r14 (release 1.2) are those of the table of runs.
+
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| No.  | Failing case                             | Severity | Fix or reason for none               | Covering test or run                   |
++======+==========================================+==========+======================================+========================================+
+| 18   | Moving the reads to port 1 puts every    | high     | Reads stay on port 0, in their       | sign-off electrical and routing checks |
+|      | read on pins that face the die edge. In  |          | existing slots. Port 1 keeps its     | of both blocks (r12, r14); the SRAM    |
+|      | both bank rows dout1, addr1, csb1 and    |          | pins tied, and its clock passes a    | read-capture check of                  |
+|      | clk1 lie on the macro edge against the   |          | gate whose functional enable is low. | ``make check-layout``, unchanged, on   |
+|      | 5.44 um core margin: a wire from         |          |                                      | dout0 of every SRAM at three corners   |
+|      | dout1[23] of G1 to the nearest row is    |          |                                      | (r12, r14)                             |
+|      | about 283 um, over the 27.6 fF output    |          |                                      |                                        |
+|      | limit, and G1's 35 port-1 wires need     |          |                                      |                                        |
+|      | about 18 horizontal tracks where about   |          |                                      |                                        |
+|      | 16 exist.                                |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 19   | The SRAM wrapper had no scan_en input,   | medium   | The wrapper takes scan_en, which the | ``make scan-sim`` through every chain  |
+|      | so its gates could not take the test     |          | lag array and the KDP estimator wire | of every stage netlist; sign-off slack |
+|      | enable; tied low, they would leave the   |          | through; it opens both gates in      | in shift mode (r12, r14)               |
+|      | macro clock to the random data of a scan |          | shift mode. The SRAM gates are not   |                                        |
+|      | shift.                                   |          | forced on in reset, since the SRAM   |                                        |
+|      |                                          |          | has no reset.                        |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 20   | The 8-lane power estimate did not follow | low      | Estimate corrected: about 90 mW at 4 | sign-off power of both blocks (r12,    |
+|      | from the access count. The first pulse   |          | lanes and 104 mW at 8 on the whole   | r14); ``make power-sustained`` for the |
+|      | of a dwell only writes a bank SRAM and   |          | workload run, 110 mW on the          | sustained part (r12, r14)              |
+|      | the last only reads it, so the gated     |          | sustained part at 8 lanes. The       |                                        |
+|      | ports see about 7.6 edges a cycle at 8   |          | targets of 100 mW and 115 mW on the  |                                        |
+|      | lanes and 3.8 at 4.                      |          | whole run stand, as goals of each    |                                        |
+|      |                                          |          | block's sign-off configuration.      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 21   | With reads on port 1, the SRAM capture   | low      | None needed, since reads stay on     | the SRAM read-capture check of ``make  |
+|      | check would find no load on dout0 and    |          | port 0.                              | check-layout`` in every layout run     |
+|      | stop.                                    |          |                                      | (r12, r14)                             |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+
+The same review found these within their budgets, by hand figures that no
+run made: every read and write keeps its cycle at 4 and 8 lanes through
+stalls, the first and last pulse, the ray ping-pong, the KDP pass turn and
+reset, since the gate enables are the strobes that drove csb0; no SRAM sees
+a read and a write of one address in one cycle; the gate enable at ss
+against the block's worst slack; the read capture; and SRAM input hold at ff
+within the 8% hold-buffer limit. Run r12 measured the last three (section
+7 of its record).

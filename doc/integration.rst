@@ -90,22 +90,31 @@ The block's clock trees are built from its clock ports, with no latency
 assumed outside them. The table below gives the insertion delay from the
 clock port to the register and SRAM clock pins at each corner, early and
 late derates applied, and the difference between the two, from the clock
-check of run r09 (``make check-layout``). Clock-gate pins are not counted.
+check of run r14 (``make check-layout``), on the layout of release 1.2.
+Clock-gate pins are not counted.
 
 ==========  =============  =================  ============
 Clock       Corner         Insertion (ns)     Spread (ns)
 ==========  =============  =================  ============
-clk_core    ss_100C_1v60   3.220 to 3.933     0.712
-clk_core    tt_025C_1v80   1.777 to 2.171     0.394
-clk_core    ff_n40C_1v95   1.179 to 1.437     0.258
-clk_in      ss_100C_1v60   1.963 to 2.261     0.298
-clk_in      tt_025C_1v80   1.088 to 1.243     0.155
-clk_in      ff_n40C_1v95   0.723 to 0.830     0.107
+clk_core    ss_100C_1v60   3.994 to 5.012     1.018
+clk_core    tt_025C_1v80   2.193 to 2.735     0.542
+clk_core    ff_n40C_1v95   1.453 to 1.802     0.349
+clk_in      ss_100C_1v60   1.979 to 2.306     0.327
+clk_in      tt_025C_1v80   1.091 to 1.275     0.184
+clk_in      ff_n40C_1v95   0.726 to 0.850     0.124
 ==========  =============  =================  ============
 
 About half of each spread is the 5% early and late derates on the insertion
-itself. Compared at their late arrivals alone, the registers of clk_core lie
-0.327 ns apart at ss.
+itself. The clk_core tree of release 1.2 is deeper than release 1.1's (3.220
+to 3.933 ns at ss, run r09): the new placement that the released pins gave
+it took 0.8 to 1.1 ns more insertion, within every limit of sign-off's clocks
+check. Since release 1.2 each SRAM's clk0 and clk1 pass a clock gate of the
+block's own (plan, section 5.3), and the tree balances each gated branch
+against the SRAM's read-capture registers: at ss the late arrival at clk0
+lies 4.512 to 5.012 ns from the clock port, within -0.173 to +0.275 ns of
+its capture registers' mean, and at ff 1.629 to 1.802 ns, within -0.097 to
++0.077 ns (run r14, ``make sram-clocks``). The chip sees none of this: the
+gates are inside the block, and its clock ports load the tree as before.
 
 3.3 Latency that the port budgets assume
 ----------------------------------------
@@ -116,12 +125,17 @@ register with ``-reference_pin``, and its header gives the latencies in the
 table below, midway between early and late, from the final database with
 each corner's extracted parasitics.
 
-==========  ======================================  =========  =========  =========
-Clock       Reference register clock pin            ss (ns)    tt (ns)    ff (ns)
-==========  ======================================  =========  =========  =========
-clk_core    u_range/input_side[4]$_DFFE_PP_/CLK     3.573      1.967      1.305
-clk_in      u_fifo/g_entry[7].word[2]$_DFF_P_/CLK   2.122      1.168      0.778
-==========  ======================================  =========  =========  =========
+=========  ======================================  =========  =========  =========
+Clock      Reference register clock pin            ss (ns)    tt (ns)    ff (ns)
+=========  ======================================  =========  =========  =========
+clk_core   u_mom/result_8[25]$_DFF_P_/CLK          4.489      2.472      1.638
+clk_in     u_fifo/g_entry[10].word[6]$_DFF_P_/CLK  2.152      1.182      0.785
+=========  ======================================  =========  =========  =========
+
+These are release 1.2's figures (run r14's hand-off SDC). Release 1.1's were
+3.573, 1.967 and 1.305 ns for clk_core and 2.122, 1.168 and 0.778 ns for
+clk_in, so a chip planned for release 1.1 must take its stream-port budgets
+again from the values above.
 
 A chip that drives the block's clock port with latency L at a corner sees the
 block's registers at L plus the latency above. The chip's own budgets for the
@@ -236,22 +250,27 @@ rest.
 ==========================  ====================  ======================================
 Item                        Value                 Note
 ==========================  ====================  ======================================
-static drop, VDD            0.42% (7.56 mV)       limit 2% (36 mV), from the feed points
-static drop, VSS            0.43% (7.81 mV)       limit 2% (36 mV), from the feed points
-power, workload run         124.3 mW              of which 103.4 mW in the ten SRAMs
-power, sustained part       125.1 mW              dwells back to back (run r10)
-supply current              69.5 mA at 1.80 V     sustained power divided by the supply
+static drop, VDD            0.29% (5.18 mV)       limit 2% (36 mV), from the feed points
+static drop, VSS            0.30% (5.32 mV)       limit 2% (36 mV), from the feed points
+power, workload run         88.4 mW               of which 67.7 mW in the ten SRAMs
+power, sustained part       89.8 mW               dwells back to back
+supply current              49.9 mA at 1.80 V     sustained power divided by the supply
 ==========================  ====================  ======================================
 
-The power was computed at the typical corner with the activity of the
-bench's workload run. That run ends with the last ray's six KDP passes while
-the gate bank idles, 8.7% of its cycles at 4 lanes, so its whole-run average
+The figures are those of run r14, on the layout of release 1.2. The power
+was computed at the typical corner with the activity of the bench's
+workload run. That run ends with the last ray's six KDP passes while the
+gate bank idles, 8.7% of its cycles at 4 lanes, so its whole-run average
 reads low. The sustained part, from the first data word that the sequencer
 takes to the last (761.6 to 840,019.2 ns of the run), is the figure to plan
-the supply for; its static drop was 0.42% (7.59 mV) on VDD and 0.43% (7.83
-mV) on VSS (run r10, ``make power-sustained``). The SRAMs' 103.4 mW holds
-their Liberty power and the 6 mW taken on top for each macro, and is an
+the supply for; its static drop was 0.29% (5.26 mV) on VDD and 0.30% (5.39
+mV) on VSS (``make power-sustained``). The SRAMs' 67.7 mW holds their
+Liberty power, 7.7 mW of clock edges now that each port is clocked only when
+it is accessed, and the 6 mW taken on top for each macro, and is an
 estimate, because the SRAM's Liberty view exists only at the typical corner.
+Release 1.1 drew 124.3 mW on the workload run and 125.1 mW (69.5 mA) on the
+sustained part, with 103.4 mW in the SRAMs; a chip planned for release 1.1
+has margin for this one.
 
 8 SRAM Views
 ============
@@ -261,7 +280,10 @@ cell delays and checks carry a 10% derate at ss and ff, and every timing or
 power figure of an SRAM path at those corners, including the block's own
 Liberty views, is an estimate. The view's 0.04 ns limit on input transition
 is met by no approved cell, so the block holds those pins to 1.5 ns instead.
-The SRAMs are the kit's layouts. The sign-off LVS took them as black boxes,
+Since release 1.2 each SRAM's clk0 and clk1 are driven by clock gates
+inside the block, so the SRAM sees a clock edge only in the cycles in which
+its port 0 is accessed, and none on port 1 in functional mode; in shift mode
+scan_en opens both gates. The SRAMs are the kit's layouts. The sign-off LVS took them as black boxes,
 and its DRC checked their pins and the spacing and shorts of the block's
 metal to them.
 
@@ -324,48 +346,37 @@ again with the fill in place. The SRAMs' insides were not checked by the
 block's DRC or LVS (section 8).
 
 12 The 8-lane Derivative
-========================
+=================================  ========================  ==========================  =========
+Item                               dpm (4 lanes)             dpm8 (8 lanes)              Run
+=================================  ========================  ==========================  =========
+cycles per sample slot             4                         2                           .
+dwell, 512 gates x 8 pulses        16,396 cycles (210 us)    8,206 cycles (105 us)       r14
+KDP tracker run per ray            6,167 cycles              6,167 cycles                r12
+placed cells (final)               41,273 (43,911)           48,144 (52,203)             r14
+power, workload run                88.4 mW                   104.0 mW                    r14
+power, sustained part              89.8 mW                109.6 mW                    r14 / r12
+supply current, sustained          49.9 mA at 1.80 V                60.9 mA at 1.80 V           r14 / r12
+static drop, sustained, VDD / VSS  0.29% / 0.30%                0.34% / 0.35%               r14 / r12
+clk_core insertion, ss             3.994 to 5.012 ns         3.571 to 4.263 ns           r14 / r12
+clk_core insertion, tt             2.193 to 2.735 ns         1.948 to 2.343 ns           r14 / r12
+clk_core insertion, ff             1.453 to 1.802 ns         1.289 to 1.559 ns           r14 / r12
+clk_in insertion, ss               1.979 to 2.306 ns         2.157 to 2.567 ns           r14 / r12
+clk_in insertion, tt               1.091 to 1.275 ns         1.184 to 1.411 ns           r14 / r12
+clk_in insertion, ff               0.726 to 0.850 ns         0.788 to 0.940 ns           r14 / r12
+SRAM clk0 insertion, ss (late)     4.512 to 5.012 ns         3.947 to 4.230 ns           r14 / r12
+SRAM clk0 insertion, ff (late)     1.629 to 1.802 ns         1.425 to 1.538 ns           r14 / r12
+clk_core latency, ss / tt / ff     4.489 / 2.472 / 1.638 ns  3.936 / 2.162 / 1.437 ns    r14
+clk_in latency, ss / tt / ff       2.152 / 1.182 / 0.785 ns  2.368 / 1.300 / 0.866 ns    r14
+scan chains                        8 x 1,101 flops (8,808)   8 x 1,149 or 1,150 (9,195)  r14
+=================================  ========================  ==========================  =========
 
-``dpm8`` is the 8-lane grade of the block, built from the same RTL with
-``DPM_LANES=8`` (``make dpm8``, ``make signoff-dpm8``, ``make handoff-dpm8``;
-results in ``build/dpm8``). It is a drop-in replacement for ``dpm``: its cell
-is also named ``dpm``, and it has the same outline, the same pins at the same
-places on the same layers, the same SRAM positions and orientations, the
-same power grid and supply pins, and the same ports, clocks, modes, port
-budgets and constraint files. ``make handoff-dpm8`` holds its LEF view to the
-4-lane block's pin for pin (outline, names, directions, uses, layers and
-rectangles of all 223 pins) and fails on a moved pin and a changed
-direction in ``tests/cases/twin_bad.lef``. Sections 2, 4, 5, 8, 10 and 11
-hold for it as written. What differs is given in the table below, with the
-run that gave each figure.
-
-====================================  ============================  ============================  ======
-Item                                  dpm (4 lanes)                 dpm8 (8 lanes)                Run
-====================================  ============================  ============================  ======
-cycles per sample slot                4                             2                             .
-dwell, 512 gates x 8 pulses           16,396 cycles (210 us)        8,206 cycles (105 us)         r11
-KDP tracker run per ray               6,167 cycles                  6,167 cycles                  r10
-placed cells (final)                  41,384 (44,376)               48,111 (51,482)               r11
-power, workload run                   124.3 mW                      133.4 mW                      r11
-power, sustained part                 125.1 mW                      136.7 mW                      r10
-supply current, sustained             69.5 mA at 1.80 V             75.9 mA at 1.80 V             r10
-static drop, sustained, VDD / VSS     0.42% / 0.43%                 0.43% / 0.45%                 r10
-clk_core insertion, ss                3.220 to 3.933 ns             3.409 to 4.148 ns             r10
-clk_core insertion, tt                1.777 to 2.171 ns             1.878 to 2.283 ns             r10
-clk_core insertion, ff                1.179 to 1.437 ns             1.252 to 1.514 ns             r10
-clk_in insertion, ss / tt / ff        1.963-2.261 / 1.088-1.243 /   2.013-2.355 / 1.114-1.301 /   r10
-                                      0.723-0.830 ns                0.745-0.869 ns
-clk_core latency, ss / tt / ff        3.573 / 1.967 / 1.305 ns      3.821 / 2.100 / 1.395 ns      r10
-clk_in latency, ss / tt / ff          2.122 / 1.168 / 0.778 ns      2.191 / 1.200 / 0.799 ns      r10
-scan chains                           8 x 1,101 flops (8,808)       8 x 1,149 or 1,150 (9,195)    r10
-====================================  ============================  ============================  ======
-
-The 4-lane figures of the KDP tracker, power on the sustained part, drop on
-the sustained part and scan chains come from run r10 too, on a layout equal
-to run r09's; its other figures are run r09's (sections 3, 6 and 7). The
-latency is that of the reference register of each block's hand-off SDC
-(section 3.3): ``u_mom/info_3[10]$_DFF_P_/CLK`` for clk_core and
-``u_fifo/g_entry[11].word[8]$_DFF_P_/CLK`` for clk_in in ``dpm8``. A chip
+The figures are release 1.2's. Where two runs are named, the first gave
+the 4-lane figure and the second the 8-lane one: the 8-lane layout of run
+r14 equals run r12's, while the 4-lane layout changed in run r14, when its
+floorplan took the released pins. The latency is that of the reference
+register of each block's hand-off SDC (section 3.3):
+``u_range/taps[179]$_DFFE_PP_/CLK`` for clk_core and
+``u_fifo/g_entry[4].word[64]$_DFF_P_/CLK`` for clk_in in ``dpm8``. A chip
 that takes either block must therefore derive its stream-port budgets from
 the latency of the block it holds, and supply the higher current of
 ``dpm8`` where it may hold either. In ``dpm8`` chain 0 also starts on the

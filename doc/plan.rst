@@ -316,6 +316,37 @@ inactive. On the last pulse the sums go to the moment unit and nothing is
 written back. Read data arrives after the falling edge and is captured on the
 next rising edge by a register enabled by the read, not by the advance enable.
 
+5.3 SRAM clocks
+---------------
+
+From release 1.2 each SRAM port is clocked only in the cycles in which it is
+accessed, since the SRAM's Liberty view charges 13.8 pJ for every edge on
+clk0 or clk1, selected or not, and release 1.1 clocked all twenty ports on
+every cycle (103.4 mW of the 4-lane block's 124.3 mW on the workload run,
+run r11, 60 mW of it the allowance taken on top of each SRAM).
+
+- Port 0 keeps every read and write in the slots above. Its clock passes a
+  clock gate (``dpm_clock_gate``) whose enable is the port's access strobe,
+  read or write, the same signal that drives csb0.
+- Port 1's clock passes a second gate whose functional enable is low, so the
+  port's clock stops in functional mode while its pins stay on a clock for
+  timing analysis. Reads stay on port 0, because port 1's pins face the die
+  edge in both bank rows, where there are no rows for capture registers and
+  too few tracks for the buses.
+- Both gates take scan_en as test enable, so in shift mode the macros see
+  the shift clock as before. The SRAM wrapper has a scan_en input that the
+  lag array and the KDP estimator wire through. The SRAM gates are not forced
+  on in reset, unlike the register gates, because the SRAM has no reset.
+- With no edge in idle cycles, dout0 holds longer than one cycle; the read
+  capture stays enabled by the read of the cycle before alone, so it takes
+  no stale word.
+- The clock tree balances each gated SRAM branch against the registers
+  beside it, so the gate's delay comes out of the branch ahead of it and the
+  SRAM's clock pin stays near its capture registers' arrival.
+
+No unit's logic changes, and the change is invisible at the ports in every
+bench run of both blocks.
+
 6 Moments, Range and KDP
 ========================
 

@@ -26,6 +26,12 @@ r09    0d3bae5  4      sign-off   +0.788      0.000     +0.114     0    4 tracks
 r10    c1a47c7  8      flow       +0.712      0.000     +0.120     0    14 tracks  51,482  569,198
 r11    039f47d  4      sign-off   +0.788      0.000     +0.114     0    4 tracks   44,376  492,291
 r11    039f47d  8      sign-off   +0.882      0.000     +0.110     0    14 tracks  51,482  569,198
+r12    7315d71  4      sign-off   +1.053      0.000     +0.115     0    2 tracks   44,409  497,284
+r12    7315d71  8      sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
+r13    e918da2  4      sign-off   +1.053      0.000     +0.115     0    2 tracks   44,409  497,284
+r13    e918da2  8      sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
+r14    e096768  4      sign-off   +0.836      0.000     +0.096     0    2 tracks   43,911  500,035
+r14    e096768  8      sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
 =====  =======  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
 
 Area is given where the run recorded it; the records of r01, r02 and r04 do
@@ -81,4 +87,28 @@ with 30 checks passed, its record check against run r09's figures among
 them, and only the mutants row open; every figure equalled run r09's. The
 8-lane block gave SIGNOFF PASS with 30 checks passed, and wrote its first
 record. Its record is ``r11_release_1_1.rst``.
+
+Run r12 is the closure run of the gated SRAM clocks (commit ``aab3099``,
+with the power goals and reports of ``7315d71``): both blocks laid out
+again and signed off with ``--record``, the 4-lane block in the working
+checkout and the 8-lane block from a fresh clone, side by side. ``dpm`` gave
+SIGNOFF OPEN with 29 checks passed and only the mutants row open, and
+``dpm8`` SIGNOFF PASS with 30 checks passed. Workload power fell from 124.26
+to 88.60 mW and from 133.43 to 103.96 mW, within the goals of 100 and 115
+mW. Its record, ``r12_sram_clock_gating.rst``, gives the gated clocks'
+figures, the power split before and after, and the sustained-part power.
+
+Run r13 was the first release run of release 1.2, from two fresh clones of
+commit ``e918da2``. Both sign-offs repeated run r12 (``dpm`` SIGNOFF OPEN,
+``dpm8`` SIGNOFF PASS, record 16 of 16 each), but ``make handoff-dpm8``
+failed its twin LEF check: the 4-lane floorplan had placed its own pins by
+the new netlist's connections and moved 204 of them. Its record is
+``r13_first_release_run.rst``.
+
+Run r14 repeated the release run from commit ``e096768``, whose 4-lane
+floorplan takes the released pins. ``dpm8`` gave SIGNOFF PASS with 31 checks
+and its hand-off passed; ``dpm`` passed every check but the record (one more
+excepted endpoint than run r12's row) and the open mutants row, so its rows
+were written again from this layout. Its record is
+``r14_release_run_pinned.rst``.
 
