@@ -31,11 +31,13 @@ are in the plan's floorplan section (`doc/plan.rst`, section 8.1).
 
 ## Targets
 
-The figures below come from run r15, `make signoff` and `make signoff-dpm8`
-from two clean checkouts of commit `1b51603` (release 1.2) with empty
-build folders and no `HOME`, on the layouts of run r14; release 1.1's
-figures (run r11) stand beside those that the SRAM clock change moved.
-Figures that rest on the typical-only SRAM view are estimates.
+The figures below come from run r14, `make signoff` and `make signoff-dpm8`
+from two clean checkouts of commit `e096768` with empty build folders and no
+`HOME`, whose layouts the release run r15 of `1b51603` builds again, with
+the sustained-part power of `make power-sustained` (runs r14 and r12);
+release 1.1's figures (run r11) stand beside those that the SRAM clock
+change moved. Figures that rest on the typical-only SRAM view are
+estimates.
 
 | Target | Specification | dpm, 4 lanes | dpm8, 8 lanes | State |
 |---|---|---|---|---|
@@ -122,11 +124,11 @@ Open in release 1.2:
   budgets again from the new value (integration notes, section 3.3).
 - Weakness: the 4-lane pins equal release 1.1's because the floorplan reads
   the released list; no check of the build compares the 4-lane LEF with
-  release 1.1's, which run r14 did once by hand with
-  `scripts/check_handoff.py --twin-lef`.
+  release 1.1's; run r14 made that comparison once, with
+  `scripts/check_handoff.py --twin-lef` against release 1.1's LEF.
 - Weakness, both blocks: sign-off's RTL comparison leaves some compare
-  points to 20,000 random cycles rather than a proof (556 of 27,167 compare points for `dpm` and 798 of 28,328 for `dpm8` in
-  run r14).
+  points to 20,000 random cycles rather than a proof (556 of 27,167 compare points for
+  `dpm` and 798 of 28,328 for `dpm8` in run r14).
 
 ## Release 1.1
 
