@@ -32,6 +32,8 @@ r13    e918da2  4      sign-off   +1.053      0.000     +0.115     0    2 tracks
 r13    e918da2  8      sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
 r14    e096768  4      sign-off   +0.836      0.000     +0.096     0    2 tracks   43,911  500,035
 r14    e096768  8      sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
+r15    1b51603  4      sign-off   +0.836      0.000     +0.096     0    2 tracks   43,911  500,035
+r15    1b51603  8      sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
 =====  =======  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
 
 Area is given where the run recorded it; the records of r01, r02 and r04 do
@@ -111,4 +113,10 @@ and its hand-off passed; ``dpm`` passed every check but the record (one more
 excepted endpoint than run r12's row) and the open mutants row, so its rows
 were written again from this layout. Its record is
 ``r14_release_run_pinned.rst``.
+
+Run r15 is the sign-off of release 1.2 (commit ``1b51603``), from two fresh
+clones with empty build folders and no ``HOME``: ``dpm`` SIGNOFF OPEN with
+30 checks passed and only the mutants row open, ``dpm8`` SIGNOFF PASS with
+31, the record check passing for both; both hand-offs were built in the same
+clones. Its record is ``r15_release_1_2.rst``.
 

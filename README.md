@@ -31,9 +31,9 @@ are in the plan's floorplan section (`doc/plan.rst`, section 8.1).
 
 ## Targets
 
-The figures below come from run r14, `make signoff` and `make signoff-dpm8`
-from two clean checkouts of commit `e096768` with empty build folders and no
-`HOME`, whose layouts the release run r15 of `1b51603` builds again, with
+The figures below come from the release run r15, `make signoff` and `make
+signoff-dpm8` from two clean checkouts of commit `1b51603` with empty build
+folders and no `HOME`, equal to run r14's on the same layouts, with
 the sustained-part power of `make power-sustained` (runs r14 and r12);
 release 1.1's figures (run r11) stand beside those that the SRAM clock
 change moved. Figures that rest on the typical-only SRAM view are
@@ -88,13 +88,19 @@ block's 124 mW. The way to it, each run with its record in `runs/`:
 The commits after `1b51603` change only documents; none changes a file
 that the build or sign-off reads.
 
-Run r15 is running at this commit of the documents; until its verdicts are
-entered here, release 1.2 is not signed off. On the same layouts run r14
-gave **`dpm8`: SIGNOFF PASS**, 31 checks passed with the record check, and
-**`dpm`: SIGNOFF FAIL**, 29 checks passed, failed only on the record check
-that the rows of `1b51603` answer, with the mutants row open. Both
-hand-offs of run r14 were built by make from `e096768` without uncommitted
-changes and passed their checks, the 8-lane twin LEF check among them.
+**`dpm8` is signed off: SIGNOFF PASS**, 31 checks passed. **`dpm` is not
+signed off: SIGNOFF OPEN**, 30 checks passed, with only the mutants row of
+`signoff/pending` open. The record check passed for both (16 of 16), and
+the power goals were met. The last lines of run r15's two reports:
+
+```
+SIGNOFF OPEN dpm (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
+SIGNOFF PASS dpm8: 31 passed; not applicable: frozen, levels, faults
+```
+
+`make handoff` (26 checks) and `make handoff-dpm8` (30, the twin LEF
+checks among them) built both hand-offs in the same clones, and both
+manifests name `1b51603` without uncommitted changes.
 
 Closed in release 1.2: the SRAM clocks are gated in both blocks, with every
 other target of release 1.1 held (timing at ss and ff in both modes, port
@@ -127,8 +133,8 @@ Open in release 1.2:
   release 1.1's; run r14 made that comparison once, with
   `scripts/check_handoff.py --twin-lef` against release 1.1's LEF.
 - Weakness, both blocks: sign-off's RTL comparison leaves some compare
-  points to 20,000 random cycles rather than a proof (556 of 27,167 compare points for
-  `dpm` and 798 of 28,328 for `dpm8` in run r14).
+  points to 20,000 random cycles rather than a proof (361 of 27,167 compare points for
+  `dpm` and 798 of 28,328 for `dpm8` in run r15).
 
 ## Release 1.1
 
