@@ -418,9 +418,14 @@ that the iterations produce with Y = 0 taken as Y >= 0.
 
 The FIR has ceil(17 / (16/LANES)) multipliers, five at 4 lanes, each used
 16/LANES times a gate. PhiDP is unwrapped along range in 20-bit two's
-complement, modulo 2^20:
-u[0] = PhiDP[0] zero-extended, and u[g] = u[g-1] + w(PhiDP[g] - PhiDP[g-1]), where w takes the
-16-bit difference as signed. The 17-tap FIR gives
+complement, modulo 2^20. Gate 0 gives u[0] = PhiDP[0] zero-extended, whatever
+its flags. From release 1.3, a later gate g with LOW_SNR set holds the unwrap,
+u[g] = u[g-1], and its PhiDP is not kept as the previous phase. Every other
+gate g gives u[g] = u[g-1] + w(PhiDP[g] - PhiDP[p]), where p is the last
+earlier gate without LOW_SNR (gate 0 if there is none) and w takes the 16-bit
+difference as signed. In release 1.2 and earlier every gate g >= 1 unwraps
+against the gate before it, u[g] = u[g-1] + w(PhiDP[g] - PhiDP[g-1]), whatever
+its flags. The 17-tap FIR gives
 
     y[g] = sum over k = 0..16 of tap[k] * u[clamp(g + k - 8, 0, G - 1)]
 
@@ -444,25 +449,32 @@ The estimator tracks a phase phi (signed 24-bit, units 2*pi/4096/256 rad) and a
 slope s (signed 24-bit, units 2*pi/4096/65536 rad per gate) along the ray,
 modulo 2^24. It runs pass_count passes. Pass j runs forward (gate 0 to G-1)
 when pass_count - 1 - j is even and backward otherwise, so the last pass runs
-forward. Before pass 0, phi = z(first gate) and s = 0. Each later pass starts
-at the gate where the previous one ended, with phi and s carried over, and
-starts only after every write-back of the previous pass has completed. The
-outlier count is cleared at the start of every pass.
+forward. Each later pass starts at the gate where the previous one ended,
+with phi and s carried over, and starts only after every write-back of the
+previous pass has completed. The outlier count is cleared at the start of
+every pass.
 
-For each gate, with dir = +1 forward and -1 backward, z = stored F << 8 and
-the gains g1 (phase, low six bits) and g2 (slope, high six bits) of bin
-rhoHV[15:12] of the stored word:
+For each gate, dir = +1 forward and -1 backward, z = stored F << 8, and the
+gains g1 (phase, low six bits) and g2 (slope, high six bits) are those of bin
+rhoHV[15:12] of the stored word. The first gate of pass 0 seeds the track with
+phi = z and s = 0, whatever its flags, and is not written back. Every other
+gate follows these rules:
 
 1. Prediction: phip = phi + dir * (s >>> 8); innovation e = z - phip.
-2. A gate whose REPLACED flag is set: phi = phip, s unchanged, the outlier
-   count unchanged, and the word is written back with F = phip >>> 8 and the
-   flag kept.
+2. A gate whose stored REPLACED or LOW_SNR flag is set: phi = phip, s
+   unchanged, the outlier count unchanged, and the word is written back with
+   F = phip >>> 8, REPLACED set and bits 0 and 1 kept.
 3. Otherwise, an outlier (``|e| > outlier_threshold << 8``): the count increments.
    If it then equals outlier_run, phi = z, s = 0, the count clears and nothing
    is written. Otherwise phi = phip, s is unchanged, and the word is written back
    with F = phip >>> 8 and REPLACED set.
 4. Otherwise: phi = phip + ((g1 * e) >>> 6), s = s + ((g2 * e) >>> 2), and the
    count clears.
+
+A low-SNR gate is therefore never counted as an outlier and never causes a
+re-seed. These rules hold from release 1.3. In release 1.2 and earlier, rule 2
+reads the REPLACED flag alone, so a low-SNR gate takes rule 3 or 4 like any
+other gate.
 
 The KDP value of a gate is s >>> 8 (signed 16 bits) after the gate's update in
 the last pass.
@@ -471,9 +483,13 @@ For a rain cell of constant PhiDP slope, the KDP values from 40 gates after the
 cell's start to 20 gates before its end must have a mean within 25% of the true
 slope, and every gate must lie within 75% of it. The testbench's rain run holds
 the design to this with two cells of different slope separated by a gap of
-random phase. The state update takes one gate every two cycles. Six passes of
-512 gates take 6,144 cycles plus a drain of a few cycles per pass, within the
-7,168 cycles before the next dwell's last pulse.
+random phase. From release 1.3 its rain gaps run applies the same bounds over
+each of two cells, gaps included, in a single pass. Both cells contain runs of
+low-SNR gates, one of them at least outlier_run gates long and one whose steps
+wind the release 1.2 unwrap by a whole turn. The state update takes one gate
+every two cycles. Six passes of 512 gates take 6,144 cycles plus a drain of a
+few cycles per pass, within the 7,168 cycles before the next dwell's last
+pulse.
 
 7 Output Stream
 ===============
