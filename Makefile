@@ -444,6 +444,35 @@ $(PNR_BUILD)/6_final.odb: $(call stamps,$(ECO_SCRIPT) flow/6_views.tcl flow/stag
 	$(call run_script,kdp_lowsnr,$(ECO_SCRIPT),DPM_ECO_START=$(abspath $(ECO_START)))
 endif
 
+# Where the ECO's new cells went, and which clock nets the router rewired,
+# with the clock arrival at their pins before and after at ss and ff
+.PHONY: eco-picture eco-clock-wires
+eco-picture: $(PNR_BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(ECO_DIR)/picture.tcl
+
+eco-clock-wires: $(PNR_BUILD)/6_final.odb
+	@mkdir -p $(PNR_BUILD)/logs
+	python3 scripts/clock_wires.py --start $(ECO_START)/6_final.def --final $(PNR_BUILD)/6_final.def \
+	    --sinks $(PNR_BUILD)/clock_sinks.txt | tee $(PNR_BUILD)/logs/clock_wires.log
+	for layout in start final; do \
+	  database=$$([ $$layout = start ] && echo $(ECO_START) || echo $(PNR_BUILD))/6_final.odb; \
+	  for corner in slow fast; do \
+	    DPM_INSERTION_DB=$$database DPM_INSERTION_CORNER=$$corner DPM_INSERTION_PINS=$(PNR_BUILD)/clock_sinks.txt \
+	      $(PNR) $(PNR_FLAGS) scripts/clock_insertion.tcl || exit 1; \
+	  done > $(PNR_BUILD)/logs/clock_insertion_$$layout.log || exit 1; \
+	done
+	python3 scripts/clock_wires.py --arrivals $(PNR_BUILD)/logs/clock_insertion_start.log \
+	    $(PNR_BUILD)/logs/clock_insertion_final.log | tee -a $(PNR_BUILD)/logs/clock_wires.log
+
+# The comparison must refuse a DEF without clock nets
+.PHONY: clock-wires-case
+clock-wires-case:
+	@mkdir -p build
+	! python3 scripts/clock_wires.py --start tests/cases/routing_bad.def --final tests/cases/routing_bad.def \
+	    > build/clock_wires_case.out 2>&1
+	grep -q '^FAIL, no clock net in tests/cases/routing_bad.def$$' build/clock_wires_case.out
+	@echo "clock_wires fails on its bad case as it must"
+
 dpm-eco:
 	$(MAKE) --no-print-directory BLOCK=dpm_eco all
 
