@@ -27,3 +27,31 @@ dpm8,setup_slack_ns,0.678872
 dpm8,synth_cells,45695
 dpm8,timed_endpoints,51089
 dpm8,wire_length_um,2.91236e+06
+dpm_eco,bench_dwell_cycles,16396
+dpm_eco,cell_area_um2,500163
+dpm_eco,core_area_um2,7.02957e+06
+dpm_eco,die_area_um2,7.08494e+06
+dpm_eco,excepted_endpoints,20099
+dpm_eco,exceptions,16
+dpm_eco,hold_slack_ns,0.095966
+dpm_eco,max_delays_ns,19.2
+dpm_eco,period_ns,12.8
+dpm_eco,power_mw,88.3457
+dpm_eco,setup_slack_ns,0.83582
+dpm_eco,synth_cells,38852
+dpm_eco,timed_endpoints,48883
+dpm_eco,wire_length_um,2.60325e+06
+dpm8_eco,bench_dwell_cycles,8206
+dpm8_eco,cell_area_um2,575207
+dpm8_eco,core_area_um2,7.02957e+06
+dpm8_eco,die_area_um2,7.08494e+06
+dpm8_eco,excepted_endpoints,20872
+dpm8_eco,exceptions,16
+dpm8_eco,hold_slack_ns,0.091466
+dpm8_eco,max_delays_ns,19.2
+dpm8_eco,period_ns,12.8
+dpm8_eco,power_mw,103.878
+dpm8_eco,setup_slack_ns,0.678872
+dpm8_eco,synth_cells,45658
+dpm8_eco,timed_endpoints,51089
+dpm8_eco,wire_length_um,2.91325e+06

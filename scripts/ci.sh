@@ -70,6 +70,16 @@ step dpm8_floorplan     make check-floorplan BLOCK=dpm8
 step dpm8_scan_sim      make scan-sim BLOCK=dpm8 SCAN_STAGES=3_place
 step dpm8_signoff_early signoff run signoff/dpm8.toml --early build/dpm8/pnr/3_place.def --out build/signoff-ci/dpm8-early -j 8
 
+# Release 1.3 ECO blocks: the patched sources, the lock, design and bench of
+# both ECO configurations, the patched bench in four states, and the clock
+# wiring comparison on its bad case
+step eco_src            make eco-src
+step eco_function       signoff run signoff/dpm_eco.toml --only lock,design,bench --out build/signoff-ci/eco-function -j 8
+step eco_bench          make bench BLOCK=dpm_eco
+step dpm8_eco_function  signoff run signoff/dpm8_eco.toml --only lock,design,bench --out build/signoff-ci/dpm8-eco-function -j 8
+step dpm8_eco_bench     make bench BLOCK=dpm8_eco
+step clock_wires_case   make clock-wires-case
+
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"
