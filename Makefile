@@ -337,7 +337,7 @@ else
 # netlist with the patched RTL, the layout checks, the cell audit, scan shift
 # through every chain of the final netlist and the four-state runs. Their bad
 # cases belong to the frozen design, whose scripts these checks share.
-own-checks: all
+own-checks: all eco-src synth
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_BUILD)/6_final.v EQ_STITCHED=1
 	$(MAKE) --no-print-directory check-layout
@@ -434,6 +434,9 @@ $(ECO_SRC)/stamp: $(call build_stamps,$(ECO_PATCHES) $(wildcard rtl/*.sv model/*
 $(ECO_SRC)/%: $(ECO_SRC)/stamp ;
 
 ifneq ($(ECO_START),)
+# Runs of the RTL read the patched copy
+bench xprop xprop-final throughput: $(ECO_SRC)/stamp
+
 # The start is the frozen block's final database, as make rebuilds it
 $(ECO_START)/6_final.odb: FORCE
 	$(MAKE) --no-print-directory BLOCK=$(ECO_BASE) $@
