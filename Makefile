@@ -467,6 +467,32 @@ eco-clock-wires: $(PNR_BUILD)/6_final.odb
 	python3 scripts/clock_wires.py --arrivals $(PNR_BUILD)/logs/clock_insertion_start.log \
 	    $(PNR_BUILD)/logs/clock_insertion_final.log | tee -a $(PNR_BUILD)/logs/clock_wires.log
 
+# The twelfth run under both rule sets. With the release 1.2 RTL and model the
+# words agree and the accuracy rule fails; with the patched ones the run
+# passes; the patched model against the release 1.2 RTL fails on the words.
+ECO_SCENE_DIR = $(BLOCK_BUILD)/eco-scene
+
+.PHONY: eco-scene
+eco-scene: $(ECO_SRC)/stamp
+	@mkdir -p $(ECO_SCENE_DIR)
+	@for case in released:rtl:model patched:$(ECO_SRC)/rtl:$(ECO_SRC)/model mixed:rtl:$(ECO_SRC)/model; do \
+	  IFS=: read -r name rtl model <<< "$$case"; \
+	  python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['files']))" \
+	    | sed "s|^$(ECO_SRC)/rtl/|$$rtl/|" > $(ECO_SCENE_DIR)/$$name.f; \
+	  printf '%s\n' $(BENCH_MODELS) $$model/dpm_model.sv $(addprefix $(ECO_SRC)/tb/,dpm_tb_scene.sv dpm_tb_stream.sv dpm_tb.sv) \
+	    >> $(ECO_SCENE_DIR)/$$name.f; \
+	  timeout $(SIM_LIMIT) $(SIM) sim -f $(ECO_SCENE_DIR)/$$name.f $(SIM_DEFINES) --timescale 1ns/1ps --top dpm_tb \
+	    --seed $(SIM_SEED) --threads 4 +test=rain_gaps +period_ns=$(BENCH_PERIOD) > $(ECO_SCENE_DIR)/$$name.log 2>&1; \
+	  echo "$$name: exit $$?"; grep -E '^rain_gaps: cell' $(ECO_SCENE_DIR)/$$name.log; \
+	done
+	! grep -q '^BENCH PASS$$' $(ECO_SCENE_DIR)/released.log
+	grep -q 'outside its tolerance' $(ECO_SCENE_DIR)/released.log
+	! grep -q '(received/expected)' $(ECO_SCENE_DIR)/released.log
+	grep -q '^BENCH PASS$$' $(ECO_SCENE_DIR)/patched.log
+	! grep -q 'BENCH FAIL' $(ECO_SCENE_DIR)/patched.log
+	grep -q '(received/expected)' $(ECO_SCENE_DIR)/mixed.log
+	@echo "eco-scene: the run fails the accuracy rule under the release 1.2 rules and passes under release 1.3's"
+
 # The comparison must refuse a DEF without clock nets
 .PHONY: clock-wires-case
 clock-wires-case:

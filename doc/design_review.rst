@@ -203,3 +203,77 @@ a read and a write of one address in one cycle; the gate enable at ss
 against the block's worst slack; the read capture; and SRAM input hold at ff
 within the 8% hold-buffer limit. Run r12 measured the last three (section
 7 of its record).
+
+4 Functional ECO of Release 1.3
+===============================
+
+Release 1.3 makes the range stage and the KDP tracker skip low-SNR gates, as
+an ECO on release 1.2's routed databases (plan, section 9). The plan of the
+change was reviewed from the requirements, the plan and the released project,
+and three findings were kept (22 to 24), each with a failing case. Findings 25
+and 26 came from building the new testbench run. Runs r16 (closure) and r17
+(release 1.3) are those of the table of runs.
+
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| No.  | Failing case                             | Severity | Fix or reason for none               | Covering test or run                   |
++======+==========================================+==========+======================================+========================================+
+| 22   | Coasting alone cannot bridge a noise     | high     | The range stage holds the unwrap     | bench run rain_gaps, whose two winding |
+|      | run, because the range stage still       |          | over low-SNR gates other than gate   | runs gain a turn under the release 1.2 |
+|      | unwraps it. A cell of 0.55 degrees a     |          | 0: the phase step is zero and the    | rules, on both models (r16) and on the |
+|      | gate with low-SNR gates 170 to 172 at    |          | previous phase is not kept, in the   | patched RTL and both netlists of both  |
+|      | 0.45, 0.80 and 0.15 turn, between 0.10   |          | same ECO (plan, sections 6.4 and     | ECO blocks (r16, r17)                  |
+|      | turn before and 0.12 after, steps +0.35  |          | 9.1).                                |                                        |
+|      | turn three times and -0.03 once, so u    |          |                                      |                                        |
+|      | gains a turn. F after the run lies 4,096 |          |                                      |                                        |
+|      | units above the track, 20 times the      |          |                                      |                                        |
+|      | 200-unit threshold, and the tracker re-  |          |                                      |                                        |
+|      | seeds with zero slope: KDP near gate 180 |          |                                      |                                        |
+|      | reads 0, an error of 100% against the    |          |                                      |                                        |
+|      | 75% rule.                                |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 23   | A new run that only has to fail on       | medium   | The scene must fail the accuracy     | rain_gaps on the release 1.2 model and |
+|      | release 1.2's RTL does so through the    |          | rule under the release 1.2 rules and | RTL (accuracy fails in both cells,     |
+|      | exact comparison with the patched model  |          | pass it under the new ones, with a   | words equal) and on the patched model  |
+|      | alone. With the rising gain table (zero  |          | run of outlier_run gates or more, a  | and RTL (passes), at 4 and 8 lanes     |
+|      | gains below bin 12), noise gates within  |          | winding run and a stated gain table. | (r16)                                  |
+|      | the threshold already leave the slope    |          | Shown on both models before any      |                                        |
+|      | alone in release 1.2, so a scene could   |          | layout work.                         |                                        |
+|      | meet the accuracy rule under the old     |          |                                      |                                        |
+|      | rules while the run still fails.         |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 24   | The frozen check's clock_tree item       | medium   | Target worded as clock cells, places | [frozen] clock_tree and sign-off slack |
+|      | compares clock cells, places and sinks,  |          | and sinks. The changed clock nets    | at ff (r16, r17); make eco-clock-      |
+|      | not wiring. The router also moves        |          | are listed with the clock arrival at | wires: one clock net rewired in        |
+|      | neighbouring wires and clock trunks      |          | their pins at ss and ff before and   | dpm_eco, +1.8 ps at ss and +0.6 ps at  |
+|      | where the new nets run, near R0 and R1,  |          | after (make eco-clock-wires).        | ff at its 21 pins, none in dpm8_eco    |
+|      | with about 0.09 ns of hold slack at ff.  |          |                                      | (r16)                                  |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 25   | The slope update of 6.5, rule 4, adds g2 | medium   | None in release 1.3, which changes   | listed as open in the README; scratch  |
+|      | times e in both directions, so in a      |          | only the low-SNR rules. The          | runs of the model (r16)                |
+|      | backward pass it moves the slope away    |          | rain_gaps run uses one pass so that  |                                        |
+|      | from the true one. After six passes the  |          | it judges the low-SNR rules alone. A |                                        |
+|      | last one can enter a cell with a slope   |          | slope step multiplied by the         |                                        |
+|      | error that lasts beyond gate 40 of the   |          | direction removed every such failure |                                        |
+|      | cell: the rain run fails at +seed=39     |          | in a scratch copy of the model; that |                                        |
+|      | (worst gate 81.4% at gate 220), and 25   |          | change is left to a later release.   |                                        |
+|      | of 300 seeds of gap-free rain fail,      |          |                                      |                                        |
+|      | under both rule sets.                    |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 26   | The model and the RTL seed the first     | low      | None: the stored word is not visible | sign-off equiv and rtl of both ECO     |
+|      | gate of pass 0 whatever its flags and do |          | at the ports. The equivalence proof  | blocks (r16, r17)                      |
+|      | not write it back. A model that coasted  |          | against the patched RTL's netlist    |                                        |
+|      | that gate instead gives the same output  |          | covers the RTL's seed logic.         |                                        |
+|      | words in every run tried (43), since     |          |                                      |                                        |
+|      | only bit 2 of that gate's stored word    |          |                                      |                                        |
+|      | differs, so no run can tell the two      |          |                                      |                                        |
+|      | apart.                                   |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+
+The same review found these sound: the decision term reaches all four of its
+consumers and lies off the tracker's state loop; model and RTL agree at the
+pass-0 seed, at the pass turn, on a gate that is both REPLACED and LOW_SNR, on
+outlier runs across low-SNR gates, and on aborted gates; every gate already
+has a write slot; the extra write-backs cost at most about 0.4 mW at 4 lanes
+and 0.8 mW at 8 against margins of 11.6 and 11.0 mW; and twelve bench runs
+are within the bench's limit. Sign-off power of run r16 (88.35 mW and
+103.88 mW against 88.39 and 103.96 in release 1.2) shows no rise.

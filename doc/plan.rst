@@ -111,6 +111,90 @@ domain at most once. No lockup latch or negative-edge flip-flop is on the
 approved list. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells whose test
 enable is ``scan_en``.
 
+2.4 Clock tree latency of the 4-lane layout
+-------------------------------------------
+
+``clk_core`` enters on met2 at x = 1486.95 um on the south edge, at the foot of
+the 100 um street between G5 and G6, in both blocks, which take the released
+pin list. A sky130_fd_sc_hd__clkbuf_16 root buffer drives a trunk of about
+1.4 mm up the street, and the tree spreads from its end over registers whose
+centroid lies near (2050, 1100) um. The table below gives each tree at
+ss_100C_1v60 with the slow extracted parasitics and the 5% derates, from the
+release 1.2 layouts (runs r14/r15) and the release 1.1 4-lane layout (run
+r11). Insertion runs from the early arrival at the first sink to the late
+arrival at the last, and the register mean is the latency that the hand-off
+constraints take.
+
+=====================================  ================  ================  ================
+Figure                                 4 lanes, r14/r15  8 lanes, r14/r15  4 lanes, r11
+=====================================  ================  ================  ================
+registers and SRAM clock pins          7,735 + 20        8,122 + 20        7,735 + 20
+clock gates in the tree                84                82                64
+cells from pin to sink                 9 to 11           10 to 13          8 to 11
+root buffer at x, y (um)               1441, 249         1443, 12          1444, 124
+insertion, all sinks (ns)              3.994 to 5.012    3.571 to 4.263    3.220 to 3.933
+insertion, registers (ns)              4.001 to 4.917    3.589 to 4.263    3.263 to 3.933
+register mean (ns)                     4.489             3.935             3.574
+buffers in the first five levels       18                23                40
+wire they drive (mm)                   17.8              4.7               10.6
+mean stage delay there (ns)            0.50              0.29              0.32
+mean arrival at the sixth level (ns)   2.99              1.85              2.10
+=====================================  ================  ================  ================
+
+The latest and earliest register branches of the release 1.2 blocks are split
+below, the latest in late arrivals and the earliest in early ones. They end at
+``u_lag/u_g6.rdata[11]`` and ``u_lag/u_terms.term_ph[22]`` (4 lanes) and at
+``u_seq/g_tap[3].value[14]`` and ``u_lag/sum_address[46]`` (8 lanes).
+
+=========================  =================  =================  =================  =================
+Segment (ns, wire in um)   4 lanes, latest    4 lanes, earliest  8 lanes, latest    8 lanes, earliest
+=========================  =================  =================  =================  =================
+pin to root buffer         0.196 (298)        0.177 (298)        0.061 (55)         0.055 (55)
+root buffer and trunk      0.585 (1374)       0.529 (1374)       0.529 (1446)       0.479 (1446)
+levels 1 to 4              2.290              1.896              1.240              1.167
+nets of levels 1 to 4      794 to 1409        943 to 1430        3 to 522           11 to 731
+below level 4              1.846              1.399              2.433              1.888
+cells below level 4        4 buffers          3 and a gate       5 and a gate       6 and a gate
+insertion                  4.917              4.001              4.263              3.589
+=========================  =================  =================  =================  =================
+
+The 4-lane tree is not deeper, its trunk is shorter, and on these branches no
+wire below the root takes more than 0.06 ns. The gates whose registers lie far
+from them (the lag array's address, result, step and input gates, up to
+1.75 mm) exist in both blocks and are entered early. The extremes of 3.994 and
+5.012 ns are the clk1 pin of G2 and the clk0 pin of G7, whose gates sit within
+84 um of the macros.
+
+The extra delay lies in two places. The root buffer stands 249 um up the
+street instead of at the pin, so its port wire takes 0.135 ns more than at 8
+lanes, and its slower input edge costs 0.06 ns more in the root buffer. The
+larger part lies in levels 1 to 4. At 4 lanes their buffers drive 0.8 to
+1.3 mm of wire each on average (0.17 to 0.25 pF on the latest branch), so a
+stage takes about 0.5 ns, while at 8 lanes they drive 110 to 200 um and the
+tree crosses the channel further down, on more buffers in parallel. The 4-lane
+tree reaches its sixth level 1.13 ns later on average and recovers 0.55 ns
+below it, where it has one or two levels fewer. About 0.45 ns of the 1.018 ns
+spread comes from the derates, and the registers' late arrivals alone span
+0.49 ns (8 lanes 0.30 ns).
+
+This shape was set when the tree was built. At the clock tree stage the
+4-lane tree spanned 3.592 to 4.360 ns with 0.43 ns of skew of its own, beyond
+the stage's 0.20 ns bound, against 3.335 to 3.890 ns and 0.13 ns at 8 lanes,
+and repair, routing and extraction then added 0.40 to 0.65 ns against 0.24 to
+0.37 ns. The same netlist with its own pins gave 3.461 to 4.209 ns (run r12),
+so the tree follows the placement, and nothing in the flow holds its insertion.
+
+The release 1.2 tree stays frozen, since the functional ECO is made on it. In
+the next base layout the root buffer is to be placed and fixed beside the pin
+in the bottom rows of the street before the tree is built. The tree is to be
+built both with and without regard to data-path timing, keeping the one with
+the lower register mean at ss. The clock tree stage must report the
+insertion, skew and wire of the first five levels, and stop when the late
+insertion at ss exceeds 4.0 ns there (run r11 3.494 ns, 8 lanes 3.890 ns). The
+tree of run r15 on its placed layout is the case on which that stop must be
+seen to fail. Until then a chip takes the stream-port budgets of release 1.2
+from 4.489 ns at ss (Kiltimagh-DPM Integration, section 3.3).
+
 3 Ports
 =======
 
@@ -693,3 +777,106 @@ window at 109% of what detailed routing can fill and no part of the die above
 100%; detailed routing ended with no violation in either block. So the same
 outline holds the 8-lane logic without a region or a change of the
 placement density.
+
+9 Functional ECO (release 1.3)
+===============================
+
+Release 1.3 changes only the KDP function of both blocks (sections 6.4 and
+6.5): the range stage holds the unwrap over low-SNR gates, and the tracker
+coasts over them as over REPLACED gates. A run of receiver-noise gates inside
+a rain cell otherwise re-seeds the tracker once outlier_run of them are
+counted, and its random steps can wind the unwrapped PhiDP by a whole turn, so
+that every gate after the run is an outlier and KDP reads zero after the gap.
+Moment words, flags, ray order, stream timing and the write-back schedule are
+unchanged.
+
+9.1 Method
+----------
+
+The change is made as an ECO on the routed databases of release 1.2, the way
+a change after sign-off is made. The frozen sources stay as release 1.2 has
+them, so ``make signoff`` and ``make signoff-dpm8`` still rebuild and judge
+release 1.2. The RTL, model and testbench changes are the patches
+``eco/kdp_lowsnr/rtl.patch``, ``model.patch`` and ``tb.patch``, which make
+applies to a copy of the sources in ``build/eco/src``. The patched RTL is
+synthesized by the same script into the ECO's reference netlist, and the
+blocks ``dpm_eco`` and ``dpm8_eco`` (``make dpm-eco``, ``make dpm8-eco``) are
+built by ``eco/kdp_lowsnr/kdp_lowsnr.tcl`` from each frozen block's final
+database as make rebuilds it.
+
+The RTL change is a few gates off the tracker's state loop and adds no
+register. In the range stage, a gate with LOW_SNR other than gate 0 zeroes the
+phase step and the previous-phase register holds. In the netlist this is one
+enable: the newest window entry and the previous phase load on accept, and a
+held gate must leave both unchanged, so their 36 enable pins take accept &
+!(LOW_SNR & gate != 0). In the tracker the decision bit, word bit 2, becomes
+bit 2 | bit 0 at all of its logic loads, which cover the re-seed, coast,
+write-back and outlier-count logic.
+
+The script finds every object by its register names and checks what it finds:
+each enable net must be the accept register through buffers alone, and each
+word bit must come from one two-way select of the two ray SRAMs' read
+registers. It then adds the cells below, each started at the centre of the
+pins on its nets.
+
+==========================  ===========================  ================  =================
+Cells                       Function                     dpm               dpm8
+==========================  ===========================  ================  =================
+or4, or4, or3               gate != 0 from input_gate    3                 3
+a21boi_4                    enable, ten pins at most     5                 4
+nand2b_2 or or2_2           bit 2 | bit 0                1 (bit 0 is       1
+                                                         inverted there)
+==========================  ===========================  ================  =================
+
+Fill is taken out within 12 um and two rows of each start point (179 fill
+cells in dpm, 150 in dpm8), every other cell is locked, and the legalizer
+moves only the new cells. The router rewires the nets whose pins changed
+(24 and 22) after an incremental global route, the project's antenna check
+runs on the result, the rows are filled again, and the script writes the
+final database, DEF, netlists, LEF, extracted parasitics and timing views
+under the usual names, so that the layout checks, sign-off and ``make
+handoff-dpm-eco`` read them as for any block.
+
+The layouts hold no spare cells, so the ECO cannot be metal-only. It changes
+the base layers at the new cells and in the fill around them, and a mask set
+made for release 1.2 would need new base-layer masks too. Spare cells in the
+next base layout would allow a metal-only change of this size.
+
+9.2 Sign-off configurations
+---------------------------
+
+``signoff/dpm_eco.toml`` and ``signoff/dpm8_eco.toml`` include each block's
+locked limits unchanged and the common settings, keep the power goals of
+release 1.2 (100 mW and 115 mW), and freeze ports, pins, pin order, outline,
+clock tree (its cells, places and sinks) and placement against release 1.2's
+final DEF. The frozen check compares the netlist without fill and taps, so
+its figures count logic cells alone and the fill that the ECO took out and put
+back is not among them; an ``except`` entry for fill would match nothing and
+fail. Goals hold cells_added to 60 at most, and cells_removed and cells_moved
+to zero. The hand-off holds each ECO block's LEF pin for pin to its release
+1.2 block's.
+
+The router also moves wires of neighbouring nets, clock nets among them,
+which the frozen check does not see. ``make eco-clock-wires`` compares every
+clock net's wiring in the two DEFs and times the clock arrival at the pins of
+each changed net before and after, at ss (late) and ff (early), in a session
+per corner.
+
+9.3 Verification
+----------------
+
+The twelfth testbench run, ``rain_gaps``, holds two rain cells with runs of
+low-SNR noise gates of 8, 1, 2 and 7 gates (outlier_run is 6), and in each
+cell a run of three weak echoes that step PhiDP by 0.35 turn a gate, which
+winds the release 1.2 unwrap by a turn. The gain table is the rising one of
+the rain run (zero below bin 12), and the dwell runs one pass. The rain
+accuracy rule of 6.5 is applied over each cell, gaps included, and the run
+checks its own scene: LOW_SNR on every gap gate and on no rain gate, and one
+turn gained through each winding run.
+
+One pass is used because the tracker's slope update (6.5, rule 4) adds
+g2 * e in both directions, so in a backward pass it moves the slope away from
+the true one. After several passes the last pass can enter a cell with a slope
+error that lasts beyond the rule's first 40 gates. This is release 1.2's
+behaviour, with or without gaps, and is not changed by release 1.3 (see the
+Kiltimagh-DPM Design Review, finding 25).

@@ -78,6 +78,8 @@ step eco_function       signoff run signoff/dpm_eco.toml --only lock,design,benc
 step eco_bench          make bench BLOCK=dpm_eco
 step dpm8_eco_function  signoff run signoff/dpm8_eco.toml --only lock,design,bench --out build/signoff-ci/dpm8-eco-function -j 8
 step dpm8_eco_bench     make bench BLOCK=dpm8_eco
+step eco_scene          make eco-scene BLOCK=dpm_eco
+step dpm8_eco_scene     make eco-scene BLOCK=dpm8_eco
 step clock_wires_case   make clock-wires-case
 
 echo "${passed} passed, ${failed} failed"
