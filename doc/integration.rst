@@ -388,3 +388,42 @@ waited for the tracker, and every cycle in which the sequencer held a word
 back was one of the sample slot's pace (``make throughput BLOCK=dpm8``). The
 sustained part of the workload run at 8 lanes is 761.6 to 420,691.2 ns, 84.1%
 of its cycles.
+
+13 Release 1.3
+==============
+
+Release 1.3 changes the KDP function of both blocks and nothing else that a
+chip sees at the ports. The range stage holds the PhiDP unwrap over gates
+with LOW_SNR set (gate 0 excepted), and the KDP tracker coasts over them as
+over REPLACED gates (plan, sections 6.4 and 6.5, which give both releases'
+rules). Moment words, flags, ray order, stream timing and throughput are
+release 1.2's, and only KDP values differ. Software that compares KDP output
+with release 1.2 must expect different values after runs of low-SNR gates.
+
+The change was made as an ECO on release 1.2's routed databases (plan,
+section 9). The table below gives what changes for the chip.
+
+=================================  ==========================================  ==========================================
+Item                               dpm_eco (4 lanes)                           dpm8_eco (8 lanes)
+=================================  ==========================================  ==========================================
+ports, pins, pin order, outline    unchanged (frozen check; LEF equal pin      unchanged (frozen check; LEF equal pin
+                                   for pin to release 1.2's)                   for pin to release 1.2's)
+clock tree                         cells, places and sinks unchanged; one      cells, places and sinks unchanged; no
+                                   leaf net rewired, +1.8 ps at ss and         clock net rewired
+                                   +0.6 ps at ff at its 21 pins
+clock latency for port budgets     release 1.2's (section 3.3)                 release 1.2's (section 12)
+cells                              9 added, none moved or removed              8 added, none moved or removed
+power, workload run                88.3 mW                                     103.9 mW
+setup at ss, hold at ff            +0.836 ns, +0.096 ns                        +0.679 ns, +0.091 ns
+views to take                      GDS, netlists, SPEF, Liberty, SDC and       the same, from ``make handoff-dpm8-eco``
+                                   LEF from ``make handoff-dpm-eco``           in ``build/eco/dpm8/handoff``
+                                   in ``build/eco/dpm/handoff``
+=================================  ==========================================  ==========================================
+
+The figures are those of run r16. The GDS differs from release 1.2's in the
+base layers at the new cells and in the fill around them, as well as in
+metal, so the change is not metal-only: a mask set made for release 1.2 needs
+new base-layer masks too. The LEF and the clock latency at the ports are
+release 1.2's, so a chip floorplan and port budgets made for release 1.2
+stand; its timing must be closed again with the new netlist, SPEF and timing
+views, and its DRC and LVS run on the new GDS.

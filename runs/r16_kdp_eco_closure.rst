@@ -9,7 +9,8 @@ Run r16: KDP ECO of Release 1.3, Scene and Closure
 Run r16 covers the release 1.3 ECO from its testbench scene to the closure
 sign-off of both ECO blocks, on the working tree of commits ``65003e6`` to
 ``f0c7863``. Release 1.2's final databases were rebuilt by make from the
-frozen sources first, and their DEFs equalled run r15's.
+frozen sources first, and their DEFs equalled run r15's apart from header
+lines.
 
 1 The new run before layout
 ===========================
@@ -36,7 +37,7 @@ release 1.2 RTL fails the exact comparison from word 302 (KDP of gate 20).
 All twelve runs passed on the patched RTL against the patched model at both
 lane counts, in 0.8 to 1.7 s each; every one of the eleven released runs
 failed on the patched RTL against the release 1.2 model, so each reaches the
-new logic. Scratch runs outside the project, not kept, gave these further
+new logic. Scratch runs, kept outside the project, gave these further
 figures at 4 lanes: over 30 seeds the patched pair passed all (worst gate
 33.2%) and the release 1.2 pair failed all; ``+test=random`` seeds 3 to 42
 passed at both lane counts; and with six passes the released ``rain`` run
@@ -97,7 +98,8 @@ allowed it by rewiring only the changed nets.
 
 ``make signoff-dpm-eco SIGNOFF_FLAGS=--record`` (8 jobs) and, in a copy of
 the checkout and its build, ``make signoff-dpm8-eco SIGNOFF_FLAGS=--record``
-(6 jobs) ran side by side in 49 and 52 minutes.
+(6 jobs) ran side by side. The sign-off runs took 49 and 51 minutes after
+the own checks.
 
 .. code-block:: text
 
@@ -123,7 +125,7 @@ Figure                     dpm r15      dpm_eco      dpm8 r15     dpm8_eco
 setup slack at ss (ns)     +0.836       +0.836       +0.679       +0.679
 hold slack at ff (ns)      +0.096       +0.096       +0.091       +0.091
 power (mW)                 88.39        88.35        103.96       103.88
-static drop, VDD (%)       0.29         0.30         0.32         0.33
+static drop, VDD (%)       0.29         0.29         0.32         0.32
 cells added, frozen check  .            9            .            8
 cells removed, resized,    .            0, 0, 0      .            0, 0, 0
 moved
@@ -137,7 +139,8 @@ cell: ``u_range/phase[1]`` to ``u_range/u_mac.product[63]`` at +0.836 ns in
 paths, in the lag array's read capture and the moment unit, are unchanged
 too, so no fix was needed in the ECO script. The equivalence check proved
 each ECO netlist against the patched RTL's netlist, and the RTL comparison
-left 799 of 28,328 compare points of ``dpm8_eco`` to random cycles.
+left 559 of 27,167 compare points of ``dpm_eco`` and 799 of 28,328 of
+``dpm8_eco`` to random cycles.
 
 Not checked in this run: the ECO blocks' hand-offs (run r17), and the
 random starts of the netlist bench beyond sign-off's own.

@@ -39,25 +39,27 @@ release 1.1's figures (run r11) stand beside those that the SRAM clock
 change moved. Figures that rest on the typical-only SRAM view are
 estimates.
 
-| Target | Specification | dpm, 4 lanes | dpm8, 8 lanes | State |
-|---|---|---|---|---|
-| clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | 12.8 ns | +0.836 ns (1.1: +0.788) | +0.679 ns (1.1: +0.882) | met, both |
-| Hold at ff_n40C_1v95 | met | +0.096 ns (both modes; 1.1: +0.114) | +0.091 ns (both modes; 1.1: +0.110) | met, both |
-| clk_in | 16.0 ns, asynchronous | crossings listed and bounded | crossings listed and bounded | met, both |
-| Modes | func, shift at 25 MHz | both timed at three corners | both timed at three corners | met, both |
-| Scan | 8 balanced chains, clock gating | 8 x 1,101 flops | 8 x 1,149 or 1,150 flops | met, both |
-| Input / output delay | 7.2 ns on clk_in / 5.1 ns on clk_core | from the mean clock arrival | from the mean clock arrival | met, both |
-| Outline | 1.5:1, frozen at RTL freeze | 3260.02 x 2173.28 um (1.500:1) | the same outline | met, both |
-| Die area | at most 7.085 mm2 | 7.085 mm2 | 7.085 mm2 | met, both |
-| Pins and SRAM positions | those of release 1.1 | LEF equal pin for pin to release 1.1's (r14) | LEF equal pin for pin to the 4-lane block's | met, both |
-| Layers | signals met1-met4, power met4-met5 | routing check passes | routing check passes | met, both |
-| Static IR drop | within 2% per rail, SRAM at 6 mW | 0.29% VDD, 0.30% VSS | 0.32% VDD, 0.33% VSS | met, both |
-| Hold buffers | under 8% of cell area | 1.02% (1.1: 1.24%) | 1.87% (1.1: 1.39%) | met, both |
-| Cell list | no instance outside the list | audit passes on every netlist | audit passes on every netlist | met, both |
-| Size | about 40,000 placed cells | 41,273 placed, 43,911 final | 48,144 placed, 52,203 final | dpm met; dpm8 about 20% over 40,000, as planned for 8 lanes (estimate about 48,000) |
-| Throughput, 512 gates x 8 pulses | at most 16,500 cycles at 4 lanes, 8,300 at 8 | 16,396 | 8,206 | met, both |
-| Power, workload run (typical) | goals of release 1.2: at most 100 mW (dpm), 115 mW (dpm8) | 88.4 mW (1.1: 124.3) | 104.0 mW (1.1: 133.4) | met, both (estimates) |
-| Power, sustained part (typical) | . | 89.8 mW, 49.9 mA (r14; 1.1: 125.1 mW, 69.5 mA) | 109.6 mW, 60.9 mA (r12; 1.1: 136.7 mW, 75.9 mA) | estimate |
+| Target | Specification | dpm, 4 lanes (1.2) | dpm8, 8 lanes (1.2) | dpm_eco (1.3) | dpm8_eco (1.3) | State |
+|---|---|---|---|---|---|---|
+| clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | 12.8 ns | +0.836 ns (1.1: +0.788) | +0.679 ns (1.1: +0.882) | +0.836 ns | +0.679 ns | met, all |
+| Hold at ff_n40C_1v95 | met | +0.096 ns (both modes; 1.1: +0.114) | +0.091 ns (both modes; 1.1: +0.110) | +0.096 ns (both modes) | +0.091 ns (both modes) | met, all |
+| clk_in | 16.0 ns, asynchronous | crossings listed and bounded | crossings listed and bounded | as release 1.2 | as release 1.2 | met, all |
+| Modes | func, shift at 25 MHz | both timed at three corners | both timed at three corners | both timed at three corners | both timed at three corners | met, all |
+| Scan | 8 balanced chains, clock gating | 8 x 1,101 flops | 8 x 1,149 or 1,150 flops | 8 x 1,101 flops, unchanged | 8 x 1,149 or 1,150 flops, unchanged | met, all |
+| Input / output delay | 7.2 ns on clk_in / 5.1 ns on clk_core | from the mean clock arrival | from the mean clock arrival | as release 1.2 | as release 1.2 | met, all |
+| Outline | 1.5:1, frozen at RTL freeze | 3260.02 x 2173.28 um (1.500:1) | the same outline | frozen, unchanged | frozen, unchanged | met, all |
+| Die area | at most 7.085 mm2 | 7.085 mm2 | 7.085 mm2 | 7.085 mm2 | 7.085 mm2 | met, all |
+| Pins and SRAM positions | those of release 1.1 | LEF equal pin for pin to release 1.1's (r14) | LEF equal pin for pin to the 4-lane block's | frozen; LEF equal pin for pin to release 1.2's | frozen; LEF equal pin for pin to release 1.2's | met, all |
+| Layers | signals met1-met4, power met4-met5 | routing check passes | routing check passes | routing check passes | routing check passes | met, all |
+| Static IR drop | within 2% per rail, SRAM at 6 mW | 0.29% VDD, 0.30% VSS | 0.32% VDD, 0.33% VSS | 0.29% VDD, 0.30% VSS | 0.32% VDD, 0.33% VSS | met, all |
+| Hold buffers | under 8% of cell area | 1.02% (1.1: 1.24%) | 1.87% (1.1: 1.39%) | 1.02% | 1.86% | met, all |
+| Cell list | no instance outside the list | audit passes on every netlist | audit passes on every netlist | audit passes | audit passes | met, all |
+| Size | about 40,000 placed cells | 41,273 placed, 43,911 final | 48,144 placed, 52,203 final | 43,920 final (9 cells added) | 52,211 final (8 cells added) | dpm met; dpm8 about 20% over 40,000, as planned for 8 lanes (estimate about 48,000) |
+| Throughput, 512 gates x 8 pulses | at most 16,500 cycles at 4 lanes, 8,300 at 8 | 16,396 | 8,206 | 16,396 | 8,206 | met, all |
+| Power, workload run (typical) | goals of release 1.2: at most 100 mW (dpm), 115 mW (dpm8) | 88.4 mW (1.1: 124.3) | 104.0 mW (1.1: 133.4) | 88.3 mW | 103.9 mW | met, both (estimates) |
+| Power, sustained part (typical) | . | 89.8 mW, 49.9 mA (r14; 1.1: 125.1 mW, 69.5 mA) | 109.6 mW, 60.9 mA (r12; 1.1: 136.7 mW, 75.9 mA) | not run | not run | estimate |
+| ECO cells added outside fill (frozen check) | at most 60 in each block | . | . | 9 | 8 | met, all |
+| Start cells moved or removed, clock tree cells, places and sinks | none, unchanged | . | . | none; clock tree unchanged | none; clock tree unchanged | met, all |
 
 ## Release 1.2
 
@@ -133,8 +135,10 @@ Open in release 1.2:
   release 1.1's; run r14 made that comparison once, with
   `scripts/check_handoff.py --twin-lef` against release 1.1's LEF.
 - Weakness, both blocks: sign-off's RTL comparison leaves some compare
-  points to 20,000 random cycles rather than a proof (361 of 27,167 compare points for
-  `dpm` and 798 of 28,328 for `dpm8` in run r15).
+  points to 20,000 random cycles rather than a proof, and their number moves
+  from run to run: 361 of 27,167 for `dpm` in run r15, and for `dpm8` 798 of
+  28,328 in run r15 and 575 in a repeat of the release run from clean
+  checkouts of `1b51603`.
 
 ## Release 1.1
 
