@@ -227,12 +227,17 @@ block). Every target takes `BLOCK=dpm8` for the 8-lane block.
 | `make signoff-dpm8` | the same for the 8-lane block |
 | `make handoff` | the 4-lane hand-off views in `build/handoff`, their manifest and their consistency check |
 | `make handoff-dpm8` | the 8-lane views in `build/dpm8/handoff`, with the check that holds their LEF to the 4-lane block's |
+| `make dpm-eco`, `make dpm8-eco` | release 1.3: the patched sources in `build/eco/src`, and the ECO script on release 1.2's final database of each block (rebuilt first if needed), in `build/eco/dpm/pnr` and `build/eco/dpm8/pnr` |
+| `make signoff-dpm-eco`, `make signoff-dpm8-eco` | release 1.3: the ECO blocks' own checks, then `signoff run signoff/dpm_eco.toml` (or `dpm8_eco.toml`) |
+| `make handoff-dpm-eco`, `make handoff-dpm8-eco` | release 1.3 hand-off views, with the LEF held pin for pin to release 1.2's |
+| `make eco-scene BLOCK=dpm_eco` | the twelfth testbench run under release 1.2's and release 1.3's RTL and model; it must fail the accuracy rule under the first and pass under the second |
+| `make eco-clock-wires BLOCK=dpm_eco`, `make eco-picture BLOCK=dpm_eco` | the clock nets that the ECO route rewired, with the clock arrival at their pins before and after; a crop of the layout around the new cells |
 | `make power-sustained` | power and static drop over the sustained part of the workload run (`BLOCK=dpm8` for the 8-lane block) |
 | `make throughput` | where the sample stream waits in the workload run, and the KDP tracker's pace |
 | `make sram-clocks` | the gated SRAM clocks of the final layout at ss and ff: clk0 against the read-capture registers, gate enable setup slack, hold at the SRAM inputs |
 | `make power-split` | sign-off's workload power split into SRAM Liberty power, SRAM allowance, clock tree, registers and other logic (after a sign-off run) |
 | `make ci` | the checks run on every landing (what `.ci/run` calls), both blocks: 26 steps, 13 minutes from a clean clone of `e096768` with no `HOME` (run r14's commit; `1b51603` changes only record rows, which CI does not read) |
-| `make bench` | the eleven testbench runs on the RTL, in four states |
+| `make bench` | the eleven testbench runs on the RTL, in four states (`BLOCK=dpm_eco`: the twelve runs on the patched RTL) |
 | `make own-checks` | bench, cell list, equivalence of the synthesized and final netlists, floorplan, layout, audit, scan and reset checks |
 | `signoff run signoff/dpm.toml` | the sign-off alone (`signoff/dpm8.toml` for the 8-lane block); only SIGNOFF PASS signs a block off |
 
