@@ -142,5 +142,15 @@ each ECO netlist against the patched RTL's netlist, and the RTL comparison
 left 559 of 27,167 compare points of ``dpm_eco`` and 799 of 28,328 of
 ``dpm8_eco`` to random cycles.
 
+The proof was seen to fail on a partial ECO: in a scratch copy of the
+checkout, the script moved only two of the three logic loads of word bit 2 to
+the new decision net, and ``signoff run signoff/dpm_eco.toml --only equiv``
+on that layout gave:
+
+.. code-block:: text
+
+    FAIL  equiv        5 of 6 items passed, 157 s
+            fail registers: 3 of 8828 registers' next states differ from the synthesised netlist: u_kdp.sram_write[0], u_kdp.sram_write[1], u_kdp.u_tracker.stage1_coast
+
 Not checked in this run: the ECO blocks' hand-offs (run r17), and the
 random starts of the netlist bench beyond sign-off's own.

@@ -34,6 +34,8 @@ r14    e096768  4      sign-off   +0.836      0.000     +0.096     0    2 tracks
 r14    e096768  8      sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
 r15    1b51603  4      sign-off   +0.836      0.000     +0.096     0    2 tracks   43,911  500,035
 r15    1b51603  8      sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
+r16    65003e6  4      ECO        +0.836      0.000     +0.096     0    .          43,920  500,163
+r16    65003e6  8      ECO        +0.679      0.000     +0.091     0    .          52,211  575,207
 =====  =======  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
 
 Area is given where the run recorded it; the records of r01, r02 and r04 do
