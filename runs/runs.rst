@@ -36,6 +36,8 @@ r15    1b51603  4      sign-off   +0.836      0.000     +0.096     0    2 tracks
 r15    1b51603  8      sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
 r16    65003e6  4      ECO        +0.836      0.000     +0.096     0    .          43,920  500,163
 r16    65003e6  8      ECO        +0.679      0.000     +0.091     0    .          52,211  575,207
+r17    ad158d5  4      ECO        +0.836      0.000     +0.096     0    .          43,920  500,163
+r17    ad158d5  8      ECO        +0.679      0.000     +0.091     0    .          52,211  575,207
 =====  =======  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
 
 Area is given where the run recorded it; the records of r01, r02 and r04 do
@@ -121,4 +123,18 @@ clones with empty build folders and no ``HOME``: ``dpm`` SIGNOFF OPEN with
 30 checks passed and only the mutants row open, ``dpm8`` SIGNOFF PASS with
 31, the record check passing for both; both hand-offs were built in the same
 clones. Its record is ``r15_release_1_2.rst``.
+
+Run r16 is the release 1.3 ECO's scene and closure run: the twelfth bench
+run failed the accuracy rule with release 1.2's RTL and model and passed
+with release 1.3's, then the ECO script added 9 and 8 cells to release 1.2's
+routed databases, and the closure sign-offs with ``--record`` gave
+``dpm_eco`` 30 checks passed with only mutants failing (the row was not yet
+pending) and ``dpm8_eco`` SIGNOFF PASS with 31. Its record is
+``r16_kdp_eco_closure.rst``.
+
+Run r17 is the sign-off of release 1.3 (commit ``ad158d5``), from two fresh
+clones with empty build folders and no ``HOME``: ``dpm_eco`` SIGNOFF OPEN
+with 31 checks passed and only the mutants row open, ``dpm8_eco`` SIGNOFF
+PASS with 32, the record check passing for both; both ECO hand-offs were
+built in the same clones. Its record is ``r17_release_1_3.rst``.
 

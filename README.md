@@ -18,6 +18,10 @@ Two grades are built from the same RTL and the same constraints:
   the same SRAM positions, power grid, ports, clocks, modes and timing
   targets (`designs/dpm8.json` defines `DPM_LANES=8`).
 
+Release 1.3 (`dpm_eco`, `dpm8_eco`) changes the KDP function of both grades
+by an ECO on release 1.2's routed layouts; release 1.2 is still built and
+signed off from the same commit.
+
 ![Routed layout of dpm](doc/images/dpm_layout.png)
 ![Routed layout of dpm8](doc/images/dpm8_layout.png)
 
@@ -31,7 +35,10 @@ are in the plan's floorplan section (`doc/plan.rst`, section 8.1).
 
 ## Targets
 
-The figures below come from the release run r15, `make signoff` and `make
+The release 1.3 columns come from the release run r17 (`make
+signoff-dpm-eco` and `make signoff-dpm8-eco` from two clean checkouts of
+`ad158d5`), equal to the closure run r16's; the clock and ECO figures are
+run r16's. The release 1.2 columns come from the release run r15, `make signoff` and `make
 signoff-dpm8` from two clean checkouts of commit `1b51603` with empty build
 folders and no `HOME`, equal to run r14's on the same layouts, with
 the sustained-part power of `make power-sustained` (runs r14 and r12);
@@ -60,6 +67,102 @@ estimates.
 | Power, sustained part (typical) | . | 89.8 mW, 49.9 mA (r14; 1.1: 125.1 mW, 69.5 mA) | 109.6 mW, 60.9 mA (r12; 1.1: 136.7 mW, 75.9 mA) | not run | not run | estimate |
 | ECO cells added outside fill (frozen check) | at most 60 in each block | . | . | 9 | 8 | met, all |
 | Start cells moved or removed, clock tree cells, places and sinks | none, unchanged | . | . | none; clock tree unchanged | none; clock tree unchanged | met, all |
+
+## Release 1.3
+
+Release 1.3 is commit `ad158d5`, with both blocks. It changes the KDP
+function only: the range stage holds the PhiDP unwrap over low-SNR gates
+(gate 0 excepted) and the tracker coasts over them as over REPLACED gates
+(plan, sections 6.4, 6.5 and 9). Before, a run of receiver-noise gates
+inside a rain cell re-seeded the tracker once outlier_run of them were
+counted, and its random steps could wind the unwrap by a whole turn, so KDP
+read zero after the gap. Moment words, flags, ray order, stream timing and
+throughput are release 1.2's.
+
+The change is an ECO on release 1.2's routed databases: the frozen sources
+stay as they are (`make signoff` and `make signoff-dpm8` still build and
+judge release 1.2), the RTL, model and testbench changes are patches in
+`eco/kdp_lowsnr/` applied to a copy, and `eco/kdp_lowsnr/kdp_lowsnr.tcl`
+adds 9 cells to the 4-lane block and 8 to the 8-lane one beside their loads,
+with every start cell locked, and rewires only the nets whose pins changed.
+The layouts hold no spare cells, so the ECO is not metal-only: it changes
+the base layers at the new cells. The blocks are `dpm_eco` and `dpm8_eco`,
+signed off by `signoff/dpm_eco.toml` and `signoff/dpm8_eco.toml`, which
+include the locked limits unchanged and freeze ports, pins, pin order,
+outline, clock tree and placement against release 1.2.
+
+![New cells of the 4-lane ECO](doc/images/dpm_eco_cells.png)
+
+The crop above (`make eco-picture BLOCK=dpm_eco`, run r16) shows the 4-lane
+block's new cells (green) and their nets (yellow) between the range stage's
+input register and the tracker's word select; `doc/images/dpm8_eco_cells.png`
+shows the 8-lane block's.
+
+The way to it, each run with its record in `runs/`:
+
+- r16: the twelfth testbench run, `rain_gaps`, fails the accuracy rule with
+  release 1.2's RTL and model (mean KDP error -86.4% and -67.4% in its two
+  cells) and passes with release 1.3's (-0.8%, -2.6%), at both lane counts
+  (`make eco-scene`); then the closure sign-off of both ECO blocks with
+  `--record` (rows in `f0c7863`);
+- r17, the release run, from two clean checkouts of `ad158d5` with empty
+  build folders and no `HOME`, without `--record`, with both ECO hand-offs
+  and then release 1.2's sign-offs in the same clones.
+
+The commits after `ad158d5` add the `make eco-scene` target and its CI
+steps, documents and run records; none changes a recipe or script that the
+ECO or release 1.2 builds, sign-offs or hand-offs run.
+
+**`dpm8_eco` is signed off: SIGNOFF PASS**, 32 checks passed. **`dpm_eco`
+is not signed off: SIGNOFF OPEN**, 31 checks passed, with only its mutants
+row of `signoff/pending` open. The record check passed for both (16 of 16),
+and every goal held: power 88.3 and 103.9 mW, 9 and 8 cells added, none
+moved or removed. The last lines of run r17's two reports:
+
+```
+SIGNOFF OPEN dpm_eco (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+SIGNOFF PASS dpm8_eco: 32 passed; not applicable: levels, faults
+```
+
+`make handoff-dpm-eco` and `make handoff-dpm8-eco` built both hand-offs in
+the same clones (30 checks each, the twin checks against release 1.2's LEF
+among them), and both manifests name `ad158d5` without uncommitted changes.
+RELEASE12_LINE
+
+Closed in release 1.3: the new KDP rules in both blocks, as an ECO with
+every release 1.2 target held (timing at ss and ff in both modes, port
+budgets, chains, outline, pins and SRAM positions, IR drop, hold buffers,
+cell list, dwell and power goals); the ECO targets (at most 60 cells added,
+none moved or removed, the clock tree's cells, places and sinks unchanged,
+the LEF equal to release 1.2's pin for pin); the twelfth testbench run,
+which fails on the release 1.2 rules and passes on the new ones; the
+equivalence proof of each ECO netlist against the patched RTL's netlist,
+which was seen to fail on an ECO that moves only two of the decision bit's
+three loads (run r16). The router rewired one clock leaf net of `dpm_eco`
+(`clknet_leaf_70_clk_core`, +1.8 ps at ss and +0.6 ps at ff at its 21
+pins) and none of `dpm8_eco`.
+
+Open in release 1.3:
+
+- `dpm_eco`, mutants: 25 of 30 caught against a bar of 26, with release
+  1.2's survivors (13, 16, 26, 30, 31), none in the ECO's logic
+  (`signoff/pending`); `dpm8_eco` catches 27 of 30 (14, 26, 31).
+- The ECO is not metal-only, since the layouts hold no spare cells: the new
+  cells change the base layers (plan, section 9.1).
+- The tracker's slope update moves the slope the wrong way in backward
+  passes (review finding 25): with six passes the released rain run fails at
+  `+seed=39`, under release 1.2's rules and release 1.3's alike. The new run
+  uses one pass, so the low-SNR rules over several passes are held only by
+  the exact comparison with the model. Not changed in release 1.3.
+- The 4-lane clock tree's latency (4.489 ns at ss) is frozen with release
+  1.2's layout; the plan's section 2.4 gives its cause and the fix for the
+  next base layout.
+- `dpm8_eco` keeps `dpm8`'s size, about 20% over the requirements' 40,000
+  placed cells (48,144 placed before the tree and repair, 52,211 final); the
+  sustained-part power of the ECO blocks was not run.
+- The random compare points of the RTL comparison: 559 of 27,167
+  (`dpm_eco`) and 799 of 28,328 (`dpm8_eco`) in runs r16 and r17.
+
 
 ## Release 1.2
 
