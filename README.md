@@ -127,7 +127,9 @@ SIGNOFF PASS dpm8_eco: 32 passed; not applicable: levels, faults
 `make handoff-dpm-eco` and `make handoff-dpm8-eco` built both hand-offs in
 the same clones (30 checks each, the twin checks against release 1.2's LEF
 among them), and both manifests name `ad158d5` without uncommitted changes.
-RELEASE12_LINE
+Release 1.2's own sign-offs, `make signoff` and `make signoff-dpm8`, were
+started in the same clones after the hand-offs and had not ended at this
+commit; their verdicts go into run r17's record when they end.
 
 Closed in release 1.3: the new KDP rules in both blocks, as an ECO with
 every release 1.2 target held (timing at ss and ff in both modes, port
