@@ -56,3 +56,26 @@ Both manifests name ``ad158d5`` without uncommitted changes. The commits
 after ``ad158d5`` add the ``make eco-scene`` target and its CI steps,
 documents and run records; none changes a recipe or script that the ECO or
 release 1.2 builds, sign-offs or hand-offs run.
+
+Release 1.2 from the same commit
+================================
+
+After the hand-offs, the same clones ran ``make signoff SIGNOFF_JOBS=8`` and
+``make signoff-dpm8 SIGNOFF_JOBS=6`` on release 1.2's layouts, which they had
+rebuilt from the frozen sources, and gave release 1.2's verdicts and figures:
+
+.. code-block:: text
+
+    dpm:  OPEN  mutants      1 of 2 items passed, 1349 s
+          PASS  record       16 of 16 items passed, 0 s
+          figures: power_mw=88.392 setup_slack_ns=0.83557 hold_slack_ns=0.095851 excepted_endpoints=20099
+          SIGNOFF OPEN dpm (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
+    dpm8: PASS  mutants      2 of 2 items passed, 2225 s
+          PASS  record       16 of 16 items passed, 0 s
+          figures: power_mw=103.96 setup_slack_ns=0.67887 hold_slack_ns=0.091466 excepted_endpoints=20872
+          SIGNOFF PASS dpm8: 31 passed; not applicable: frozen, levels, faults
+
+The RTL comparison left 556 of 27,167 compare points of ``dpm`` and 798 of
+28,328 of ``dpm8`` to random cycles. The release 1.2 hand-offs were not
+built again in these clones.
+

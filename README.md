@@ -127,9 +127,10 @@ SIGNOFF PASS dpm8_eco: 32 passed; not applicable: levels, faults
 `make handoff-dpm-eco` and `make handoff-dpm8-eco` built both hand-offs in
 the same clones (30 checks each, the twin checks against release 1.2's LEF
 among them), and both manifests name `ad158d5` without uncommitted changes.
-Release 1.2's own sign-offs, `make signoff` and `make signoff-dpm8`, were
-started in the same clones after the hand-offs and had not ended at this
-commit; their verdicts go into run r17's record when they end.
+After the hand-offs, the same clones ran release 1.2's own sign-offs,
+`make signoff` and `make signoff-dpm8`, which repeated release 1.2's
+verdicts and figures: `dpm` SIGNOFF OPEN with 30 passed and only mutants
+open, `dpm8` SIGNOFF PASS with 31, record 16 of 16 each (run r17).
 
 Closed in release 1.3: the new KDP rules in both blocks, as an ECO with
 every release 1.2 target held (timing at ss and ff in both modes, port
@@ -241,9 +242,9 @@ Open in release 1.2:
   `scripts/check_handoff.py --twin-lef` against release 1.1's LEF.
 - Weakness, both blocks: sign-off's RTL comparison leaves some compare
   points to 20,000 random cycles rather than a proof, and their number moves
-  from run to run: 361 of 27,167 for `dpm` in run r15, and for `dpm8` 798 of
-  28,328 in run r15 and 575 in a repeat of the release run from clean
-  checkouts of `1b51603`.
+  from run to run: for `dpm` 361 of 27,167 in run r15 and 556 in run r17,
+  and for `dpm8` 798 of 28,328 in runs r15 and r17 and 575 in a repeat of
+  the release run from clean checkouts of `1b51603`.
 
 ## Release 1.1
 
