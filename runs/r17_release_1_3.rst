@@ -2,9 +2,9 @@
 .. r17_release_1_3.rst : sign-off of both ECO blocks for release 1.3
 .. =============================================================================
 
-===================================================
+====================================================
 Run r17: Sign-Off of Both ECO Blocks for Release 1.3
-===================================================
+====================================================
 
 Release 1.3 is commit ``ad158d5``. Two fresh clones of it, beside the lock
 folder, each with an empty build folder and ``HOME`` unset, ran side by side
