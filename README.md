@@ -342,7 +342,7 @@ block). Every target takes `BLOCK=dpm8` for the 8-lane block.
 | `make throughput` | where the sample stream waits in the workload run, and the KDP tracker's pace |
 | `make sram-clocks` | the gated SRAM clocks of the final layout at ss and ff: clk0 against the read-capture registers, gate enable setup slack, hold at the SRAM inputs |
 | `make power-split` | sign-off's workload power split into SRAM Liberty power, SRAM allowance, clock tree, registers and other logic (after a sign-off run) |
-| `make ci` | the checks run on every landing (what `.ci/run` calls), both blocks: 26 steps, 13 minutes from a clean clone of `e096768` with no `HOME` (run r14's commit; `1b51603` changes only record rows, which CI does not read) |
+| `make ci` | the checks run on every landing (what `.ci/run` calls), both blocks and both ECO blocks: 34 steps, 18 minutes (1,103 s) from a clean clone of `e0a8dc6` with no `HOME`, all passed; the later commits change only documents and run records, which CI does not read |
 | `make bench` | the eleven testbench runs on the RTL, in four states (`BLOCK=dpm_eco`: the twelve runs on the patched RTL) |
 | `make own-checks` | bench, cell list, equivalence of the synthesized and final netlists, floorplan, layout, audit, scan and reset checks |
 | `signoff run signoff/dpm.toml` | the sign-off alone (`signoff/dpm8.toml` for the 8-lane block); only SIGNOFF PASS signs a block off |
