@@ -77,7 +77,8 @@
       "+test=rain",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=bursts"
+      "+test=bursts",
+      "+test=rain_gaps"
     ],
     "timescale": "1ns/1ps"
   },
