@@ -552,13 +552,25 @@ gate follows these rules:
    If it then equals outlier_run, phi = z, s = 0, the count clears and nothing
    is written. Otherwise phi = phip, s is unchanged, and the word is written back
    with F = phip >>> 8 and REPLACED set.
-4. Otherwise: phi = phip + ((g1 * e) >>> 6), s = s + ((g2 * e) >>> 2), and the
-   count clears.
+4. Otherwise: phi = phip + ((g1 * e) >>> 6), s = s + ((dir * g2 * e) >>> 2),
+   and the count clears. The sign is applied to the product before the
+   arithmetic shift, and dir is the direction under which the gate's
+   prediction was made.
 
 A low-SNR gate is therefore never counted as an outlier and never causes a
-re-seed. These rules hold from release 1.3. In release 1.2 and earlier, rule 2
-reads the REPLACED flag alone, so a low-SNR gate takes rule 3 or 4 like any
-other gate.
+re-seed. The rules above are those of release 2.0. Releases differ as the
+following table gives.
+
+=============  ==========================  ================================
+Release        Rule 2 reads                Slope update of rule 4
+=============  ==========================  ================================
+1.2 and older  REPLACED                    s = s + ((g2 * e) >>> 2)
+1.3            REPLACED or LOW_SNR         s = s + ((g2 * e) >>> 2)
+2.0            REPLACED or LOW_SNR         s = s + ((dir * g2 * e) >>> 2)
+=============  ==========================  ================================
+
+Before release 2.0 the slope moved the wrong way in backward passes, since
+there a measurement above the prediction means a slope below s.
 
 The KDP value of a gate is s >>> 8 (signed 16 bits) after the gate's update in
 the last pass.
@@ -568,7 +580,8 @@ cell's start to 20 gates before its end must have a mean within 25% of the true
 slope, and every gate must lie within 75% of it. The testbench's rain run holds
 the design to this with two cells of different slope separated by a gap of
 random phase. From release 1.3 its rain gaps run applies the same bounds over
-each of two cells, gaps included, in a single pass. Both cells contain runs of
+each of two cells, gaps included, in a single pass, and from release 2.0 in
+six passes. Both cells contain runs of
 low-SNR gates, one of them at least outlier_run gates long and one whose steps
 wind the release 1.2 unwrap by a whole turn. The state update takes one gate
 every two cycles. Six passes of 512 gates take 6,144 cycles plus a drain of a
