@@ -534,8 +534,10 @@ package dpm_model;
             ray[gate] = word;
           end
         end else begin
+          // The direction's sign goes on the product before the shift, since
+          // the two orders round differently in a backward pass
           phi = wrap_signed(predicted + ((gain_phase * error) >>> 6), 24);
-          slope = wrap_signed(slope + ((gain_slope * error) >>> 2), 24);
+          slope = wrap_signed(slope + ((direction * gain_slope * error) >>> 2), 24);
           count = 0;
         end
 
