@@ -45,7 +45,8 @@ module dpm_kdp_tracker
   logic [3:0]  outliers_next;
 
   assign measured   = {word[31:16], 8'h00};
-  assign replaced   = word[2];
+  // A gate whose stored REPLACED or LOW_SNR flag is set coasts
+  assign replaced   = word[2] | word[0];
   assign slope_step = {{8{slope[23]}}, slope[23:8]};
   assign predicted  = forward ? phase + slope_step : phase - slope_step;
   assign innovation = measured - predicted;
@@ -82,6 +83,7 @@ module dpm_kdp_tracker
   logic        stage1_coast;
   logic [5:0]  stage1_phase_gain;
   logic [5:0]  stage1_slope_gain;
+  logic        stage1_forward;
 
   always_ff @(posedge clk) begin
     if (stage1_valid) begin
@@ -92,6 +94,7 @@ module dpm_kdp_tracker
       stage1_coast      <= coast;
       stage1_phase_gain <= gain[5:0];
       stage1_slope_gain <= gain[11:6];
+      stage1_forward    <= forward;
       outliers          <= outliers_next;
     end
   end
@@ -106,17 +109,27 @@ module dpm_kdp_tracker
   // ---------------------------------------------------------------------------
   logic [29:0] phase_sum;
   logic [25:0] slope_sum;
+  logic [25:0] slope_product;
+  logic [23:0] slope_innovation;
+
+  // A backward pass negates the slope product before the shift. The
+  // innovation is complemented and g2 added once, which gives -(g2 * e)
+  // exactly and keeps the sign off the slope register's own path. The
+  // direction is the one that stage 1 predicted under, since the live one
+  // has already turned for the last gate of a pass.
+  assign slope_innovation = stage1_forward ? stage1_innovation : ~stage1_innovation;
 
   // Each 6 x 24 product is six shifted, masked copies of the innovation. A
   // coasting gate selects the prediction after the sum, which keeps the
   // outlier decision off the multiplier inputs.
   always_comb begin
-    phase_sum = {stage1_predicted, 6'h00};
-    slope_sum = {slope, 2'b00};
+    phase_sum     = {stage1_predicted, 6'h00};
+    slope_product = stage1_forward ? 26'd0 : 26'(stage1_slope_gain);
     for (int i = 0; i < 6; i++) begin
-      phase_sum = phase_sum + ({30{stage1_phase_gain[i]}} & (30'($signed(stage1_innovation)) << i));
-      slope_sum = slope_sum + ({26{stage1_slope_gain[i]}} & (26'($signed(stage1_innovation)) << i));
+      phase_sum     = phase_sum + ({30{stage1_phase_gain[i]}} & (30'($signed(stage1_innovation)) << i));
+      slope_product = slope_product + ({26{stage1_slope_gain[i]}} & (26'($signed(slope_innovation)) << i));
     end
+    slope_sum = {slope, 2'b00} + slope_product;
   end
 
   always_ff @(posedge clk) begin

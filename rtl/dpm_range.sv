@@ -131,6 +131,7 @@ module dpm_range
   logic [19:0]               unwrapped;
   logic [9:0]                position;
   logic [9:0]                position_next;
+  logic                      hold_phase;
 
   dpm_clock_gate u_cg_window (
     .clk         (clk),
@@ -139,7 +140,11 @@ module dpm_range
     .gated_clk   (window_clk)
   );
 
-  assign phase_step = input_phidp - phidp_last;
+  // Release 1.3: a low-SNR gate other than gate 0 takes no phase step and is
+  // not kept as the previous phase, so the next gate steps from the last
+  // gate without LOW_SNR
+  assign hold_phase = input_side[0] & ~first_gate;
+  assign phase_step = hold_phase ? 16'h0000 : input_phidp - phidp_last;
   assign unwrapped  = first_gate ? {4'h0, input_phidp}
                                  : window[FIR_TAPS-1] + {{4{phase_step[15]}}, phase_step};
 
@@ -167,7 +172,7 @@ module dpm_range
       position     <= position_next;
     end
 
-    if (accept) begin
+    if (accept && !hold_phase) begin
       phidp_last <= input_phidp;
     end
   end
