@@ -189,6 +189,15 @@ lag-paths: $(PNR_BUILD)/6_final.odb
 	    || { tail -n 20 $(PNR_BUILD)/logs/lag_paths.log; exit 1; }
 	grep -E '^PATH' $(PNR_BUILD)/logs/lag_paths.log
 
+# Worst setup path into each register group of the KDP tracker's state loop
+# at ss, from the final database
+.PHONY: tracker-loop
+tracker-loop: $(PNR_BUILD)/6_final.odb
+	@mkdir -p $(PNR_BUILD)/logs
+	$(PNR) $(PNR_FLAGS) scripts/tracker_loop.tcl > $(PNR_BUILD)/logs/tracker_loop.log 2>&1 \
+	    || { tail -n 20 $(PNR_BUILD)/logs/tracker_loop.log; exit 1; }
+	grep -E '^LOOP' $(PNR_BUILD)/logs/tracker_loop.log
+
 # Gated SRAM clocks of the final layout at ss and ff: insertion at clk0 against
 # the read-capture registers, gate enable setup slack, hold at the SRAM inputs
 .PHONY: sram-clocks
