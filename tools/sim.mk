@@ -203,3 +203,105 @@ throughput: bench
 	grep -q '^BENCH PASS$$' $(THROUGHPUT_DIR)/workload.log
 	grep -E '^(THROUGHPUT|dwell|FIGURE)' $(THROUGHPUT_DIR)/workload.log | tee $(THROUGHPUT_DIR)/workload.txt
 	test $$(grep -c '^THROUGHPUT' $(THROUGHPUT_DIR)/workload.txt) -ge 5
+
+# -----------------------------------------------------------------------------
+# KDP slope update
+# -----------------------------------------------------------------------------
+# kdp_files,RTL,MODEL: file list of the design description with the RTL folder
+# and the model file replaced
+kdp_files = python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['files']))" \
+              | sed 's|^rtl/|$(1)/|'; \
+            printf '%s\n' $(BENCH_MODELS); \
+            python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['bench']['files']))" \
+              | sed 's|^model/dpm_model.sv$$|$(2)|'
+
+# kdp_run,LIST,PLUSARGS,LOG: one single-threaded bench run
+kdp_run = timeout $(SIM_LIMIT) $(SIM) sim -f $(1) $(SIM_DEFINES) --timescale 1ns/1ps --top dpm_tb --seed $(SIM_SEED) \
+            --threads 1 $(2) +period_ns=$(BENCH_PERIOD) > $(3) 2>&1
+
+KDP_SCENE_DIR   = $(BLOCK_BUILD)/kdp-scene
+KDP_SLOPE_PATCH = tests/cases/release13_slope.patch
+KDP_LIVE_RTL    = $(KDP_SCENE_DIR)/live/rtl
+
+# The rain runs under release 1.3's slope update (the head RTL and model with
+# the patch) and under release 2.0's. Under release 1.3's the words agree and
+# rain_gaps fails the accuracy rule on the scene of seed 39. The rain run's
+# scene of seed 39 is shown under both updates but not judged, since it meets
+# the rule under both in this simulator. Stage 2 of the tracker copy in live
+# reads the live direction, which must fail the gates run on the words. Its
+# dwells of 8 to 16 gates end every pass on a gate that updates the slope,
+# while a dwell of one gate cannot show the fault.
+.PHONY: kdp-scene
+kdp-scene:
+	rm -rf $(KDP_SCENE_DIR)
+	mkdir -p $(KDP_SCENE_DIR)/release13 $(KDP_LIVE_RTL)
+	cp -r rtl model $(KDP_SCENE_DIR)/release13/
+	patch -d $(KDP_SCENE_DIR)/release13 -p1 --forward --no-backup-if-mismatch --reject-file=- < $(KDP_SLOPE_PATCH)
+	cp rtl/*.sv $(KDP_LIVE_RTL)/
+	sed -e '/^  assign slope_innovation = stage1_forward ? /s/stage1_forward/forward/' \
+	    -e '/^    slope_product *= stage1_forward ? /s/stage1_forward/forward/' \
+	    rtl/dpm_kdp_tracker.sv > $(KDP_LIVE_RTL)/dpm_kdp_tracker.sv
+	test $$(diff rtl/dpm_kdp_tracker.sv $(KDP_LIVE_RTL)/dpm_kdp_tracker.sv | grep -c '^>') -eq 2
+	grep -q '^  assign slope_innovation = forward ? stage1_innovation : ~stage1_innovation;$$' $(KDP_LIVE_RTL)/dpm_kdp_tracker.sv
+	grep -q "^    slope_product = forward ? 26'd0 : 26'(stage1_slope_gain);$$" $(KDP_LIVE_RTL)/dpm_kdp_tracker.sv
+	{ $(call kdp_files,$(KDP_SCENE_DIR)/release13/rtl,$(KDP_SCENE_DIR)/release13/model/dpm_model.sv); } > $(KDP_SCENE_DIR)/release13.f
+	{ $(call kdp_files,rtl,model/dpm_model.sv); } > $(KDP_SCENE_DIR)/release20.f
+	{ $(call kdp_files,$(KDP_LIVE_RTL),model/dpm_model.sv); } > $(KDP_SCENE_DIR)/live.f
+	test $$(grep -c '^$(KDP_SCENE_DIR)/release13/' $(KDP_SCENE_DIR)/release13.f) -eq $$(( $$(grep -c '^rtl/' $(KDP_SCENE_DIR)/release20.f) + 1 ))
+	@for case in release13:rain release13:rain_gaps release20:rain release20:rain_gaps live:gates; do \
+	  IFS=: read -r rules test <<< "$$case"; \
+	  $(call kdp_run,$(KDP_SCENE_DIR)/$$rules.f,+test=$$test,$(KDP_SCENE_DIR)/$${rules}_$$test.log); \
+	  echo "$$rules $$test: exit $$?, $$(grep -c '(received/expected)' $(KDP_SCENE_DIR)/$${rules}_$$test.log) word mismatches"; \
+	  grep -E '^rain(_gaps)?(, seed [0-9]+)?: (slopes|cell)' $(KDP_SCENE_DIR)/$${rules}_$$test.log || true; \
+	done
+
+	! grep -q '^BENCH PASS$$' $(KDP_SCENE_DIR)/release13_rain_gaps.log
+	grep -q 'rain_gaps, seed 39: .* outside its tolerance' $(KDP_SCENE_DIR)/release13_rain_gaps.log
+	! grep -q '(received/expected)' $(KDP_SCENE_DIR)/release13_rain_gaps.log
+	grep -q '^rain, seed 39: slopes' $(KDP_SCENE_DIR)/release13_rain.log
+	! grep -q '(received/expected)' $(KDP_SCENE_DIR)/release13_rain.log
+
+	grep -q '^BENCH PASS$$' $(KDP_SCENE_DIR)/release20_rain_gaps.log
+	! grep -q 'BENCH FAIL' $(KDP_SCENE_DIR)/release20_rain_gaps.log
+	grep -q '^rain_gaps, seed 39: cell 2' $(KDP_SCENE_DIR)/release20_rain_gaps.log
+	grep -q '^BENCH PASS$$' $(KDP_SCENE_DIR)/release20_rain.log
+	! grep -q 'BENCH FAIL' $(KDP_SCENE_DIR)/release20_rain.log
+	grep -q '^rain, seed 39: slopes' $(KDP_SCENE_DIR)/release20_rain.log
+
+	grep -q '(received/expected)' $(KDP_SCENE_DIR)/live_gates.log
+	! grep -q '^BENCH PASS$$' $(KDP_SCENE_DIR)/live_gates.log
+	@echo "kdp-scene: rain_gaps fails the accuracy rule under release 1.3's slope update and passes under release 2.0's, and the live direction fails the gates run"
+
+# Seeds of six-pass rain and rain_gaps on the head RTL and model, outside CI.
+# Every run that does not end in BENCH PASS is listed with its figures. The
+# copies that kdp-scene patches can be given as KDP_SWEEP_RTL and
+# KDP_SWEEP_MODEL, which must list failures.
+KDP_SWEEP_DIR   ?= $(BLOCK_BUILD)/kdp-sweep
+KDP_SWEEP_SEEDS ?= 300
+KDP_SWEEP_JOBS  ?= 8
+KDP_SWEEP_RTL   ?= rtl
+KDP_SWEEP_MODEL ?= model/dpm_model.sv
+
+.PHONY: kdp-sweep
+kdp-sweep:
+	rm -rf $(KDP_SWEEP_DIR)
+	mkdir -p $(KDP_SWEEP_DIR)
+	{ $(call kdp_files,$(KDP_SWEEP_RTL),$(KDP_SWEEP_MODEL)); } > $(KDP_SWEEP_DIR)/files.f
+	for test in rain rain_gaps; do \
+	  for seed in $$(seq 1 $(KDP_SWEEP_SEEDS)); do echo "$$test $$seed"; done; \
+	done > $(KDP_SWEEP_DIR)/runs.txt
+	xargs -P $(KDP_SWEEP_JOBS) -L 1 bash -c '$(call kdp_run,$(KDP_SWEEP_DIR)/files.f,+test=$$0 +seed=$$1,$(KDP_SWEEP_DIR)/$$0_$$1.log); \
+	  echo $$? > $(KDP_SWEEP_DIR)/$$0_$$1.exit' < $(KDP_SWEEP_DIR)/runs.txt
+	@while read -r test seed; do \
+	  log=$(KDP_SWEEP_DIR)/$${test}_$$seed.log; \
+	  status=$$(cat $(KDP_SWEEP_DIR)/$${test}_$$seed.exit 2>/dev/null || echo none); \
+	  if [ "$$status" != 0 ] || ! grep -q '^BENCH PASS$$' $$log || grep -q 'BENCH FAIL' $$log; then \
+	    echo "FAIL $$test seed $$seed (exit $$status)"; \
+	    grep -E '^rain(_gaps)?(, seed [0-9]+)?: (slopes|cell)|^ERROR' $$log | head -12 | sed 's/^/  /'; \
+	  fi; \
+	done < $(KDP_SWEEP_DIR)/runs.txt | tee $(KDP_SWEEP_DIR)/failures.txt
+	@runs=$$(wc -l < $(KDP_SWEEP_DIR)/runs.txt); \
+	failed=$$(grep -c '^FAIL' $(KDP_SWEEP_DIR)/failures.txt); \
+	echo "kdp-sweep: $$((runs - failed)) of $$runs runs passed, $$failed failed, $(KDP_SWEEP_SEEDS) seeds each of rain and rain_gaps" \
+	  | tee $(KDP_SWEEP_DIR)/summary.txt; \
+	test $$runs -eq $$((2 * $(KDP_SWEEP_SEEDS))) && test $$failed -eq 0
