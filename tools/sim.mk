@@ -215,9 +215,9 @@ kdp_files = python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); prin
             python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['bench']['files']))" \
               | sed 's|^model/dpm_model.sv$$|$(2)|'
 
-# kdp_run,LIST,PLUSARGS,LOG: one single-threaded bench run
+# kdp_run,LIST,PLUSARGS: one single-threaded bench run
 kdp_run = timeout $(SIM_LIMIT) $(SIM) sim -f $(1) $(SIM_DEFINES) --timescale 1ns/1ps --top dpm_tb --seed $(SIM_SEED) \
-            --threads 1 $(2) +period_ns=$(BENCH_PERIOD) > $(3) 2>&1
+            --threads 1 $(2) +period_ns=$(BENCH_PERIOD)
 
 KDP_SCENE_DIR   = $(BLOCK_BUILD)/kdp-scene
 KDP_SLOPE_PATCH = tests/cases/release13_slope.patch
@@ -250,7 +250,7 @@ kdp-scene:
 	test $$(grep -c '^$(KDP_SCENE_DIR)/release13/' $(KDP_SCENE_DIR)/release13.f) -eq $$(( $$(grep -c '^rtl/' $(KDP_SCENE_DIR)/release20.f) + 1 ))
 	@for case in release13:rain release13:rain_gaps release20:rain release20:rain_gaps live:gates; do \
 	  IFS=: read -r rules test <<< "$$case"; \
-	  $(call kdp_run,$(KDP_SCENE_DIR)/$$rules.f,+test=$$test,$(KDP_SCENE_DIR)/$${rules}_$$test.log); \
+	  $(call kdp_run,$(KDP_SCENE_DIR)/$$rules.f,+test=$$test) > $(KDP_SCENE_DIR)/$${rules}_$$test.log 2>&1; \
 	  echo "$$rules $$test: exit $$?, $$(grep -c '(received/expected)' $(KDP_SCENE_DIR)/$${rules}_$$test.log) word mismatches"; \
 	  grep -E '^rain(_gaps)?(, seed [0-9]+)?: (slopes|cell)' $(KDP_SCENE_DIR)/$${rules}_$$test.log || true; \
 	done
@@ -275,7 +275,9 @@ kdp-scene:
 # Seeds of six-pass rain and rain_gaps on the head RTL and model, outside CI.
 # Every run that does not end in BENCH PASS is listed with its figures. The
 # copies that kdp-scene patches can be given as KDP_SWEEP_RTL and
-# KDP_SWEEP_MODEL, which must list failures.
+# KDP_SWEEP_MODEL, which must list failures. The SRAM model prints every
+# access, so those lines are left out of the logs, which would otherwise take
+# about 17 MB a run.
 KDP_SWEEP_DIR   ?= $(BLOCK_BUILD)/kdp-sweep
 KDP_SWEEP_SEEDS ?= 300
 KDP_SWEEP_JOBS  ?= 8
@@ -290,8 +292,9 @@ kdp-sweep:
 	for test in rain rain_gaps; do \
 	  for seed in $$(seq 1 $(KDP_SWEEP_SEEDS)); do echo "$$test $$seed"; done; \
 	done > $(KDP_SWEEP_DIR)/runs.txt
-	xargs -P $(KDP_SWEEP_JOBS) -L 1 bash -c '$(call kdp_run,$(KDP_SWEEP_DIR)/files.f,+test=$$0 +seed=$$1,$(KDP_SWEEP_DIR)/$$0_$$1.log); \
-	  echo $$? > $(KDP_SWEEP_DIR)/$$0_$$1.exit' < $(KDP_SWEEP_DIR)/runs.txt
+	xargs -P $(KDP_SWEEP_JOBS) -L 1 bash -c '{ $(call kdp_run,$(KDP_SWEEP_DIR)/files.f,+test=$$0 +seed=$$1) 2>&1; \
+	  echo $$? > $(KDP_SWEEP_DIR)/$$0_$$1.exit; } | grep -v -E "^ *[0-9]+ (Reading|Writing) dpm_tb\." > $(KDP_SWEEP_DIR)/$$0_$$1.log' \
+	  < $(KDP_SWEEP_DIR)/runs.txt
 	@while read -r test seed; do \
 	  log=$(KDP_SWEEP_DIR)/$${test}_$$seed.log; \
 	  status=$$(cat $(KDP_SWEEP_DIR)/$${test}_$$seed.exit 2>/dev/null || echo none); \
