@@ -32,18 +32,8 @@ DESIGN_JSON := design.json
 else ifeq ($(BLOCK),dpm8)
 BLOCK_BUILD := build/dpm8
 DESIGN_JSON := designs/dpm8.json
-else ifeq ($(BLOCK),dpm_eco)
-BLOCK_BUILD := build/eco/dpm
-DESIGN_JSON := designs/dpm_eco.json
-ECO_BASE    := dpm
-ECO_START   := build/pnr
-else ifeq ($(BLOCK),dpm8_eco)
-BLOCK_BUILD := build/eco/dpm8
-DESIGN_JSON := designs/dpm8_eco.json
-ECO_BASE    := dpm8
-ECO_START   := build/dpm8/pnr
 else
-$(error BLOCK is dpm, dpm8, dpm_eco or dpm8_eco, not $(BLOCK))
+$(error BLOCK is dpm or dpm8, not $(BLOCK))
 endif
 RTL_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines') or []))")
 export BLOCK
@@ -82,7 +72,7 @@ export DPM_THREADS
 export DPM_CELLS   = $(abspath $(CELLS))
 export DPM_NETLIST = $(abspath $(NETLIST))
 export DPM_SDC     = $(abspath $(SDC))
-export DPM_BLOCK   = $(or $(ECO_BASE),$(BLOCK))
+export DPM_BLOCK   = $(BLOCK)
 
 .PHONY: floorplan place cts route eco finish check-floorplan check-floorplan-case picture ci audit-placed audit-all FORCE
 FORCE:
@@ -121,10 +111,8 @@ $(PNR_BUILD)/5_route.odb: $(call stamps,flow/5_route.tcl flow/stage_report.tcl $
 $(PNR_BUILD)/7_eco.odb: $(call stamps,flow/7_eco.tcl flow/stage_report.tcl scripts/antenna_check.tcl $(PNR_BUILD)/5_route.odb $(LAYOUT_INPUTS))
 	$(call run_stage,7_eco)
 
-ifeq ($(ECO_START),)
 $(PNR_BUILD)/6_final.odb: $(call stamps,flow/6_finish.tcl flow/6_views.tcl flow/stage_report.tcl $(PNR_BUILD)/7_eco.odb $(LAYOUT_INPUTS))
 	$(call run_stage,6_finish)
-endif
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check, picture
@@ -228,11 +216,7 @@ ci:
 # Hand-off views
 # -----------------------------------------------------------------------------
 HANDOFF = $(BLOCK_BUILD)/handoff
-ifeq ($(ECO_START),)
 HANDOFF_NETLISTS = $(NETLIST) $(addprefix $(PNR_BUILD)/,2_floorplan.v 3_place.v 4_cts.v 5_route.v 7_eco.v 6_final.v)
-else
-HANDOFF_NETLISTS = $(NETLIST) $(PNR_BUILD)/6_final.v
-endif
 
 .PHONY: handoff handoff-case pin-table
 
@@ -244,11 +228,6 @@ TWIN_LEF = --twin-lef build/pnr/dpm.lef
 handoff: build/pnr/dpm.lef
 build/pnr/dpm.lef:
 	$(MAKE) --no-print-directory BLOCK=dpm build/pnr/6_final.odb
-endif
-
-# An ECO block's LEF is held pin for pin to its release 1.2 block's
-ifneq ($(ECO_START),)
-TWIN_LEF = --twin-lef $(ECO_START)/dpm.lef
 endif
 
 handoff: $(PNR_BUILD)/6_final.gds
@@ -330,7 +309,6 @@ all: $(PNR_BUILD)/6_final.gds
 # equivalence of the synthesized and the final netlist, floorplan, layout,
 # cell audit of every netlist, scan shift through every chain of every stage
 # and the four-state reset runs.
-ifeq ($(ECO_START),)
 own-checks: all
 	$(MAKE) --no-print-directory bench bench-case
 	$(MAKE) --no-print-directory check-cells
@@ -341,19 +319,6 @@ own-checks: all
 	$(MAKE) --no-print-directory audit-all
 	$(MAKE) --no-print-directory scan-sim scan-sim-case
 	$(MAKE) --no-print-directory xprop xprop-final xprop-case
-else
-# The ECO blocks' own checks: the patched bench, equivalence of the final
-# netlist with the patched RTL, the layout checks, the cell audit, scan shift
-# through every chain of the final netlist and the four-state runs. Their bad
-# cases belong to the frozen design, whose scripts these checks share.
-own-checks: all eco-src synth
-	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_BUILD)/6_final.v EQ_STITCHED=1
-	$(MAKE) --no-print-directory check-layout
-	$(MAKE) --no-print-directory audit-all
-	$(MAKE) --no-print-directory scan-sim SCAN_STAGES=6_final SCAN_CHAINS=$(ECO_START)/scan_chains.txt
-	$(MAKE) --no-print-directory xprop xprop-final
-endif
 
 # Rebuilds every level from the committed files, runs the own checks and then
 # the whole sign-off. Only its last line SIGNOFF PASS signs the block off.
@@ -412,119 +377,3 @@ handoff-dpm8:
 
 own-checks-dpm8:
 	$(MAKE) --no-print-directory BLOCK=dpm8 own-checks
-
-# -----------------------------------------------------------------------------
-# Release 1.3: functional ECO on release 1.2's routed databases
-# -----------------------------------------------------------------------------
-# The frozen sources stay as release 1.2 has them. The ECO's RTL, model and
-# testbench changes are patches that are applied to a copy in build/eco/src,
-# which the ECO blocks' design descriptions name. BLOCK=dpm_eco and
-# BLOCK=dpm8_eco then synthesize the patched RTL into the ECO's reference
-# netlist, and the ECO script edits the frozen block's final database into
-# their own 6_final database, so that the layout checks, sign-off and the
-# hand-off views read it by the usual names.
-ECO_DIR     := eco/kdp_lowsnr
-ECO_SRC     := build/eco/src
-ECO_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/tb.patch
-
-.PHONY: eco-src dpm-eco dpm8-eco signoff-dpm-eco signoff-dpm8-eco handoff-dpm-eco handoff-dpm8-eco
-
-eco-src: $(ECO_SRC)/stamp
-
-$(ECO_SRC)/stamp: $(call build_stamps,$(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv))
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
-	done
-	touch $@
-
-$(ECO_SRC)/%: $(ECO_SRC)/stamp ;
-
-ifneq ($(ECO_START),)
-# Runs of the RTL read the patched copy
-bench xprop xprop-final throughput: $(ECO_SRC)/stamp
-
-# The start is the frozen block's final database, as make rebuilds it
-$(ECO_START)/6_final.odb: FORCE
-	$(MAKE) --no-print-directory BLOCK=$(ECO_BASE) $@
-
-ECO_SCRIPT := $(ECO_DIR)/kdp_lowsnr.tcl
-
-$(PNR_BUILD)/6_final.odb: $(call stamps,$(ECO_SCRIPT) flow/6_views.tcl flow/stage_report.tcl $(ECO_START)/6_final.odb $(LAYOUT_INPUTS))
-	$(call run_script,kdp_lowsnr,$(ECO_SCRIPT),DPM_ECO_START=$(abspath $(ECO_START)))
-endif
-
-# Where the ECO's new cells went, and which clock nets the router rewired,
-# with the clock arrival at their pins before and after at ss and ff
-.PHONY: eco-picture eco-clock-wires
-eco-picture: $(PNR_BUILD)/6_final.odb
-	QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(ECO_DIR)/picture.tcl
-
-eco-clock-wires: $(PNR_BUILD)/6_final.odb
-	@mkdir -p $(PNR_BUILD)/logs
-	python3 scripts/clock_wires.py --start $(ECO_START)/6_final.def --final $(PNR_BUILD)/6_final.def \
-	    --sinks $(PNR_BUILD)/clock_sinks.txt | tee $(PNR_BUILD)/logs/clock_wires.log
-	for layout in start final; do \
-	  database=$$([ $$layout = start ] && echo $(ECO_START) || echo $(PNR_BUILD))/6_final.odb; \
-	  for corner in slow fast; do \
-	    DPM_INSERTION_DB=$$database DPM_INSERTION_CORNER=$$corner DPM_INSERTION_PINS=$(PNR_BUILD)/clock_sinks.txt \
-	      $(PNR) $(PNR_FLAGS) scripts/clock_insertion.tcl || exit 1; \
-	  done > $(PNR_BUILD)/logs/clock_insertion_$$layout.log || exit 1; \
-	done
-	python3 scripts/clock_wires.py --arrivals $(PNR_BUILD)/logs/clock_insertion_start.log \
-	    $(PNR_BUILD)/logs/clock_insertion_final.log | tee -a $(PNR_BUILD)/logs/clock_wires.log
-
-# The twelfth run under both rule sets. With the release 1.2 RTL and model the
-# words agree and the accuracy rule fails; with the patched ones the run
-# passes; the patched model against the release 1.2 RTL fails on the words.
-ECO_SCENE_DIR = $(BLOCK_BUILD)/eco-scene
-
-.PHONY: eco-scene
-eco-scene: $(ECO_SRC)/stamp
-	@mkdir -p $(ECO_SCENE_DIR)
-	@for case in released:rtl:model patched:$(ECO_SRC)/rtl:$(ECO_SRC)/model mixed:rtl:$(ECO_SRC)/model; do \
-	  IFS=: read -r name rtl model <<< "$$case"; \
-	  python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['files']))" \
-	    | sed "s|^$(ECO_SRC)/rtl/|$$rtl/|" > $(ECO_SCENE_DIR)/$$name.f; \
-	  printf '%s\n' $(BENCH_MODELS) $$model/dpm_model.sv $(addprefix $(ECO_SRC)/tb/,dpm_tb_scene.sv dpm_tb_stream.sv dpm_tb.sv) \
-	    >> $(ECO_SCENE_DIR)/$$name.f; \
-	  timeout $(SIM_LIMIT) $(SIM) sim -f $(ECO_SCENE_DIR)/$$name.f $(SIM_DEFINES) --timescale 1ns/1ps --top dpm_tb \
-	    --seed $(SIM_SEED) --threads 4 +test=rain_gaps +period_ns=$(BENCH_PERIOD) > $(ECO_SCENE_DIR)/$$name.log 2>&1; \
-	  echo "$$name: exit $$?"; grep -E '^rain_gaps: cell' $(ECO_SCENE_DIR)/$$name.log; \
-	done
-	! grep -q '^BENCH PASS$$' $(ECO_SCENE_DIR)/released.log
-	grep -q 'outside its tolerance' $(ECO_SCENE_DIR)/released.log
-	! grep -q '(received/expected)' $(ECO_SCENE_DIR)/released.log
-	grep -q '^BENCH PASS$$' $(ECO_SCENE_DIR)/patched.log
-	! grep -q 'BENCH FAIL' $(ECO_SCENE_DIR)/patched.log
-	grep -q '(received/expected)' $(ECO_SCENE_DIR)/mixed.log
-	@echo "eco-scene: the run fails the accuracy rule under the release 1.2 rules and passes under release 1.3's"
-
-# The comparison must refuse a DEF without clock nets
-.PHONY: clock-wires-case
-clock-wires-case:
-	@mkdir -p build
-	! python3 scripts/clock_wires.py --start tests/cases/routing_bad.def --final tests/cases/routing_bad.def \
-	    > build/clock_wires_case.out 2>&1
-	grep -q '^FAIL, no clock net in tests/cases/routing_bad.def$$' build/clock_wires_case.out
-	@echo "clock_wires fails on its bad case as it must"
-
-dpm-eco:
-	$(MAKE) --no-print-directory BLOCK=dpm_eco all
-
-dpm8-eco:
-	$(MAKE) --no-print-directory BLOCK=dpm8_eco all
-
-signoff-dpm-eco:
-	$(MAKE) --no-print-directory BLOCK=dpm_eco signoff
-
-signoff-dpm8-eco:
-	$(MAKE) --no-print-directory BLOCK=dpm8_eco signoff
-
-handoff-dpm-eco:
-	$(MAKE) --no-print-directory BLOCK=dpm_eco handoff
-
-handoff-dpm8-eco:
-	$(MAKE) --no-print-directory BLOCK=dpm8_eco handoff

@@ -70,17 +70,11 @@ step dpm8_floorplan     make check-floorplan BLOCK=dpm8
 step dpm8_scan_sim      make scan-sim BLOCK=dpm8 SCAN_STAGES=3_place
 step dpm8_signoff_early signoff run signoff/dpm8.toml --early build/dpm8/pnr/3_place.def --out build/signoff-ci/dpm8-early -j 8
 
-# Release 1.3 ECO blocks: the patched sources, the lock, design and bench of
-# both ECO configurations, the patched bench in four states, and the clock
-# wiring comparison on its bad case
-step eco_src            make eco-src
-step eco_function       signoff run signoff/dpm_eco.toml --only lock,design,bench --out build/signoff-ci/eco-function -j 8
-step eco_bench          make bench BLOCK=dpm_eco
-step dpm8_eco_function  signoff run signoff/dpm8_eco.toml --only lock,design,bench --out build/signoff-ci/dpm8-eco-function -j 8
-step dpm8_eco_bench     make bench BLOCK=dpm8_eco
-step eco_scene          make eco-scene BLOCK=dpm_eco
-step dpm8_eco_scene     make eco-scene BLOCK=dpm8_eco
-step clock_wires_case   make clock-wires-case
+# The KDP slope update of release 2.0: the rain runs fail the accuracy rule
+# under release 1.3's update and pass under release 2.0's, and a stage 2 that
+# reads the live direction fails on the words
+step kdp_scene          make kdp-scene
+step dpm8_kdp_scene     make kdp-scene BLOCK=dpm8
 
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
