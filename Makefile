@@ -102,7 +102,17 @@ $(PNR_BUILD)/2_floorplan.odb: $(call stamps,flow/2_floorplan.tcl flow/scan_swap.
 $(PNR_BUILD)/3_place.odb: $(call stamps,flow/3_place.tcl flow/scan_stitch.tcl $(PNR_BUILD)/2_floorplan.odb $(LAYOUT_INPUTS))
 	$(call run_stage,3_place)
 
-$(PNR_BUILD)/4_cts.odb: $(call stamps,flow/4_cts.tcl flow/stage_report.tcl $(PNR_BUILD)/3_place.odb $(LAYOUT_INPUTS))
+# The clock tree is built with and without regard to timing, one session
+# each, and the clock tree stage keeps one of them
+TREE_INPUTS = $(call stamps,flow/4_tree.tcl flow/clock_root.tcl flow/stage_report.tcl $(PNR_BUILD)/3_place.odb $(LAYOUT_INPUTS))
+
+$(PNR_BUILD)/4_tree_timing.odb: $(TREE_INPUTS)
+	$(call run_script,4_tree_timing,flow/4_tree.tcl,DPM_TREE_REGARD=timing)
+
+$(PNR_BUILD)/4_tree_none.odb: $(TREE_INPUTS)
+	$(call run_script,4_tree_none,flow/4_tree.tcl,DPM_TREE_REGARD=none)
+
+$(PNR_BUILD)/4_cts.odb: $(call stamps,flow/4_cts.tcl flow/stage_report.tcl $(PNR_BUILD)/4_tree_timing.odb $(PNR_BUILD)/4_tree_none.odb $(LAYOUT_INPUTS))
 	$(call run_stage,4_cts)
 
 $(PNR_BUILD)/5_route.odb: $(call stamps,flow/5_route.tcl flow/stage_report.tcl $(PNR_BUILD)/4_cts.odb $(LAYOUT_INPUTS))
