@@ -179,6 +179,39 @@ check-layout-cases:
 	  else echo "$$check did not fail by its verdict on $$input"; status=1; fi; \
 	done; exit $$status
 
+# -----------------------------------------------------------------------------
+# Clock tree stop and its case
+# -----------------------------------------------------------------------------
+# The stop of the clock tree stage, on its database or on DPM_CHECK_INPUT
+.PHONY: check-tree check-tree-case
+check-tree: $(PNR_BUILD)/4_cts.odb
+	@mkdir -p $(PNR_BUILD)/logs
+	$(PNR) $(PNR_FLAGS) scripts/check_tree.tcl > $(PNR_BUILD)/logs/check_tree.log 2>&1; status=$$?; \
+	  grep -E '^(CHECK|TREE)' $(PNR_BUILD)/logs/check_tree.log; exit $$status
+
+# Release 1.2's 4-lane tree is rebuilt from the release commit through its
+# clock tree stage, in a folder of its own, and the stop must fail on it by
+# its verdict. The commit's own flow places the root where the builder wants
+# it, which is the case. Variables of this make are cleared for the inner one.
+TREE_CASE_COMMIT = 1b51603
+TREE_CASE        = build/tree_case
+
+$(TREE_CASE)/build/pnr/4_cts.odb:
+	rm -rf $(TREE_CASE)
+	mkdir -p $(TREE_CASE)/build
+	git archive $(TREE_CASE_COMMIT) | tar -x -C $(TREE_CASE)
+	cd $(TREE_CASE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u PNR_BUILD -u NETLIST -u CELLS -u SDC \
+	    $(MAKE) --no-print-directory BLOCK=dpm DPM_THREADS=$(DPM_THREADS) build/pnr/4_cts.odb
+
+check-tree-case: $(TREE_CASE)/build/pnr/4_cts.odb
+	@mkdir -p $(PNR_BUILD)/logs
+	@log=$(PNR_BUILD)/logs/check_tree.case.log; \
+	DPM_CHECK_INPUT=$(abspath $<) $(PNR) $(PNR_FLAGS) scripts/check_tree.tcl > $$log 2>&1 \
+	  && { echo "check_tree passed release 1.2's tree"; exit 1; }; \
+	grep -E '^(CHECK|TREE)' $$log; \
+	if grep -q '^CHECK tree FAIL$$' $$log; then echo "check_tree fails on release 1.2's tree as it must"; \
+	else echo "check_tree did not fail by its verdict"; exit 1; fi
+
 # Worst setup paths into the lag array at ss, from the final database
 .PHONY: lag-paths
 lag-paths: $(PNR_BUILD)/6_final.odb
