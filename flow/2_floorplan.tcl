@@ -332,6 +332,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_master \
 log_step "taps"
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+source $flow_dir/spares.tcl
+log_step "spares"
+
+# -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
 add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|vccd1)$} -power

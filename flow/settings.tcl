@@ -121,6 +121,17 @@ set frozen_die       {0.00 0.00 3260.02 2173.28}
 set frozen_core      {4.60 5.44 3255.42 2167.84}
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# The grid takes the fewest columns and rows at most this far apart, 10 x 7
+# points of 325 x 309 um over the core. No open row site then lies more than
+# 224 um from a grid point, and the rest of the 250 um reach allows for the
+# move of each cluster to the nearest free sites.
+set spare_pitch          340.0
+set spare_reach          250.0
+set spare_pin_clearance  20.0
+
+# -----------------------------------------------------------------------------
 # Placement and repair
 # -----------------------------------------------------------------------------
 # The logic fills a seventh of the channel, so this sets how tightly it packs.
