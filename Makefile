@@ -127,17 +127,30 @@ $(PNR_BUILD)/6_final.odb: $(call stamps,flow/6_finish.tcl flow/6_views.tcl flow/
 # -----------------------------------------------------------------------------
 # Floorplan and scan check, picture
 # -----------------------------------------------------------------------------
+# ROUTED_DEF names a routed DEF of the same build, whose tie wiring the spare
+# items then check as well
 check-floorplan: $(PNR_BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(PNR_BUILD)/2_floorplan.def \
-	  --placed $(PNR_BUILD)/3_place.def --cells $(CELLS) --settings flow/settings.tcl
+	  --placed $(PNR_BUILD)/3_place.def --cells $(CELLS) --settings flow/settings.tcl \
+	  $(if $(ROUTED_DEF),--routed $(ROUTED_DEF))
 
-# The check must refuse the bad case, on the moved pin alone
+# The check must refuse the bad cases: the moved pin alone, and every spare
+# item on one broken cluster
 check-floorplan-case:
 	@mkdir -p $(PNR_BUILD)
 	! python3 scripts/check_floorplan.py --placed tests/cases/floorplan_pin_moved.def --cells $(CELLS) \
 	    --only macros keepout pins > $(PNR_BUILD)/check_floorplan_case.out
 	grep -q '^FAIL   pins         10 pins checked: m_valid on north, planned east$$' $(PNR_BUILD)/check_floorplan_case.out
 	test $$(grep -c '^FAIL' $(PNR_BUILD)/check_floorplan_case.out) -eq 1
+	! python3 scripts/check_floorplan.py --placed tests/cases/spares_bad.def --routed tests/cases/spares_bad.def \
+	    --cells $(CELLS) --only spares > $(PNR_BUILD)/check_floorplan_spares_case.out
+	grep -qxF 'FAIL   spare-count  1 clusters, 3 spare cells and 1 ties in spares_bad.def, 60.00 % of 5 placed cells: cluster 0 lacks and aoi buffer_0 buffer_1 flop_1 inverter_1 mux nand_1 nor_0 nor_1 oai or xor; share outside 1.0 to 3.0 %' $(PNR_BUILD)/check_floorplan_spares_case.out
+	grep -qxF 'FAIL   spare-reach  worst of 2956 free row sites 671.4 um from a cluster (reach 250) at 689.8 15.0; 0 sites under street blockages not judged, worst none' $(PNR_BUILD)/check_floorplan_spares_case.out
+	grep -qxF 'FAIL   spare-ties   3 of 4 spare inputs on the tie net of their cluster, gate outputs open: spare_tie_0_low also drives u_gate/GATE; spare_0_nand_0/B on floating, not spare_tie_0_low' $(PNR_BUILD)/check_floorplan_spares_case.out
+	grep -qxF 'FAIL   spare-wiring 1 tie nets, 5 pins, 0 of them in li1 with a contact to met1, wires on li1: spare_tie_0_low has li1 wire; spare_tie_0/LO has no contact from li1 to met1; spare_0_inverter_0/A has no contact from li1 to met1; spare_0_nand_0/A has no contact from li1 to met1; spare_0_flop_0/D has no contact from li1 to met1; u_gate/GATE has no contact from li1 to met1' $(PNR_BUILD)/check_floorplan_spares_case.out
+	grep -qxF 'FAIL   spare-clock  1 spare flops, clock from clk_core through 1 to 1 cells: spare_0_flop_0/CLK passes clock gate u_gate' $(PNR_BUILD)/check_floorplan_spares_case.out
+	grep -qxF 'FAIL   spare-scan   1 spare flops, SCE, D and SCD traced, chains of 0 0 0 0 0 0 0 0 flops: spare_0_flop_0/SCE on spare_tie_0_high, not scan_en; spare_0_flop_0/SCD is not driven from a chain; spare_0_flop_0 is in no chain' $(PNR_BUILD)/check_floorplan_spares_case.out
+	test $$(grep -c '^FAIL' $(PNR_BUILD)/check_floorplan_spares_case.out) -eq 6
 
 picture: $(PNR_BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
