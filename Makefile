@@ -96,7 +96,7 @@ route:     $(PNR_BUILD)/5_route.odb
 eco:       $(PNR_BUILD)/7_eco.odb
 finish:    $(PNR_BUILD)/6_final.odb
 
-$(PNR_BUILD)/2_floorplan.odb: $(call stamps,flow/2_floorplan.tcl flow/scan_swap.tcl $(NETLIST) $(FLOORPLAN_INPUTS))
+$(PNR_BUILD)/2_floorplan.odb: $(call stamps,flow/2_floorplan.tcl flow/scan_swap.tcl flow/spares.tcl $(NETLIST) $(FLOORPLAN_INPUTS))
 	$(call run_stage,2_floorplan)
 
 $(PNR_BUILD)/3_place.odb: $(call stamps,flow/3_place.tcl flow/scan_stitch.tcl $(PNR_BUILD)/2_floorplan.odb $(LAYOUT_INPUTS))
