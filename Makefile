@@ -145,7 +145,7 @@ check-floorplan-case:
 	! python3 scripts/check_floorplan.py --placed tests/cases/spares_bad.def --routed tests/cases/spares_bad.def \
 	    --cells $(CELLS) --only spares > $(PNR_BUILD)/check_floorplan_spares_case.out
 	grep -qxF 'FAIL   spare-count  1 clusters, 3 spare cells and 1 ties in spares_bad.def, 60.00 % of 5 placed cells: cluster 0 lacks and aoi buffer_0 buffer_1 flop_1 inverter_1 mux nand_1 nor_0 nor_1 oai or xor; share outside 1.0 to 3.0 %' $(PNR_BUILD)/check_floorplan_spares_case.out
-	grep -qxF 'FAIL   spare-reach  worst of 2956 free row sites 671.4 um from a cluster (reach 250) at 689.8 15.0; 0 sites under street blockages not judged, worst none' $(PNR_BUILD)/check_floorplan_spares_case.out
+	grep -qxF 'FAIL   spare-reach  worst of 2956 row sites, 1870 of them under soft blockages, 671.4 um from a cluster (reach 250) at 689.8 15.0' $(PNR_BUILD)/check_floorplan_spares_case.out
 	grep -qxF 'FAIL   spare-ties   3 of 4 spare inputs on the tie net of their cluster, gate outputs open: spare_tie_0_low also drives u_gate/GATE; spare_0_nand_0/B on floating, not spare_tie_0_low' $(PNR_BUILD)/check_floorplan_spares_case.out
 	grep -qxF 'FAIL   spare-wiring 1 tie nets, 5 pins, 0 of them in li1 with a contact to met1, wires on li1: spare_tie_0_low has li1 wire; spare_tie_0/LO has no contact from li1 to met1; spare_0_inverter_0/A has no contact from li1 to met1; spare_0_nand_0/A has no contact from li1 to met1; spare_0_flop_0/D has no contact from li1 to met1; u_gate/GATE has no contact from li1 to met1' $(PNR_BUILD)/check_floorplan_spares_case.out
 	grep -qxF 'FAIL   spare-clock  1 spare flops, clock from clk_core through 1 to 1 cells: spare_0_flop_0/CLK passes clock gate u_gate' $(PNR_BUILD)/check_floorplan_spares_case.out

@@ -780,9 +780,8 @@ def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=N
                   % (len(spares), spare_cells, len(ties), os.path.basename(design.path), share, placed_cells,
                      ": " + "; ".join(problems[:6]) if problems else ""))
 
-    # Straight-line reach of every row site outside the placement blockages.
-    # Sites under the soft street blockages take no logic, so they are not
-    # judged; their worst distance is printed.
+    # Straight-line reach of every row site, those under the soft street
+    # blockages included, since a change may need a gate there as well
     centres = []
     for number in sorted(set(spares) | set(ties)):
         boxes = [placed_box(design.components[name], macros) for name in list(spares.get(number, {}).values())
@@ -793,40 +792,32 @@ def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=N
     if not centres or not design.row_sites:
         report.result("spare-reach", False, "no placed cluster or no rows in %s" % design.path)
     else:
-        hard = [box for soft, box in design.blockages if not soft]
         soft = [box for soft, box in design.blockages if soft]
-        worst = {"free": (-1.0, None), "street": (-1.0, None)}
-        sites = {"free": 0, "street": 0}
+        worst = (-1.0, None)
+        sites = 0
+        street_sites = 0
+        unjudged = 0
         for x0, y0, x1, step, height in design.row_sites:
             y = design.um(y0 + height / 2.0)
-            for a, b in free_pieces(x0, x1, y0, y0 + height, hard):
-                for c, d in free_pieces(a, b, y0, y0 + height, soft):
-                    first = x0 + -(-(c - x0) // step) * step
-                    last = x0 + ((d - x0) // step) * step
-                    if last <= first:
-                        continue
-                    sites["free"] += (last - first) // step
-                    distance, x = segment_worst(design.um(first + step / 2.0), design.um(last - step / 2.0), y, centres)
-                    worst["free"] = max(worst["free"], (distance, (x, y)))
-                covered = sum(d - c for c, d in free_pieces(a, b, y0, y0 + height, soft))
-                if covered < b - a:
-                    for box in soft:
-                        if box[1] >= y0 + height or box[3] <= y0:
-                            continue
-                        c, d = max(a, box[0]), min(b, box[2])
-                        if d - c < step:
-                            continue
-                        sites["street"] += (d - c) // step
-                        distance, x = segment_worst(design.um(c + step / 2.0), design.um(d - step / 2.0), y, centres)
-                        worst["street"] = max(worst["street"], (distance, (x, y)))
-        distance, where = worst["free"]
-        street, street_where = worst["street"]
-        report.result("spare-reach", 0 <= distance <= SPARE_REACH_UM,
-                      "worst of %d free row sites %.1f um from a cluster (reach %.0f) at %.1f %.1f; "
-                      "%d sites under street blockages not judged, worst %s"
-                      % (sites["free"], distance, SPARE_REACH_UM, where[0], where[1], sites["street"],
-                         "%.1f um at %.1f %.1f" % (street, street_where[0], street_where[1])
-                         if street_where else "none"))
+            count = (x1 - x0) // step
+            if count <= 0:
+                unjudged += 1
+                continue
+            sites += count
+            covered = sum(d - c for c, d in free_pieces(x0, x0 + count * step, y0, y0 + height, soft))
+            street_sites += count - covered // step
+            distance, x = segment_worst(design.um(x0 + step / 2.0), design.um(x0 + count * step - step / 2.0), y, centres)
+            if x is None:
+                unjudged += 1
+                continue
+            worst = max(worst, (distance, (x, y)))
+        distance, where = worst
+        ok = unjudged == 0 and where is not None and 0 <= distance <= SPARE_REACH_UM
+        report.result("spare-reach", ok,
+                      "worst of %d row sites, %d of them under soft blockages, %.1f um from a cluster (reach %.0f)%s%s"
+                      % (sites, street_sites, distance, SPARE_REACH_UM,
+                         " at %.1f %.1f" % where if where else "",
+                         "; %d rows could not be judged" % unjudged if unjudged else ""))
 
     # Every spare input on its own cluster's tie net, every gate output open
     problems = []

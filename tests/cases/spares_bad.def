@@ -1,9 +1,10 @@
 # Bad case for the spare cell items of check_floorplan.py: one cluster of
 # three spares and its tie cell at the west end of a 680 um row. The cluster
-# lacks thirteen kinds, the row's east end lies out of reach, the NAND's
-# second input floats, the tie net is wired in li1 alone, the flop is clocked
-# through a clock gate, and its SCE sits on the tie cell's high output with
-# no scan input.
+# lacks thirteen kinds, the row's east end under a soft blockage lies out of
+# reach while every site west of that blockage is within it, the NAND's
+# second input floats, the tie net is wired in li1 alone, the flop is
+# clocked through a clock gate, and its SCE sits on the tie cell's high
+# output with no scan input.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -19,6 +20,9 @@ COMPONENTS 5 ;
     - spare_tie_0 sky130_fd_sc_hd__conb_1 + FIXED ( 13340 13600 ) FS ;
     - u_gate sky130_fd_sc_hd__dlclkp_1 + PLACED ( 30360 13600 ) FS ;
 END COMPONENTS
+BLOCKAGES 1 ;
+    - PLACEMENT + SOFT RECT ( 260000 10880 ) ( 689960 16320 ) ;
+END BLOCKAGES
 NETS 6 ;
     - clk_core ( PIN clk_core ) ( u_gate CLK ) + USE SIGNAL ;
     - gated_clock ( u_gate GCLK ) ( spare_0_flop_0 CLK ) + USE SIGNAL ;
