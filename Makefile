@@ -155,6 +155,11 @@ check-floorplan-case:
 picture: $(PNR_BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
+# Spare clusters over the placed layout, into doc/images/$(BLOCK)_spares.png
+.PHONY: spares-picture
+spares-picture: $(PNR_BUILD)/3_place.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/spares_picture.tcl
+
 # Routing congestion of the placed layout, from the open viewer's own router
 .PHONY: congestion-map
 congestion-map: $(PNR_BUILD)/3_place.odb
