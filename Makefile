@@ -367,17 +367,19 @@ tables:
 all: $(PNR_BUILD)/6_final.gds
 
 # The project's own checks on every level, each with its bad case: bench, cell list,
-# equivalence of the synthesized and the final netlist, floorplan, layout,
-# cell audit of every netlist, scan shift through every chain of every stage
-# and the four-state reset runs.
+# equivalence of the synthesized and the final netlist, floorplan and spares,
+# clock tree stop, layout, cell audit of every netlist, the KDP scenes, scan
+# shift through every chain of every stage and the four-state reset runs.
 own-checks: all
 	$(MAKE) --no-print-directory bench bench-case
 	$(MAKE) --no-print-directory check-cells
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_BUILD)/6_final.v EQ_STITCHED=1
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-case
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-case ROUTED_DEF=$(PNR_BUILD)/6_final.def
+	$(MAKE) --no-print-directory check-tree
 	$(MAKE) --no-print-directory check-layout check-layout-cases
 	$(MAKE) --no-print-directory audit-all
+	$(MAKE) --no-print-directory kdp-scene
 	$(MAKE) --no-print-directory scan-sim scan-sim-case
 	$(MAKE) --no-print-directory xprop xprop-final xprop-case
 
