@@ -184,16 +184,12 @@ and repair, routing and extraction then added 0.40 to 0.65 ns against 0.24 to
 0.37 ns. The same netlist with its own pins gave 3.461 to 4.209 ns (run r12),
 so the tree follows the placement, and nothing in the flow holds its insertion.
 
-The release 1.2 tree stays frozen, since the functional ECO is made on it. In
-the next base layout the root buffer is to be placed and fixed beside the pin
-in the bottom rows of the street before the tree is built. The tree is to be
-built both with and without regard to data-path timing, keeping the one with
-the lower register mean at ss. The clock tree stage must report the
-insertion, skew and wire of the first five levels, and stop when the late
-insertion at ss exceeds 4.0 ns there (run r11 3.494 ns, 8 lanes 3.890 ns). The
-tree of run r15 on its placed layout is the case on which that stop must be
-seen to fail. Until then a chip takes the stream-port budgets of release 1.2
-from 4.489 ns at ss (Kiltimagh-DPM Integration, section 3.3).
+The release 1.2 tree stayed frozen in release 1.3, since the functional ECO
+was made on it. Release 2.0 places and fixes the root buffer beside the pin
+before the tree is built, builds the tree with and without regard to
+data-path timing and keeps the one with the lower register mean at ss, and
+stops the clock tree stage when the late insertion at ss exceeds 3.87 ns
+there (section 10.3).
 
 3 Ports
 =======
@@ -893,3 +889,108 @@ the true one. After several passes the last pass can enter a cell with a slope
 error that lasts beyond the rule's first 40 gates. This is release 1.2's
 behaviour, with or without gaps, and is not changed by release 1.3 (see the
 Kiltimagh-DPM Design Review, finding 25).
+
+The release 1.3 files named in this section (the patches, the ECO script,
+its design descriptions and sign-off configurations) are kept at its release
+commit ``ad158d5`` and left the build with release 2.0 (section 10.4).
+
+10 Release 2.0
+==============
+
+Release 2.0 rebuilds both blocks from RTL that holds release 1.3's low-SNR
+rules and the slope update of 6.5 rule 4, with spare cells and with the
+clk_core root at its pin. Outline, die area, pins, SRAM places, power grid,
+ports, clocks, modes, constraints and port budgets are those of release 1.2,
+so a chip takes release 2.0 in place of release 1.3.
+
+10.1 Slope update
+-----------------
+
+Before release 2.0 the slope moved the wrong way in backward passes. The
+tracker's stage 1 registers now capture the direction with the gains, so
+stage 2 applies the direction under which stage 1 predicted the same gate.
+The live direction has already turned for the last gate of every pass, the
+last pass's included. The negation is made on the products' side of the slope
+adder: in a backward pass the complemented innovation is summed into the
+masked shifts and g2 is added once, which gives -(g2 * e) modulo 2^26 and
+keeps the sign off the slope register's own path. The sum into {s, 2'b00}
+keeps bits 25 to 2, which is the rule with the sign applied before the
+shift.
+
+The table below gives the worst setup slack into the tracker's slope and
+phase registers at ss (``make tracker-loop``).
+
+==================  =====================================  ====================================
+Register group      Release 1.2, 4 lanes (flow at ad158d5)  Release 2.0, 4 lanes
+==================  =====================================  ====================================
+slope               +1.330 ns                              +1.351 ns (from stage1_forward)
+phase               +1.430 ns                              +1.550 ns
+==================  =====================================  ====================================
+
+The release 2.0 column is from a layout of the release 2.0 RTL with the
+release 1.2 flow; section 10.5 gives the final layouts'.
+
+10.2 Spare cells
+----------------
+
+Spare cells serve later metal-only changes. ``flow/spares.tcl`` places
+clusters of 16 approved cells, each with its own conb_1 tie cell, after the
+taps and before global placement, and fixes them.
+
+=====================  ==============================  =====
+Kind                   Cell                            Count
+=====================  ==============================  =====
+inverter               sky130_fd_sc_hd__inv_4          2
+buffer                 sky130_fd_sc_hd__buf_4          2
+NAND2, NOR2            nand2_2, nor2_2                 2 each
+AND2, OR2, XOR2, MUX2  and2_2, or2_2, xor2_2, mux2_2   1 each
+AOI, OAI               a21oi_2, o21ai_2                1 each
+scan flip-flop         sky130_fd_sc_hd__sdfxtp_2       2
+=====================  ==============================  =====
+
+Sites are found by query of the rows, taps, placement blockages and a 20 um
+margin round each signal pin, on a regular grid over the rows outside the
+macro rings, so that no row site lies more than 250 um in a straight line
+from a cluster. Every spare gate input and every spare D pin is tied to its
+cluster's tie cell by a routed wire, and gate outputs are left open. The gates
+and the tie nets are marked dont_touch, so repair neither moves nor sizes
+them. The spare flip-flops take clk_core from the tree, ungated, and scan_en on
+SCE, and the scan stitch chains them with every other flop. One pattern,
+``spare_*``, names every spare cell, tie cell and tie net (cells
+``spare_<n>_<kind>``, ties ``spare_tie_<n>``, nets ``spare_tie_<n>_low``).
+
+A change takes a spare by cutting its inputs from the tie net and wiring
+them and its output in metal. A register taken from the spares is already on
+the tree and in a chain.
+
+The spares are inserted by the flow, not written into the RTL. On the first
+placed 4-lane layout with spares, sign-off's structure, equiv, rtl and
+gatesim checks all passed with no allow entry: structure 6 of 6 items,
+equiv 8,809 of 8,809 registers' clocks and edges and 133 of 133 outputs
+proved equal to the synthesized netlist, rtl 8,470 of 8,829 registers' next
+states proved and no difference in 64 random runs of 20,000 cycles, gatesim
+24 of 24. The spare flip-flops are not among the registers that equiv and rtl
+compare, since the synthesized netlist lacks them. With scan_en low they
+drive nothing but the next flop's scan input, so the floorplan check and the
+scan shift simulation cover them.
+
+10.3 Clock root
+---------------
+
+``flow/clock_root.tcl`` inserts a clkbuf_16 on the clk_core port net and
+fixes it at the nearest street row site, 16 um from the pin, before the tree
+is built. The root net and buffer are dont_touch, and any root or repeater
+that the builder hangs behind it is removed, so the root drives the trunk
+itself. The tree is built twice, in a session of its own each, with and
+without regard to data-path timing (``flow/4_tree.tcl``), since a second
+build in the same session did not repeat the first. The clock tree stage
+keeps the tree with the lower register mean at ss. Where every buffer of one
+of the first five levels drives less than 500 um, that whole level is
+removed, since such stacked levels cost 0.3 to 0.4 ns and cover no distance.
+
+The clock tree stage reports the insertion, skew and wire of the first five
+levels, and stops when the late insertion at ss exceeds 3.87 ns, the 4.0 ns
+target less the 0.13 ns that routing and extraction added in release 1.2
+(``scripts/check_tree.tcl``, ``make check-tree``). ``make check-tree-case``
+rebuilds release 1.2's 4-lane layout from its release commit through the
+clock tree stage, where the stop reads 3.592 to 4.360 ns and fails.
