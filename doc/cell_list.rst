@@ -141,7 +141,7 @@ File in build/cells                                           Content
 sky130_fd_sc_hd__ss_100C_1v60.lib                             restricted Liberty, slow corner
 sky130_fd_sc_hd__tt_025C_1v80.lib                             restricted Liberty, typical corner
 sky130_fd_sc_hd__ff_n40C_1v95.lib                             restricted Liberty, fast corner
-sky130_fd_sc_hd.lef                                           restricted cell LEF
+sky130_fd_sc_hd.lef                                           restricted cell LEF, xor2_2 with its B contacts
 sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib             SRAM Liberty without the 0.04 ns input limit
 sky130_sram_2kbyte_1rw1r_32x512_8.lef                         SRAM LEF with antenna gate area on inputs
 cells.txt                                                     approved names, one a line, SRAM last
@@ -156,6 +156,15 @@ could break the antenna rule in the GDS while the router's own check passes.
 The copy adds ``ANTENNAGATEAREA 0.06`` to each of its 59 input pins, so that
 the router repairs them. The SRAM has a typical view only, and every timing
 figure that rests on it is an estimate.
+
+The cell LEF of xor2_2 draws its B input in met1 but omits the two contacts
+under it, so the router could not see them. In the first release 2.0 layouts
+it placed the contact of a spare XOR's tied A pin 0.17 um from one of them,
+and sign-off's routing and DRC checks failed the 0.19 um mcon spacing (rule
+ct.2) at three spare XORs in each block (run r18). The copy adds the two
+contacts, read from the kit's GDS, to the cell's obstructions on mcon. No
+other cell showed the fault, and the layouts with the amended view differ
+from run r18's only in the wiring of those tie nets.
 
 4 Audit
 =======

@@ -16,6 +16,12 @@ SRAM_LIB = SRAM + "_TT_1p8V_25C.lib"
 KEEP_DELAY_CELLS = 2
 SRAM_ANTENNA_GATE_AREA = "0.06"
 
+# Cells whose LEF omits the contacts under a met1 input pin. The router cannot
+# see them, and on xor2_2 it dropped the A pin's contact 0.17 um from one of
+# B's, below the 0.19 um mcon spacing of the kit's rules.
+HIDDEN_CONTACT_CELLS = ["sky130_fd_sc_hd__xor2_2"]
+MCON_LAYER = (67, 44)
+
 CLASSES = [
     ("drive0", "Drive-0 variants"),
     ("strong", "Drive 12 and up, except clock buffers"),
@@ -219,6 +225,51 @@ def restrict_lef(text, macros, removed):
     return "".join(pieces)
 
 
+def met1_input_rects(body):
+    rects = []
+    for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", body, re.S | re.M):
+        if "DIRECTION INPUT" not in pin.group(2):
+            continue
+        for layer in re.finditer(r"LAYER (\S+) ;\n((?:\s*RECT .*\n)+)", pin.group(2)):
+            if layer.group(1) == "met1":
+                rects += [tuple(float(v) for v in line.split()[1:5])
+                          for line in layer.group(2).strip().splitlines()]
+    return rects
+
+
+def add_hidden_contacts(text, macros, gds_path):
+    import klayout.db as kdb
+    layout = kdb.Layout()
+    layout.read(gds_path)
+    layer = layout.find_layer(*MCON_LAYER)
+    pieces = []
+    position = 0
+    added = 0
+    for name in HIDDEN_CONTACT_CELLS:
+        start, end = macros[name]
+        body = text[start:end]
+        cell = layout.cell(name)
+        if cell is None or layer is None:
+            raise ValueError("%s: no layout or no mcon layer in %s" % (name, gds_path))
+        pins = met1_input_rects(body)
+        contacts = []
+        for shape in cell.shapes(layer).each():
+            box = shape.bbox()
+            x0, y0, x1, y1 = (box.left * layout.dbu, box.bottom * layout.dbu,
+                              box.right * layout.dbu, box.top * layout.dbu)
+            middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
+            if any(a <= middle_x <= c and b <= middle_y <= d for a, b, c, d in pins):
+                contacts.append("        RECT %.3f %.3f %.3f %.3f ;\n" % (x0, y0, x1, y1))
+        if not contacts or "  OBS\n" not in body:
+            raise ValueError("%s: no contact under a met1 input pin, or no OBS section" % name)
+        body = body.replace("  OBS\n", "  OBS\n      LAYER mcon ;\n" + "".join(contacts), 1)
+        pieces += [text[position:start], body]
+        position = end
+        added += len(contacts)
+    pieces.append(text[position:])
+    return "".join(pieces), added
+
+
 def relax_sram_liberty(text):
     # Drop the 0.04 ns transition limit of the input buses only
     pattern = re.compile(r"^(\s*bus\s*\(\w+\)\s*\{\s*\n(?:(?!\s*pin\s*\().*\n)*?)"
@@ -335,8 +386,10 @@ def main():
                          header + restricted)
 
     # Restricted cell LEF
-    write_if_changed(os.path.join(options.out, "sky130_fd_sc_hd.lef"),
-                     restrict_lef(lef_text, macros, removed))
+    restricted_lef = restrict_lef(lef_text, macros, removed)
+    restricted_lef, contacts = add_hidden_contacts(restricted_lef, lef_macros(restricted_lef),
+                                                   os.path.join(cell_dir, "gds", "sky130_fd_sc_hd.gds"))
+    write_if_changed(os.path.join(options.out, "sky130_fd_sc_hd.lef"), restricted_lef)
 
     # SRAM run-time copies
     with open(os.path.join(sram_dir, "lib", SRAM_LIB)) as handle:
@@ -364,6 +417,8 @@ def main():
     lines.append("")
     lines.append("SRAM Liberty: %d input limits of 0.04 ns removed" % relaxed)
     lines.append("SRAM LEF: ANTENNAGATEAREA %s on %d input pins" % (SRAM_ANTENNA_GATE_AREA, antennas))
+    lines.append("Cell LEF: %d contacts under met1 input pins as mcon obstructions (%s)"
+                 % (contacts, ", ".join(HIDDEN_CONTACT_CELLS)))
     lines.append("")
     for name in sorted(removed):
         lines.append("removed %-8s %s" % (removed[name], name))
