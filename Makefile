@@ -230,6 +230,19 @@ check-tree-case: $(TREE_CASE)/build/pnr/4_cts.odb
 	if grep -q '^CHECK tree FAIL$$' $$log; then echo "check_tree fails on release 1.2's tree as it must"; \
 	else echo "check_tree did not fail by its verdict"; exit 1; fi
 
+# The 4-lane hand-off's LEF held pin for pin to release 1.2's, whose layout
+# is rebuilt from its release commit in the same folder as the tree case
+.PHONY: handoff-twin-release12
+$(TREE_CASE)/build/pnr/dpm.lef: $(TREE_CASE)/build/pnr/4_cts.odb
+	cd $(TREE_CASE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u PNR_BUILD -u NETLIST -u CELLS -u SDC \
+	    $(MAKE) --no-print-directory BLOCK=dpm DPM_THREADS=$(DPM_THREADS) build/pnr/6_final.odb
+
+handoff-twin-release12: $(TREE_CASE)/build/pnr/dpm.lef
+	test -f $(HANDOFF)/dpm.lef
+	set -o pipefail; $(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF) --twin-lef $< \
+	    | tee $(PNR_BUILD)/logs/check_twin_release12.log
+	grep -q '^PASS   twin' $(PNR_BUILD)/logs/check_twin_release12.log
+
 # Worst setup paths into the lag array at ss, from the final database
 .PHONY: lag-paths
 lag-paths: $(PNR_BUILD)/6_final.odb
