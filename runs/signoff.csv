@@ -1,46 +1,32 @@
 name,figure,value
 dpm,bench_dwell_cycles,16396
-dpm,cell_area_um2,500035
+dpm,cell_area_um2,505629
 dpm,core_area_um2,7.02957e+06
 dpm,die_area_um2,7.08494e+06
-dpm,excepted_endpoints,20099
+dpm,excepted_endpoints,20300
 dpm,exceptions,16
-dpm,hold_slack_ns,0.095851
+dpm,hold_slack_ns,0.117448
 dpm,max_delays_ns,19.2
 dpm,period_ns,12.8
-dpm,power_mw,88.3919
-dpm,setup_slack_ns,0.835566
-dpm,synth_cells,38694
-dpm,timed_endpoints,48883
-dpm,wire_length_um,2.60245e+06
+dpm,power_mw,89.385
+dpm,setup_slack_ns,0.609504
+dpm,synth_cells,38912
+dpm,timed_endpoints,49194
+dpm,wire_length_um,2.62208e+06
 dpm8,bench_dwell_cycles,8206
-dpm8,cell_area_um2,575099
+dpm8,cell_area_um2,584245
 dpm8,core_area_um2,7.02957e+06
 dpm8,die_area_um2,7.08494e+06
-dpm8,excepted_endpoints,20872
+dpm8,excepted_endpoints,21077
 dpm8,exceptions,16
-dpm8,hold_slack_ns,0.091466
+dpm8,hold_slack_ns,0.113077
 dpm8,max_delays_ns,19.2
 dpm8,period_ns,12.8
-dpm8,power_mw,103.959
-dpm8,setup_slack_ns,0.678872
-dpm8,synth_cells,45695
-dpm8,timed_endpoints,51089
-dpm8,wire_length_um,2.91236e+06
-dpm_eco,bench_dwell_cycles,16396
-dpm_eco,cell_area_um2,500163
-dpm_eco,core_area_um2,7.02957e+06
-dpm_eco,die_area_um2,7.08494e+06
-dpm_eco,excepted_endpoints,20099
-dpm_eco,exceptions,16
-dpm_eco,hold_slack_ns,0.095966
-dpm_eco,max_delays_ns,19.2
-dpm_eco,period_ns,12.8
-dpm_eco,power_mw,88.3457
-dpm_eco,setup_slack_ns,0.83582
-dpm_eco,synth_cells,38852
-dpm_eco,timed_endpoints,48883
-dpm_eco,wire_length_um,2.60325e+06
+dpm8,power_mw,105.13
+dpm8,setup_slack_ns,0.405171
+dpm8,synth_cells,45514
+dpm8,timed_endpoints,51400
+dpm8,wire_length_um,2.97507e+06
 dpm8_eco,bench_dwell_cycles,8206
 dpm8_eco,cell_area_um2,575207
 dpm8_eco,core_area_um2,7.02957e+06
@@ -55,3 +41,17 @@ dpm8_eco,setup_slack_ns,0.678872
 dpm8_eco,synth_cells,45658
 dpm8_eco,timed_endpoints,51089
 dpm8_eco,wire_length_um,2.91325e+06
+dpm_eco,bench_dwell_cycles,16396
+dpm_eco,cell_area_um2,500163
+dpm_eco,core_area_um2,7.02957e+06
+dpm_eco,die_area_um2,7.08494e+06
+dpm_eco,excepted_endpoints,20099
+dpm_eco,exceptions,16
+dpm_eco,hold_slack_ns,0.095966
+dpm_eco,max_delays_ns,19.2
+dpm_eco,period_ns,12.8
+dpm_eco,power_mw,88.3457
+dpm_eco,setup_slack_ns,0.83582
+dpm_eco,synth_cells,38852
+dpm_eco,timed_endpoints,48883
+dpm_eco,wire_length_um,2.60325e+06
