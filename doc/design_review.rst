@@ -277,3 +277,75 @@ has a write slot; the extra write-backs cost at most about 0.4 mW at 4 lanes
 and 0.8 mW at 8 against margins of 11.6 and 11.0 mW; and twelve bench runs
 are within the bench's limit. Sign-off power of run r16 (88.35 mW and
 103.88 mW against 88.39 and 103.96 in release 1.2) shows no rise.
+
+5 Release 2.0
+=============
+
+Release 2.0 rebuilds both blocks from RTL with the KDP slope fix, spare cells
+and the clock root at its pin (plan, section 10). Its plan was reviewed from
+the requirements, the whole plan and the project as built, with small models
+of the tracker loop and of the spare grid, and five findings were kept (27 to
+31), each with a failing case. Runs r18 (closure) and r19 (release 2.0) are
+those of the table of runs.
+
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| No.  | Failing case                             | Severity | Fix or reason for none               | Covering test or run                   |
++======+==========================================+==========+======================================+========================================+
+| 27   | The rule as first written, s = s + dir * | high     | Rule 4 is s = s + ((dir * g2 * e)    | the bench's exact comparison on the    |
+|      | ((g2 * e) >>> 2), and the adder of the   |          | >>> 2), the sign before the shift,   | RTL and on both netlists of both       |
+|      | plan, which sums the complemented        |          | which the adder computes at no extra | blocks (r18, r19); make kdp-scene;     |
+|      | innovation and g2 into {s, 2'b00} and    |          | logic (plan, sections 6.5 and        | make kdp-sweep, 600 of 600 runs passed |
+|      | keeps bits 25 to 2, round differently in |          | 10.1). The seed 39 scenes and the    | on the RTL with the rule as stated     |
+|      | backward passes: with s = 0, g2 = 7 and  |          | 300-seed sweep were run again with   | (r18)                                  |
+|      | e = +1 the rule gives -1 and the adder   |          | exactly that rule.                   |                                        |
+|      | -2. A model of the loop on 300-gate      |          |                                      |                                        |
+|      | noisy rain gave 1 to 5 KDP values a ray  |          |                                      |                                        |
+|      | that differ by one LSB.                  |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 28   | With the model and the bench's top file  | medium   | Only model/dpm_model.sv and          | the lock item of CI and sign-off; the  |
+|      | out of the lock, CI no longer compares   |          | tb/dpm_tb.sv left the lock. Their    | commits cbc966f and 7febb00 ahead of   |
+|      | them. An RTL that misses by one LSB      |          | changes landed in commits of their   | the RTL's aa84a4c; both diffs in the   |
+|      | could be matched by editing the model's  |          | own ahead of the RTL change, and the | record of run r18                      |
+|      | slope line, and the lock would take the  |          | run record shows both diffs against  |                                        |
+|      | edited model back.                       |          | release 1.3's patched files.         |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 29   | Once the lock holds release 2.0's model  | medium   | None in the design: the lock holds   | the README's rebuild steps; no rebuild |
+|      | and bench, a rebuild of release 1.2 or   |          | the release in force. Such a rebuild | of release 1.2 or 1.3 was run against  |
+|      | 1.3 from its own commit fails the lock   |          | fails the lock item alone while      | a lock with release 2.0's model and    |
+|      | item on those two files.                 |          | every other verdict stands (plan,    | bench                                  |
+|      |                                          |          | section 10.4), as the README says.   |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 30   | Spare flops break a chain or fail the    | medium   | Spare flops are created with SCE on  | scan shift through every chain of      |
+|      | chain check. Only the scan swap connects |          | scan_en, D tied low and the ungated  | every stage; chains of 1,113 and 1,114 |
+|      | SCE to scan_en, and it runs before the   |          | clock, and the stitch chains them    | flops at 4 lanes and 1,161 and 1,162   |
+|      | spares exist, so a stitched spare with   |          | with every other flop (plan, section | at 8; the floorplan check's spare-scan |
+|      | SCE low loads its tied D in shift and    |          | 10.2).                               | and spare-clock items with their bad   |
+|      | cuts its chain.                          |          |                                      | case (r18, r19)                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 31   | A stop at 4.0 ns of late insertion at    | low      | The stop is at 3.87 ns, the target   | make check-tree on both blocks; make   |
+|      | the clock tree stage lets through trees  |          | less the largest measured increase   | check-tree-case, where release 1.2's   |
+|      | that miss the 4.0 ns register mean after |          | (plan, section 10.3).                | 4-lane tree reads 4.360 ns and fails;  |
+|      | routing, since routing and extraction    |          |                                      | the register mean after routing (r18,  |
+|      | added up to 0.129 ns.                    |          |                                      | r19)                                   |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+
+The same review found these sound: stage 1 of a pass's last gate reads the
+old direction, and a direction register captured with stage 1 fixes the last
+gate of every pass; passes of one gate cannot show the fault; the complemented
+innovation plus g2 once equals -(g2 * e) modulo 2^26 for all 64 gains; spare
+flops with tied D form no timing path; about 50 clusters give 250 um of
+straight-line reach over the free rows; and the root buffer fits in the south
+street's rows near the pin. The review did not judge how spare sinks move the
+tree, the lag array channel's congestion with spares, how the comparisons
+take spare registers, or power. Runs r18 and r19 give these.
+
+Finding 25 was measured again on the head's bench in the simulator of ``make
+bench``. The six-pass rain run at ``+seed=39`` fails under release 1.2's rules
+(worst gate 81.4% at gate 220) and passes under release 1.3's (70.6%), so the
+finding's "under both rule sets" holds for other seeds but not for seed 39.
+Of 300 seeds of the rain run, 4 fail under release 1.2's rules (39, 119, 139
+and 265) and 6 under release 1.3's (105, 148, 163, 236, 281 and 290), not 25.
+The failure under release 1.3's rules that the release 2.0 scene shows is the
+rain_gaps run's seed 39 scene in six passes (cell 1 mean error -96.7%), which
+passes under release 2.0's (worst gate 7.0%). Sign-off's simulator draws other
+scenes from the same seeds.
