@@ -38,6 +38,10 @@ r16    65003e6  4      ECO        +0.836      0.000     +0.096     0    .       
 r16    65003e6  8      ECO        +0.679      0.000     +0.091     0    .          52,211  575,207
 r17    ad158d5  4      ECO        +0.836      0.000     +0.096     0    .          43,920  500,163
 r17    ad158d5  8      ECO        +0.679      0.000     +0.091     0    .          52,211  575,207
+r18    ec68190  4      sign-off   +0.610      0.000     +0.117     3    3 tracks   45,721  505,629
+r18    ec68190  8      sign-off   +0.405      0.000     +0.113     3    10 tracks  53,608  584,245
+r19    1529143  4      sign-off   +0.610      0.000     +0.117     0    3 tracks   45,721  505,629
+r19    1529143  8      sign-off   +0.405      0.000     +0.113     0    10 tracks  53,609  584,248
 =====  =======  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
 
 Area is given where the run recorded it; the records of r01, r02 and r04 do
@@ -138,3 +142,17 @@ with 31 checks passed and only the mutants row open, ``dpm8_eco`` SIGNOFF
 PASS with 32, the record check passing for both; both ECO hand-offs were
 built in the same clones. Its record is ``r17_release_1_3.rst``.
 
+Run r18 is release 2.0's scene, sweep and closure run: ``make kdp-scene``
+showed rain_gaps' seed 39 scene in six passes failing under release 1.3's
+slope update and passing under release 2.0's, ``make kdp-sweep`` passed 600
+of 600 runs, and the closure sign-offs with ``--record`` failed only routing
+and DRC on three mcon spacing faults at spare XORs in each block (and
+``dpm``'s mutants), which the amended xor2_2 view then cleared. Its record is
+``r18_release_2_0_closure.rst``.
+
+Run r19 is the sign-off of release 2.0 (commit ``1529143``), from two fresh
+clones with empty build folders and no ``HOME``: ``dpm`` SIGNOFF OPEN with 30
+checks passed and only the mutants row open, ``dpm8`` SIGNOFF PASS with 31,
+the record check passing for both; both hand-offs, the twin check against
+release 1.2's LEF and the sustained-part power ran in the same clones. Its
+record is ``r19_release_2_0.rst``.
