@@ -163,8 +163,9 @@ it placed the contact of a spare XOR's tied A pin 0.17 um from one of them,
 and sign-off's routing and DRC checks failed the 0.19 um mcon spacing (rule
 ct.2) at three spare XORs in each block (run r18). The copy adds the two
 contacts, read from the kit's GDS, to the cell's obstructions on mcon. No
-other cell showed the fault, and the layouts with the amended view differ
-from run r18's only in the wiring of those tie nets.
+other cell showed the fault. With the amended view, synthesis and placement
+of both blocks are unchanged; the 4-lane routing differs only in those tie
+nets, and the 8-lane routing changed further (run r18).
 
 4 Audit
 =======

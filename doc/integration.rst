@@ -18,7 +18,9 @@ port behaviour is given in the interface document (Kiltimagh-DPM Interface,
 sections 2 to 8). Every figure below comes from run r09, the closure sign-off
 run recorded in ``runs/``, unless another run is named. The 8-lane
 derivative ``dpm8``, a drop-in replacement in the same outline, is covered in
-section 12.
+section 12, release 1.3 in section 13, and release 2.0, the release in force,
+in section 14, whose figures replace those of sections 3.2, 3.3 and 6 for a
+chip that takes it.
 
 2 Outline and Pins
 ==================
@@ -132,7 +134,8 @@ clk_core   u_mom/result_8[25]$_DFF_P_/CLK          4.489      2.472      1.638
 clk_in     u_fifo/g_entry[10].word[6]$_DFF_P_/CLK  2.152      1.182      0.785
 =========  ======================================  =========  =========  =========
 
-These are release 1.2's figures (run r14's hand-off SDC). Release 1.1's were
+These are release 1.2's figures (run r14's hand-off SDC); release 2.0's
+are in section 14.1. Release 1.1's were
 3.573, 1.967 and 1.305 ns for clk_core and 2.122, 1.168 and 0.778 ns for
 clk_in, so a chip planned for release 1.1 must take its stream-port budgets
 again from the values above.
@@ -427,3 +430,101 @@ new base-layer masks too. The LEF and the clock latency at the ports are
 release 1.2's, so a chip floorplan and port budgets made for release 1.2
 stand; its timing must be closed again with the new netlist, SPEF and timing
 views, and its DRC and LVS run on the new GDS.
+
+14 Release 2.0
+==============
+
+Release 2.0 rebuilds both blocks from RTL, with the KDP slope fix, spare
+cells and the clk_core root at its pin (plan, section 10). Outline, pins
+(the LEF equal pin for pin to release 1.2's, which release 1.3 keeps), SRAM
+places, power grid, ports, clocks, modes, constraints and port budgets are
+unchanged, so a chip takes release 2.0 in place of release 1.3 with no pin,
+port or clock change. Moment words, flags, ray order, stream timing and
+throughput are unchanged; KDP values of dwells of more than one pass differ
+from release 1.3's, since the slope now moves the right way in backward
+passes (plan, section 6.5).
+
+14.1 Clocks and chains
+----------------------
+
+The clk_core tree is new, with its root buffer 16 um from the pin. The table
+below gives the reference latencies of the hand-off SDC (section 3.3),
+midway between early and late, and the insertion at each corner.
+
+=================================  ==========================  ==========================
+Item                               dpm (4 lanes)               dpm8 (8 lanes)
+=================================  ==========================  ==========================
+clk_core reference register        u_kdp/word_position[1]      u_lag/middle_context[7]
+clk_core latency, ss / tt / ff     3.442 / 1.878 / 1.236 ns    3.885 / 2.142 / 1.418 ns
+clk_core register mean, ss         3.437 ns (1.3: 4.489)       3.888 ns (1.3: 3.935)
+clk_core insertion, ss             2.884 to 3.891 ns           3.413 to 4.280 ns
+clk_core insertion, tt             1.594 to 2.118 ns           1.894 to 2.345 ns
+clk_core insertion, ff             1.058 to 1.394 ns           1.263 to 1.550 ns
+clk_in reference register          u_fifo/g_entry[1].word[3]   u_fifo/g_entry[14].word[28]
+clk_in latency, ss / tt / ff       2.471 / 1.344 / 0.885 ns    2.392 / 1.309 / 0.866 ns
+clk_in insertion, ss               2.307 to 2.632 ns           2.219 to 2.546 ns
+SRAM read capture margin           0.847 ns                    0.869 ns
+=================================  ==========================  ==========================
+
+The latencies are those of each hand-off SDC's header, and the insertion
+ranges those of the clock check (``make check-layout``), both from run r19.
+The hand-off SDC names the reference register in full (with its
+``$_DFFE_PP_`` or ``$_DFF_P_`` suffix and ``/CLK``).
+
+The stream-port budgets of section 5 are unchanged and still count from the
+reference register, so a chip that took release 1.3's latencies must take
+the values above. Scan has 8 chains as before, now with the spare flops in
+them: at 4 lanes seven of 1,114 flops and one of 1,113 (8,911), at 8 lanes
+six of 1,162 and two of 1,163 (9,298).
+
+The power figures of both blocks on the workload run, and on its sustained
+part with the supply current at 1.80 V, are given in the table below (run
+r19, typical corner, estimates that rest on the SRAM's typical view).
+
+=================================  ==========================  ==========================
+Item                               dpm (4 lanes)               dpm8 (8 lanes)
+=================================  ==========================  ==========================
+power, workload run                89.4 mW                     105.1 mW
+power, sustained part              90.8 mW                     110.7 mW
+supply current, sustained          50.5 mA                     61.5 mA
+static drop, sustained, VDD / VSS  0.29% / 0.30%               0.34% / 0.35%
+=================================  ==========================  ==========================
+
+14.2 Spare cells
+----------------
+
+Each block holds 51 clusters of the 16 cells below, each cluster with its own
+sky130_fd_sc_hd__conb_1 tie cell. 48 clusters stand near the points of a
+10 x 7 grid of about 325 x 309 um that fall on rows outside the macro rings,
+and three in the middle streets, so that every row site lies within
+227.6 um of a cluster.
+``doc/images/dpm_spares.png`` shows where.
+
+=====================  ==============================  =====
+Kind                   Cell                            Count
+=====================  ==============================  =====
+inverter, buffer       inv_4, buf_4                    2 each
+NAND2, NOR2            nand2_2, nor2_2                 2 each
+AND2, OR2, XOR2, MUX2  and2_2, or2_2, xor2_2, mux2_2   1 each
+AOI, OAI               a21oi_2, o21ai_2                1 each
+scan flip-flop         sdfxtp_2                        2
+=====================  ==============================  =====
+
+Every spare gate input and spare D pin is wired to its cluster's tie net
+(``spare_tie_<n>_low``) on met1 to met3, and every spare gate output is
+open. The spare flip-flops take clk_core from the tree without a clock gate
+and scan_en on SCE, and sit in the scan chains. A metal-only change takes a
+spare by cutting the wires of its inputs from the tie net, wiring its inputs
+and output to the logic, and, for a flop, cutting the chain at that flop and
+closing it again if the flop leaves the chain; a register taken so is
+already clocked and scanned. Spare cells, tie cells and tie nets are all
+named ``spare_*``.
+
+14.3 What the chip must redo
+----------------------------
+
+The LEF, pins and port budgets of release 1.3 stand, so a chip floorplan
+made for release 1.3 stands. The GDS, netlists, SPEF and timing views are
+new, so the chip must read them all again, close its timing with the new
+reference latencies, and run DRC and LVS on the new GDS. The hand-off views
+come from ``make handoff`` and ``make handoff-dpm8`` at the release commit.

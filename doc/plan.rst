@@ -920,12 +920,12 @@ shift.
 The table below gives the worst setup slack into the tracker's slope and
 phase registers at ss (``make tracker-loop``).
 
-==================  =====================================  ====================================
+==================  ======================================  ====================================
 Register group      Release 1.2, 4 lanes (flow at ad158d5)  Release 2.0, 4 lanes
-==================  =====================================  ====================================
-slope               +1.330 ns                              +1.351 ns (from stage1_forward)
-phase               +1.430 ns                              +1.550 ns
-==================  =====================================  ====================================
+==================  ======================================  ====================================
+slope               +1.330 ns                               +1.351 ns (from stage1_forward)
+phase               +1.430 ns                               +1.550 ns
+==================  ======================================  ====================================
 
 The release 2.0 column is from a layout of the release 2.0 RTL with the
 release 1.2 flow; section 10.5 gives the final layouts'.
@@ -994,3 +994,58 @@ target less the 0.13 ns that routing and extraction added in release 1.2
 (``scripts/check_tree.tcl``, ``make check-tree``). ``make check-tree-case``
 rebuilds release 1.2's 4-lane layout from its release commit through the
 clock tree stage, where the stop reads 3.592 to 4.360 ns and fails.
+
+10.4 What stays, and the releases before
+----------------------------------------
+
+Outline and die area, pins (the LEF equal pin for pin to release 1.2's),
+SRAM places and orientations, power grid, ports, clocks, modes, constraints
+and port budgets, the 8 balanced chains, the cell list, and every target and
+goal of release 1.3 stay. The hand-off timing views change with the tree.
+The head builds release 2.0 alone. Release 1.3's patches apply only to
+release 1.2's sources, so they left the build, and releases 1.2 and 1.3 are
+rebuilt from their release commits. Once the lock holds release 2.0's model
+and bench, such a rebuild fails its lock item alone while every other
+verdict stands.
+
+10.5 Results
+------------
+
+The table below gives the clk_core tree of both blocks at ss after routing,
+from sign-off's clock figures and the flow's final report of run r18, beside
+release 1.2's (plan, section 2.4).
+
+======================================  =============  =============  =============  =============
+Figure                                  4 lanes, 2.0   8 lanes, 2.0   4 lanes, 1.2   8 lanes, 1.2
+======================================  =============  =============  =============  =============
+root buffer at x, y (um)                1471.5, 5.4    1471.5, 5.4    1441, 249      1443, 12
+tree kept                               no timing      timing         .              .
+late insertion at the tree stage (ns)   3.522          3.864          4.360          3.890
+register mean, sign-off (ns)            3.459          3.935          4.489          3.935
+cells in the first five levels          69             47             18             23
+wire they drive (mm)                    14.6           13.8           17.8           4.7
+mean arrival at the sixth level (ns)    2.27           2.39           2.99           1.85
+======================================  =============  =============  =============  =============
+
+At 4 lanes the root's move and the removal of a stacked level take the
+register mean 1.03 ns under release 1.2's; the buffers of levels 2 to 5 drive
+at most 0.6 mm each. At 8 lanes the tree built with regard to timing had the
+lower mean at the stage (3.483 against 3.509 ns), and its second and third
+levels drive about 1.1 mm each, so the register mean equals release 1.2's.
+
+On the final layouts (``make tracker-loop`` at ``1529143``, the flow's
+extracted parasitics) the worst path into the tracker's slope register has
++1.190 ns at 4 lanes, from stage1_forward, and +1.029 ns at 8, and into its
+phase register +1.144 and +1.227 ns. The loop keeps more than 1 ns at ss in
+both blocks, and the block's worst paths lie elsewhere.
+
+Spare cells take 1.78% of the placed cells at 4 lanes and 1.52% at 8. The
+flow's global route left 3 gcell edges one track over capacity at 4 lanes,
+all in the moment unit, and 10 at 8 lanes, one of them in the lag array at
+(1463, 1415) um, 16 um above a spare cluster; detailed routing ended with no
+violation in either block. Sign-off's routing and DRC checks of run r18
+found three mcon spacing faults in each block, all at spare XORs, where the
+router placed the tied A pin's contact beside a contact under the met1 B pin
+that the cell's LEF omits. The cell views now carry those contacts, and the
+4-lane layout then passed the routing check with placement and synthesis
+unchanged.
