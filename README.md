@@ -18,59 +18,181 @@ Two grades are built from the same RTL and the same constraints:
   the same SRAM positions, power grid, ports, clocks, modes and timing
   targets (`designs/dpm8.json` defines `DPM_LANES=8`).
 
-Release 1.3 (`dpm_eco`, `dpm8_eco`) changes the KDP function of both grades
-by an ECO on release 1.2's routed layouts; release 1.2 is still built and
-signed off from the same commit.
+The head of the repository builds release 2.0 of both grades: new layouts
+from RTL with the KDP slope fix, spare cells and the clk_core root at its
+pin. Releases 1.2 and 1.3 are rebuilt from their release commits (section
+Building).
 
 ![Routed layout of dpm](doc/images/dpm_layout.png)
 ![Routed layout of dpm8](doc/images/dpm8_layout.png)
 
-The routed layouts of the 4-lane block (top) and the 8-lane block (below),
-from run r14's builds, whose layouts the release run r15 rebuilt (north and
-south rows: gate bank G0 to G7; east: ray SRAMs R0 and R1; signal wires on
-met2 to met4 shown). They are drawn by `flow/picture.tcl`: `make picture
-DPM_PICTURE_STAGE=6_final DPM_PICTURE_WIRES=1 DPM_PICTURE_WIDTH=800`, with
-`BLOCK=dpm8` for the 8-lane block. The congestion maps of both placed blocks
-are in the plan's floorplan section (`doc/plan.rst`, section 8.1).
+The routed layouts of release 2.0, the 4-lane block (top) and the 8-lane
+block (below), built at `1529143` as the release run r19 rebuilt them
+(north and south rows: gate bank G0 to G7; east: ray SRAMs R0 and R1; signal
+wires on met2 to met4 shown). They are drawn by `flow/picture.tcl`: `make
+picture DPM_PICTURE_STAGE=6_final DPM_PICTURE_WIRES=1 DPM_PICTURE_WIDTH=800`,
+with `BLOCK=dpm8` for the 8-lane block.
+
+![Spare clusters of dpm](doc/images/dpm_spares.png)
+
+The spare clusters of the 4-lane block (green) over its placed cells (`make
+spares-picture`); `doc/images/dpm8_spares.png` shows the 8-lane block's, on
+the same grid.
 
 ## Targets
 
-The release 1.3 columns come from the release run r17 (`make
-signoff-dpm-eco` and `make signoff-dpm8-eco` from two clean checkouts of
-`ad158d5`), equal to the closure run r16's; the clock and ECO figures are
-run r16's. The release 1.2 columns come from the release run r15, `make signoff` and `make
-signoff-dpm8` from two clean checkouts of commit `1b51603` with empty build
-folders and no `HOME`, equal to run r14's on the same layouts, with
-the sustained-part power of `make power-sustained` (runs r14 and r12);
-release 1.1's figures (run r11) stand beside those that the SRAM clock
-change moved. Figures that rest on the typical-only SRAM view are
-estimates.
+The release 2.0 columns come from the closure run r18 and the release run
+r19 (`make signoff` and `make signoff-dpm8` from two clean checkouts of
+`1529143`), the release 1.3 columns from its release run r17. Figures that
+rest on the typical-only SRAM view are estimates.
 
-| Target | Specification | dpm, 4 lanes (1.2) | dpm8, 8 lanes (1.2) | dpm_eco (1.3) | dpm8_eco (1.3) | State |
+| Target | Specification | dpm (2.0) | dpm8 (2.0) | dpm_eco (1.3) | dpm8_eco (1.3) | State |
 |---|---|---|---|---|---|---|
-| clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | 12.8 ns | +0.836 ns (1.1: +0.788) | +0.679 ns (1.1: +0.882) | +0.836 ns | +0.679 ns | met, all |
-| Hold at ff_n40C_1v95 | met | +0.096 ns (both modes; 1.1: +0.114) | +0.091 ns (both modes; 1.1: +0.110) | +0.096 ns (both modes) | +0.091 ns (both modes) | met, all |
+| clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | 12.8 ns | +0.610 ns | +0.405 ns | +0.836 ns | +0.679 ns | met, all |
+| Hold at ff_n40C_1v95 | met | +0.117 ns (both modes) | +0.113 ns (both modes) | +0.096 ns | +0.091 ns | met, all |
 | clk_in | 16.0 ns, asynchronous | crossings listed and bounded | crossings listed and bounded | as release 1.2 | as release 1.2 | met, all |
 | Modes | func, shift at 25 MHz | both timed at three corners | both timed at three corners | both timed at three corners | both timed at three corners | met, all |
-| Scan | 8 balanced chains, clock gating | 8 x 1,101 flops | 8 x 1,149 or 1,150 flops | 8 x 1,101 flops, unchanged | 8 x 1,149 or 1,150 flops, unchanged | met, all |
+| Scan | 8 balanced chains, clock gating | 7 x 1,114 and 1 x 1,113 flops, spares included | 6 x 1,162 and 2 x 1,163 flops, spares included | 8 x 1,101 flops | 8 x 1,149 or 1,150 flops | met, all |
 | Input / output delay | 7.2 ns on clk_in / 5.1 ns on clk_core | from the mean clock arrival | from the mean clock arrival | as release 1.2 | as release 1.2 | met, all |
-| Outline | 1.5:1, frozen at RTL freeze | 3260.02 x 2173.28 um (1.500:1) | the same outline | frozen, unchanged | frozen, unchanged | met, all |
-| Die area | at most 7.085 mm2 | 7.085 mm2 | 7.085 mm2 | 7.085 mm2 | 7.085 mm2 | met, all |
-| Pins and SRAM positions | those of release 1.1 | LEF equal pin for pin to release 1.1's (r14) | LEF equal pin for pin to the 4-lane block's | frozen; LEF equal pin for pin to release 1.2's | frozen; LEF equal pin for pin to release 1.2's | met, all |
+| Outline and die area | 1.5:1, at most 7.085 mm2 | 3260.02 x 2173.28 um, 7.085 mm2 | the same | the same | the same | met, all |
+| Pins and SRAM positions | those of release 1.2 | LEF equal pin for pin to release 1.2's (r19) | LEF equal pin for pin to the 4-lane block's (r19) | LEF equal to release 1.2's | LEF equal to release 1.2's | met, all |
 | Layers | signals met1-met4, power met4-met5 | routing check passes | routing check passes | routing check passes | routing check passes | met, all |
-| Static IR drop | within 2% per rail, SRAM at 6 mW | 0.29% VDD, 0.30% VSS | 0.32% VDD, 0.33% VSS | 0.29% VDD, 0.30% VSS | 0.32% VDD, 0.33% VSS | met, all |
-| Hold buffers | under 8% of cell area | 1.02% (1.1: 1.24%) | 1.87% (1.1: 1.39%) | 1.02% | 1.86% | met, all |
+| Static IR drop | within 2% per rail, SRAM at 6 mW | 0.30% | 0.33% | 0.29% VDD, 0.30% VSS | 0.32% VDD, 0.33% VSS | met, all |
+| Hold buffers | under 8% of cell area | 1.52% | 1.90% | 1.02% | 1.86% | met, all |
 | Cell list | no instance outside the list | audit passes on every netlist | audit passes on every netlist | audit passes | audit passes | met, all |
-| Size | about 40,000 placed cells | 41,273 placed, 43,911 final | 48,144 placed, 52,203 final | 43,920 final (9 cells added) | 52,211 final (8 cells added) | dpm met; dpm8 about 20% over 40,000, as planned for 8 lanes (estimate about 48,000) |
+| Size | about 40,000 placed cells | 45,721 final, 816 spares and 51 ties among them | 53,609 final (r19), with the same spares | 43,920 final | 52,211 final | dpm met; dpm8 about 20% over 40,000, as planned for 8 lanes |
 | Throughput, 512 gates x 8 pulses | at most 16,500 cycles at 4 lanes, 8,300 at 8 | 16,396 | 8,206 | 16,396 | 8,206 | met, all |
-| Power, workload run (typical) | goals of release 1.2: at most 100 mW (dpm), 115 mW (dpm8) | 88.4 mW (1.1: 124.3) | 104.0 mW (1.1: 133.4) | 88.3 mW | 103.9 mW | met, both (estimates) |
-| Power, sustained part (typical) | . | 89.8 mW, 49.9 mA (r14; 1.1: 125.1 mW, 69.5 mA) | 109.6 mW, 60.9 mA (r12; 1.1: 136.7 mW, 75.9 mA) | not run | not run | estimate |
-| ECO cells added outside fill (frozen check) | at most 60 in each block | . | . | 9 | 8 | met, all |
-| Start cells moved or removed, clock tree cells, places and sinks | none, unchanged | . | . | none; clock tree unchanged | none; clock tree unchanged | met, all |
+| Power, workload run (typical) | goals of release 1.2: at most 100 mW (dpm), 115 mW (dpm8) | 89.4 mW | 105.1 mW | 88.3 mW | 103.9 mW | met, all (estimates) |
+| Power, sustained part (typical) | . | 90.8 mW, 50.5 mA (r19) | 110.7 mW, 61.5 mA (r19) | not run | not run | estimate |
+| clk_core register mean at ss after routing | at most 4.0 ns (release 2.0) | 3.459 ns | 3.935 ns | 4.489 ns | 3.935 ns | met, release 2.0 |
+| Late insertion at the clock tree stage | stop above 3.87 ns | 3.522 ns | 3.864 ns | . | . | met, release 2.0 |
+| Spare cells | about 2%, no row site over 250 um from a cluster | 51 clusters, 1.78% of placed cells, 227.6 um | 51 clusters, 1.52%, 227.6 um | none | none | met, release 2.0 |
+| KDP accuracy over six passes | the rain rule of 6.5 | 600 of 600 runs (300 seeds each of rain and rain_gaps, r18) | 600 of 600 runs (r19) | rain_gaps fails at seed 39 in six passes | as 4 lanes | met, release 2.0 |
+
+## Release 2.0
+
+Release 2.0 is commit `1529143`, with both blocks rebuilt from RTL in the
+outline, pins, SRAM places, grid, ports, clocks, modes and constraints of
+release 1.2, so that a chip takes it in place of release 1.3 (plan, section
+10). It changes three things.
+
+- The KDP tracker keeps release 1.3's low-SNR rules and takes a new slope
+  update, s = s + ((dir * g2 * e) >>> 2), with the sign applied before the
+  shift under the direction in which stage 1 predicted the gate (plan,
+  sections 6.5 and 10.1). Before, the slope moved the wrong way in backward
+  passes (review finding 25). Moment words, flags, ray order, stream timing
+  and throughput do not change; only KDP values of dwells of more than one
+  pass do. The reason for the RTL change after freeze is that finding and
+  its failing scene.
+- Each block holds 51 clusters of 16 spare cells with their tie cells,
+  placed by `flow/spares.tcl` before global placement, so that a later
+  change can be made in metal alone (plan, section 10.2).
+- The clk_core root buffer stands 16 um from the pin, and the tree is built
+  with and without regard to timing, keeping the lower register mean at ss;
+  the clock tree stage stops above 3.87 ns of late insertion (plan, section
+  10.3).
+
+The model and the testbench's top file were out of the lock for this
+release. Their changes landed in commits of their own (`cbc966f`, release
+1.3's rules; `7febb00`, release 2.0's slope update and six-pass rain_gaps)
+ahead of the RTL's (`aa84a4c`), and the record of run r18 gives both diffs
+against release 1.3's patched files. The other bench files are unchanged.
+The bench keeps its twelve runs; rain and rain_gaps each run the scene that
+seed 39 draws as a second dwell.
+
+The way to it, each run with its record in `runs/`:
+
+- r18: `make kdp-scene` shows rain_gaps' seed 39 scene in six passes failing
+  the accuracy rule under release 1.3's slope update (cell 1 mean KDP error
+  -96.7%) and passing under release 2.0's (worst gate 7.0%), and a stage 2
+  that reads the live direction failing the gates run on 18 words; `make
+  kdp-sweep` passed 600 of 600 runs on the 4-lane RTL; then the closure
+  sign-off of both blocks with `--record`, which failed only routing and DRC
+  (and `dpm`'s listed mutants) on three mcon spacing faults at spare XORs in
+  each block. Their cause was a contact that the xor2_2 LEF omits; the cell
+  views now carry it (`217e44b`), and placement and synthesis did not change.
+- r19, the release run, from two clean checkouts of `1529143` with empty
+  build folders and no `HOME`, without `--record`, with both hand-offs, the
+  twin check against release 1.2's LEF and the sustained-part power in the
+  same clones.
+
+**`dpm8` is signed off: SIGNOFF PASS**, 31 checks passed. **`dpm` is not
+signed off: SIGNOFF OPEN**, 30 checks passed, with only the mutants row of
+`signoff/pending` open. The record check passed for both (16 of 16), the
+routing and DRC checks passed with the amended cell view, and both power
+goals were met. The last lines of run r19's two reports:
+
+```
+SIGNOFF OPEN dpm (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
+SIGNOFF PASS dpm8: 31 passed; not applicable: frozen, levels, faults
+```
+
+`make handoff` (26 checks) and `make handoff-dpm8` (30, the twin check
+against the 4-lane LEF among them) built both hand-offs in the same clones,
+and both manifests name `1529143` without uncommitted changes. `make
+handoff-twin-release12` then held the 4-lane LEF to release 1.2's, rebuilt
+from `1b51603`: 223 pins with the same names, directions and 379 shapes, in
+the same outline. The sustained part of the workload run took 90.8 mW at
+4 lanes with 0.29% and 0.30% drop on VDD and VSS (`make power-sustained`,
+run r19), and 110.7 mW at 8 lanes with 0.34% and 0.35%. The 8-lane seed
+sweep (`make kdp-sweep BLOCK=dpm8`) passed 600 of 600 runs at `1529143`.
+
+Closed in release 2.0: the slope update in both blocks, with the seed 39
+scene failing under release 1.3's rules and passing under release 2.0's and
+a live-direction case that fails; the 300-seed sweeps of six-pass rain and
+rain_gaps without a failure at either lane count; spare cells in both blocks (51
+clusters, 816 spares and 51 ties, every row site within 227.6 um of a
+cluster, tie wires on met1 to met3, 102 spare flops on the ungated tree and
+in the chains), each item checked by the floorplan check with its bad case;
+the clock root at the pin, with a register mean at ss of 3.459 ns at 4 lanes
+(release 1.2: 4.489 ns) and 3.935 ns at 8 lanes; every release 1.3 target of
+both blocks.
+
+Open in release 2.0:
+
+- `dpm`, mutants: 25 of 30 caught against a bar of 26. The survivors sit at
+  the same lines as in every earlier draw, none in the new logic
+  (`signoff/pending`); the 8-lane draw catches 27 of 30.
+- The 8-lane tree's register mean at ss (3.935 ns) equals release 1.2's and
+  meets the 4.0 ns target by 65 ps; its late insertion at the clock tree
+  stage (3.864 ns) lies 6 ps under the stop. Its second and third levels
+  still drive about 1.1 mm of wire each. The 4-lane tree's levels 2 to 5
+  drive at most 0.6 mm each.
+- Setup slack at ss is lower than release 1.3's (+0.610 against +0.836 ns at
+  4 lanes, +0.405 against +0.679 ns at 8): the worst 4-lane path is a lane
+  multiplier whose launch register is clocked 0.41 ns later than its capture
+  register by the new tree.
+- `dpm8` stays about 20% over the requirements' 40,000 placed cells.
+- The finding 25 figures of release 1.3 were measured again: under release
+  1.3's rules the six-pass rain run at `+seed=39` passes (worst gate 70.6%)
+  in the simulator of `make bench`, and 6 of 300 seeds of it fail, not 25
+  (design review, section 5). The release 1.3 failure that the scene shows is
+  therefore rain_gaps' seed 39 scene, run in six passes.
+- The RTL comparison leaves some compare points to random cycles; their
+  number moves from run to run (run r18: 363 of 27,170 at 4 lanes).
+
+The commits after `1529143` change only documents and run records.
+
+### Releases 1.2 and 1.3
+
+Release 1.2's and release 1.3's files left the head: release 1.3's patches
+apply only to release 1.2's sources. Each is rebuilt from its release commit
+in a clone that stands beside the lock of the specification:
+
+| Release | Commit | Commands |
+|---|---|---|
+| 1.2 | `1b51603` (also built by `ad158d5`) | `make signoff`, `make signoff-dpm8`, `make handoff`, `make handoff-dpm8` |
+| 1.3 | `ad158d5` | `make signoff-dpm-eco`, `make signoff-dpm8-eco`, `make handoff-dpm-eco`, `make handoff-dpm8-eco` |
+
+Once the lock holds release 2.0's model and testbench, such a rebuild fails
+its lock item alone, since release 1.2 and 1.3 compare their own model and
+bench with release 2.0's; every other verdict stands (design review,
+finding 29). No such rebuild was run against a lock with release 2.0's files.
 
 ## Release 1.3
 
-Release 1.3 is commit `ad158d5`, with both blocks. It changes the KDP
+Release 1.3 is commit `ad158d5`, with both blocks; the targets named in
+this section are those of that commit. It changes the KDP
 function only: the range stage holds the PhiDP unwrap over low-SNR gates
 (gate 0 excepted) and the tracker coasts over them as over REPLACED gates
 (plan, sections 6.4, 6.5 and 9). Before, a run of receiver-noise gates
@@ -154,17 +276,21 @@ Open in release 1.3:
   cells change the base layers (plan, section 9.1).
 - The tracker's slope update moves the slope the wrong way in backward
   passes (review finding 25): with six passes the released rain run fails at
-  `+seed=39`, under release 1.2's rules and release 1.3's alike. The new run
-  uses one pass, so the low-SNR rules over several passes are held only by
-  the exact comparison with the model. Not changed in release 1.3.
+  `+seed=39` under release 1.2's rules; under release 1.3's it passes there
+  (worst gate 70.6%) and fails at 6 of 300 seeds, and rain_gaps' seed 39
+  scene fails in six passes (measured again in run r18). The new run uses
+  one pass, so the low-SNR rules over several passes are held only by the
+  exact comparison with the model. Fixed in release 2.0.
 - The 4-lane clock tree's latency (4.489 ns at ss) is frozen with release
-  1.2's layout; the plan's section 2.4 gives its cause and the fix for the
-  next base layout.
+  1.2's layout; the plan's section 2.4 gives its cause, and release 2.0
+  fixes it.
 - `dpm8_eco` keeps `dpm8`'s size, about 20% over the requirements' 40,000
   placed cells (48,144 placed before the tree and repair, 52,211 final); the
   sustained-part power of the ECO blocks was not run.
-- The random compare points of the RTL comparison: 559 of 27,167
-  (`dpm_eco`) and 799 of 28,328 (`dpm8_eco`) in runs r16 and r17.
+- The random compare points of the RTL comparison move from run to run:
+  `dpm_eco` 362 to 559 of 27,167 and `dpm8_eco` 575 to 799 of 28,328 over
+  runs r16 and r17 and a repeat of the release run from clean checkouts of
+  `47dd1d5`, which gave the same verdicts and figures otherwise.
 
 
 ## Release 1.2
@@ -333,18 +459,19 @@ block). Every target takes `BLOCK=dpm8` for the 8-lane block.
 | `make signoff-dpm8` | the same for the 8-lane block |
 | `make handoff` | the 4-lane hand-off views in `build/handoff`, their manifest and their consistency check |
 | `make handoff-dpm8` | the 8-lane views in `build/dpm8/handoff`, with the check that holds their LEF to the 4-lane block's |
-| `make dpm-eco`, `make dpm8-eco` | release 1.3: the patched sources in `build/eco/src`, and the ECO script on release 1.2's final database of each block (rebuilt first if needed), in `build/eco/dpm/pnr` and `build/eco/dpm8/pnr` |
-| `make signoff-dpm-eco`, `make signoff-dpm8-eco` | release 1.3: the ECO blocks' own checks, then `signoff run signoff/dpm_eco.toml` (or `dpm8_eco.toml`) |
-| `make handoff-dpm-eco`, `make handoff-dpm8-eco` | release 1.3 hand-off views, with the LEF held pin for pin to release 1.2's |
-| `make eco-scene BLOCK=dpm_eco` | the twelfth testbench run under release 1.2's and release 1.3's RTL and model; it must fail the accuracy rule under the first and pass under the second |
-| `make eco-clock-wires BLOCK=dpm_eco`, `make eco-picture BLOCK=dpm_eco` | the clock nets that the ECO route rewired, with the clock arrival at their pins before and after; a crop of the layout around the new cells |
+| `make handoff-twin-release12` | after `make handoff`: the 4-lane LEF held pin for pin to release 1.2's, rebuilt from its release commit (needs the repository's history) |
+| `make kdp-scene` | rain and rain_gaps under release 1.3's slope update (must fail the accuracy rule) and release 2.0's (must pass), and a tracker that reads the live direction (must fail the words) |
+| `make kdp-sweep` | outside CI: 300 seeds each of six-pass rain and rain_gaps on the RTL; lists every failure |
+| `make check-tree`, `make check-tree-case` | the clock tree stage's 3.87 ns stop on the block's tree, and on release 1.2's 4-lane tree rebuilt from its commit, where it must fail |
+| `make tracker-loop` | worst setup path at ss into each register group of the KDP tracker's loop |
+| `make spares-picture` | the spare clusters over the placed layout, into `doc/images/` |
 | `make power-sustained` | power and static drop over the sustained part of the workload run (`BLOCK=dpm8` for the 8-lane block) |
 | `make throughput` | where the sample stream waits in the workload run, and the KDP tracker's pace |
 | `make sram-clocks` | the gated SRAM clocks of the final layout at ss and ff: clk0 against the read-capture registers, gate enable setup slack, hold at the SRAM inputs |
 | `make power-split` | sign-off's workload power split into SRAM Liberty power, SRAM allowance, clock tree, registers and other logic (after a sign-off run) |
-| `make ci` | the checks run on every landing (what `.ci/run` calls), both blocks and both ECO blocks: 34 steps, 18 minutes (1,103 s) from a clean clone of `e0a8dc6` with no `HOME`, all passed; the later commits change only documents and run records, which CI does not read |
-| `make bench` | the eleven testbench runs on the RTL, in four states (`BLOCK=dpm_eco`: the twelve runs on the patched RTL) |
-| `make own-checks` | bench, cell list, equivalence of the synthesized and final netlists, floorplan, layout, audit, scan and reset checks |
+| `make ci` | the checks run on every landing (what `.ci/run` calls), both blocks through placement and the KDP scenes; see the README section Release 2.0 for its last run |
+| `make bench` | the twelve testbench runs on the RTL, in four states |
+| `make own-checks` | bench, cell list, equivalence of the synthesized and final netlists, floorplan and spares, clock tree stop, layout, audit, KDP scenes, scan and reset checks |
 | `signoff run signoff/dpm.toml` | the sign-off alone (`signoff/dpm8.toml` for the 8-lane block); only SIGNOFF PASS signs a block off |
 
 Each stage runs again only when the content of one of its inputs changes.
