@@ -1043,7 +1043,10 @@ Spare cells take 1.78% of the placed cells at 4 lanes and 1.52% at 8. The
 flow's global route left 3 gcell edges one track over capacity at 4 lanes,
 all in the moment unit, and 10 at 8 lanes, one of them in the lag array at
 (1463, 1415) um, 16 um above a spare cluster; detailed routing ended with no
-violation in either block. Sign-off's routing and DRC checks of run r18
+violation in either block. ``make congestion-map`` drew no heat map on the
+release 2.0 layouts: the open viewer reported the map as not populated
+(GUI-0066) when run without its window, so the channel's congestion is read
+from the flow's global route alone. Sign-off's routing and DRC checks of run r18
 found three mcon spacing faults in each block, all at spare XORs, where the
 router placed the tied A pin's contact beside a contact under the met1 B pin
 that the cell's LEF omits. The cell views now carry those contacts, and the

@@ -168,10 +168,20 @@ Open in release 2.0:
   in the simulator of `make bench`, and 6 of 300 seeds of it fail, not 25
   (design review, section 5). The release 1.3 failure that the scene shows is
   therefore rain_gaps' seed 39 scene, run in six passes.
-- The RTL comparison leaves some compare points to random cycles; their
-  number moves from run to run (run r18: 363 of 27,170 at 4 lanes).
+- The RTL comparison leaves some compare points to random cycles: 363 of
+  27,170 at 4 lanes and 576 of 28,331 at 8 in runs r18 and r19; the number
+  has moved from run to run in earlier releases.
+- `make congestion-map` draws no heat map on the release 2.0 layouts (the
+  viewer reports it as not populated without its window), so the lag array
+  channel's congestion with spares is read from the flow's global route: 3
+  gcell edges one track over at 4 lanes, none in the channel, and 10 at 8
+  lanes, one of them in the lag array 16 um above a spare cluster (plan,
+  section 10.5).
 
-The commits after `1529143` change only documents and run records.
+The commits after `1529143` change only documents, run records and the CI
+entry (`.ci/run`, which now installs the Python layout module and patch where
+they are missing); none changes a file that the build, sign-off or hand-off
+reads.
 
 ### Releases 1.2 and 1.3
 
