@@ -21,7 +21,7 @@ Two grades are built from the same RTL and the same constraints:
 The head of the repository builds release 2.0 of both grades: new layouts
 from RTL with the KDP slope fix, spare cells and the clk_core root at its
 pin. Releases 1.2 and 1.3 are rebuilt from their release commits (section
-Building).
+Releases 1.2 and 1.3, under Release 2.0).
 
 ![Routed layout of dpm](doc/images/dpm_layout.png)
 ![Routed layout of dpm8](doc/images/dpm8_layout.png)
@@ -490,9 +490,9 @@ Each stage runs again only when the content of one of its inputs changes.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with formats, arithmetic, floorplan (both blocks) and clocking
+- `doc/plan.rst`: the specification, with formats, arithmetic, floorplan (both blocks), clocking and release 2.0 (section 10)
 - `doc/interface.rst`: ports, protocols and the outcome where requests meet
-- `doc/integration.rst`: notes for chip integration, with the 8-lane block in section 12
+- `doc/integration.rst`: notes for chip integration, with the 8-lane block in section 12 and release 2.0 in section 14
 - `doc/design_review.rst`: the review findings and their tests
 - `doc/cell_list.rst`: the restricted cell list and its reasons
 - `runs/`: the table of runs and their records
