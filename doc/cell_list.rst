@@ -17,8 +17,8 @@ are removed from the installed kit's views before any tool reads them. Of the
 stay. Tap, decap, fill, tie and diode cells stay whatever their size.
 
 The script ``scripts/cell_list.py`` reads the kit's Liberty at ss_100C_1v60,
-tt_025C_1v80 and ff_n40C_1v95, its cell LEF and its technology LEF, and writes
-the restricted views into ``build/cells``. Input counts, flip-flop and latch
+tt_025C_1v80 and ff_n40C_1v95, its cell LEF, its technology LEF and its cell
+GDS, and writes the restricted views into ``build/cells``. Input counts, flip-flop and latch
 groups, clock-gate attributes and delays are read from the Liberty content.
 Drive strength, the clock-buffer and delay-cell families and the physical
 cells are recognized by the kit's names, which carry them. The classes are decided
@@ -141,7 +141,7 @@ File in build/cells                                           Content
 sky130_fd_sc_hd__ss_100C_1v60.lib                             restricted Liberty, slow corner
 sky130_fd_sc_hd__tt_025C_1v80.lib                             restricted Liberty, typical corner
 sky130_fd_sc_hd__ff_n40C_1v95.lib                             restricted Liberty, fast corner
-sky130_fd_sc_hd.lef                                           restricted cell LEF, xor2_2 with its B contacts
+sky130_fd_sc_hd.lef                                           restricted cell LEF with hidden contacts (3.1)
 sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib             SRAM Liberty without the 0.04 ns input limit
 sky130_sram_2kbyte_1rw1r_32x512_8.lef                         SRAM LEF with antenna gate area on inputs
 cells.txt                                                     approved names, one a line, SRAM last
@@ -157,15 +157,108 @@ The copy adds ``ANTENNAGATEAREA 0.06`` to each of its 59 input pins, so that
 the router repairs them. The SRAM has a typical view only, and every timing
 figure that rests on it is an estimate.
 
-The cell LEF of xor2_2 draws its B input in met1 but omits the two contacts
-under it, so the router could not see them. In the first release 2.0 layouts
-it placed the contact of a spare XOR's tied A pin 0.17 um from one of them,
-and sign-off's routing and DRC checks failed the 0.19 um mcon spacing (rule
-ct.2) at three spare XORs in each block (run r18). The copy adds the two
-contacts, read from the kit's GDS, to the cell's obstructions on mcon. No
-other cell showed the fault. With the amended view, synthesis and placement
-of both blocks are unchanged; the 4-lane routing differs only in those tie
-nets, and the 8-lane routing changed further (run r18).
+3.1 Contacts under met1 pins
+----------------------------
+
+The kit's cell LEF draws some signal pins in met1 but leaves out the mcon
+contacts under them, so the router cannot see those contacts. In the first
+release 2.0 layouts it placed the contact of a spare XOR's tied A pin 0.17 um
+from one of the two hidden contacts under the B pin of xor2_2, and sign-off's
+routing and DRC checks failed the 0.19 um mcon spacing (rule ct.2) at three
+spare XORs in each block (run r18). Once xor2_2 carried its two contacts,
+synthesis and placement of both blocks were unchanged, the 4-lane routing
+differed only in those tie nets and the 8-lane routing changed further.
+
+Every approved cell is therefore compared with the kit's GDS
+(sky130_fd_sc_hd.gds). For each pin that is not a supply pin and has met1
+shapes (clock pins included), the script takes every contact (GDS layer 67/44)
+that overlaps the pin's met1. Each contact that the LEF does not already show
+on mcon, in a pin port or an obstruction, is added to the cell's obstructions
+on mcon, so a contact that is shown already is never added twice. The script
+fails with a message naming the cell, and writes no view, if an approved cell
+shows any of the following faults:
+
+- no layout in the GDS
+- a statement in its LEF macro that the script does not read (a polygon, a
+  FOREIGN offset or an origin other than 0 0, for example)
+- a met1 pin shape that is not drawn in met1 in the layout
+- a met1 pin with no contact under it
+
+On the installed kit the search adds 58 contacts to 17 cells, which are listed
+in the table below from the script's summary (``summary.txt``). The last two
+columns count the instances of each cell in release 2.0's final netlists in
+the build tree, whose totals (45,721 and 53,609 instances) equal those of run
+r19.
+
+========================  =====  ========  ==========  ===========
+Cell                      Pin    Contacts  dpm placed  dpm8 placed
+========================  =====  ========  ==========  ===========
+a211oi_4                  B1     2         0           0
+clkinv_16                 A      4         19          13
+dlclkp_1                  CLK    2         0           0
+dlclkp_2                  CLK    2         0           0
+dlclkp_4                  CLK    2         0           0
+fa_1                      A      4         1,128       1,285
+fa_1                      B      3
+fa_2                      A      4         463         1,259
+fa_2                      B      3
+fa_4                      A      4         0           0
+fa_4                      B      3
+fah_1                     B      2         0           0
+fahcin_1                  B      2         0           0
+fahcon_1                  B      2         0           0
+lpflow_clkinvkapwr_16     A      4         0           0
+macro_sparecell           LO     5         0           0
+mux2_8                    A1     2         0           0
+mux2_8                    S      2
+sdlclkp_4                 CLK    2         32          22
+xor2_2                    B      2         55          82
+xor2_4                    X      2         0           0
+========================  =====  ========  ==========  ===========
+
+The two contacts of xor2_2 are the ones that release 2.0's view already
+carried, in the same order. Release 2.0's layouts were routed with that view,
+in which xor2_2 alone had contacts added. Because fa_1, fa_2, clkinv_16 and
+sdlclkp_4 are placed in both blocks, a rebuild of release 2.0 from the present
+view can route differently from run r19. No layout has yet been built from
+this view. Run r19 counted no DRC error, so the contacts hidden in those cells
+caused no fault in release 2.0's routing. Among the spare cells, only xor2_2
+has a met1 signal pin.
+
+Two kinds of hidden geometry are not searched. The kit's LEF also omits the
+contacts under met1 obstructions (in the flip-flops, for example), and they
+are left out. The router keeps its met1 0.14 um from an obstruction, and
+met1 encloses every contact by at least 0.03 um, so its own contacts stay at
+least 0.20 um from those hidden ones. This rests on the rules and has not been
+checked by a run. The pins of probe_p_8 and probec_p_8 are drawn on met2 to
+met5, and the vias under them are not compared with the GDS. A pin is
+different, because a wire of the same net may touch its met1, and only the
+contact spacing then keeps the router's contact clear of a hidden one.
+
+The search can also be run alone on a LEF of its own (``--search-lef``, with
+``--gds`` for another layout file), and ``make cell-views-case`` does so on
+two test cases. ``tests/cases/cell_views_bad.lef`` holds four macros that
+must each fail by their own message: a cell that the GDS lacks (xor2_9), a
+met1 pin where inv_1 has only li1, a signal pin on conb_1's VPWR rail between
+two contacts, and a pin drawn as a polygon on buf_1. A GDS path that does not
+exist must fail as well. It printed::
+
+    cell_list: sky130_fd_sc_hd__buf_1: LEF macro cannot be read, statement not parsed: POLYGON 0.100 1.075 0.390 1.075 0.390 1.305 0.100 1.305 ;
+    cell_list: sky130_fd_sc_hd__conb_1: no mcon under the met1 of pin HI in the layout
+    cell_list: sky130_fd_sc_hd__inv_1: met1 of pin A is not drawn in the layout
+    cell_list: sky130_fd_sc_hd__xor2_9: no layout in /opt/pdk/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+    cell_list: 4 of 4 cells cannot be read
+    cell_list: cannot read tests/cases/no_such.gds (Unable to open file: /work/main/tests/cases//no_such.gds (errno=2) in Layout.read)
+
+``tests/cases/cell_views_shown.lef`` holds xor2_2 with both B contacts already
+in its obstructions, fa_1 with two of its four A contacts in the pin's own
+port, and clkinv_16 without an OBS section. The target passes only if the
+search adds 0, 2 and 4 contacts to them and prints each contact exactly once.
+It printed::
+
+    sky130_fd_sc_hd__clkinv_16               A     4 added  0 shown
+    sky130_fd_sc_hd__fa_1                    A     2 added  2 shown
+    sky130_fd_sc_hd__xor2_2                  B     0 added  2 shown
 
 4 Audit
 =======

@@ -16,11 +16,12 @@ SRAM_LIB = SRAM + "_TT_1p8V_25C.lib"
 KEEP_DELAY_CELLS = 2
 SRAM_ANTENNA_GATE_AREA = "0.06"
 
-# Cells whose LEF omits the contacts under a met1 input pin. The router cannot
-# see them, and on xor2_2 it dropped the A pin's contact 0.17 um from one of
-# B's, below the 0.19 um mcon spacing of the kit's rules.
-HIDDEN_CONTACT_CELLS = ["sky130_fd_sc_hd__xor2_2"]
+# The kit's LEF draws some signal pins in met1 but omits the contacts under
+# them. The router cannot see those contacts, and on xor2_2 it dropped the A
+# pin's contact 0.17 um from one of B's, below the 0.19 um mcon spacing of the
+# kit's rules. Every approved cell is searched against the kit's GDS.
 MCON_LAYER = (67, 44)
+MET1_LAYER = (68, 20)
 
 CLASSES = [
     ("drive0", "Drive-0 variants"),
@@ -225,51 +226,6 @@ def restrict_lef(text, macros, removed):
     return "".join(pieces)
 
 
-def met1_input_rects(body):
-    rects = []
-    for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", body, re.S | re.M):
-        if "DIRECTION INPUT" not in pin.group(2):
-            continue
-        for layer in re.finditer(r"LAYER (\S+) ;\n((?:\s*RECT .*\n)+)", pin.group(2)):
-            if layer.group(1) == "met1":
-                rects += [tuple(float(v) for v in line.split()[1:5])
-                          for line in layer.group(2).strip().splitlines()]
-    return rects
-
-
-def add_hidden_contacts(text, macros, gds_path):
-    import klayout.db as kdb
-    layout = kdb.Layout()
-    layout.read(gds_path)
-    layer = layout.find_layer(*MCON_LAYER)
-    pieces = []
-    position = 0
-    added = 0
-    for name in HIDDEN_CONTACT_CELLS:
-        start, end = macros[name]
-        body = text[start:end]
-        cell = layout.cell(name)
-        if cell is None or layer is None:
-            raise ValueError("%s: no layout or no mcon layer in %s" % (name, gds_path))
-        pins = met1_input_rects(body)
-        contacts = []
-        for shape in cell.shapes(layer).each():
-            box = shape.bbox()
-            x0, y0, x1, y1 = (box.left * layout.dbu, box.bottom * layout.dbu,
-                              box.right * layout.dbu, box.top * layout.dbu)
-            middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
-            if any(a <= middle_x <= c and b <= middle_y <= d for a, b, c, d in pins):
-                contacts.append("        RECT %.3f %.3f %.3f %.3f ;\n" % (x0, y0, x1, y1))
-        if not contacts or "  OBS\n" not in body:
-            raise ValueError("%s: no contact under a met1 input pin, or no OBS section" % name)
-        body = body.replace("  OBS\n", "  OBS\n      LAYER mcon ;\n" + "".join(contacts), 1)
-        pieces += [text[position:start], body]
-        position = end
-        added += len(contacts)
-    pieces.append(text[position:])
-    return "".join(pieces), added
-
-
 def relax_sram_liberty(text):
     # Drop the 0.04 ns transition limit of the input buses only
     pattern = re.compile(r"^(\s*bus\s*\(\w+\)\s*\{\s*\n(?:(?!\s*pin\s*\().*\n)*?)"
@@ -313,6 +269,177 @@ def table_rst(kept):
 
 
 # -----------------------------------------------------------------------------
+# Contacts under met1 signal pins
+# -----------------------------------------------------------------------------
+MACRO_STATEMENT = re.compile(r"(CLASS .*|FOREIGN \S+|SIZE .*|SYMMETRY .*|SITE .*) ;$")
+PIN_STATEMENT = re.compile(r"(DIRECTION|USE|SHAPE|ANTENNAGATEAREA|ANTENNADIFFAREA) .* ;$")
+RECT_STATEMENT = re.compile(r"RECT( -?[\d.]+){4} ;$")
+
+
+def parse_macro(name, body):
+    # Pins as {name: (use, {layer: rects})} and obstructions as {layer: rects}.
+    # Any statement not known here is an error, so no shape is skipped unseen.
+    # A FOREIGN offset or an ORIGIN other than 0 0 is refused because LEF and
+    # GDS coordinates are compared as they stand.
+    lines = [line.strip() for line in body.splitlines() if line.strip()]
+    if lines[:1] != ["MACRO " + name] or lines[-1:] != ["END " + name]:
+        raise ValueError("macro is not closed by END %s" % name)
+    pins = {}
+    obstructions = {}
+    pin = None
+    shapes = None
+    layer = None
+    for line in lines[1:-1]:
+        if shapes is not None:
+            if line == "END":
+                shapes = None
+            elif re.match(r"LAYER \S+ ;$", line):
+                layer = line.split()[1]
+                shapes.setdefault(layer, [])
+            elif RECT_STATEMENT.match(line) and layer is not None:
+                shapes[layer].append(tuple(float(value) for value in line.split()[1:5]))
+            else:
+                raise ValueError("statement not parsed: %s" % line)
+        elif pin is not None:
+            if line == "END " + pin:
+                pin = None
+            elif line == "PORT":
+                shapes = pins[pin][1]
+                layer = None
+            elif line.startswith("USE "):
+                pins[pin] = (line.split()[1], pins[pin][1])
+            elif not PIN_STATEMENT.match(line):
+                raise ValueError("statement not parsed: %s" % line)
+        elif line.startswith("PIN ") and len(line.split()) == 2:
+            pin = line.split()[1]
+            pins[pin] = ("SIGNAL", {})
+        elif line == "OBS":
+            shapes = obstructions
+            layer = None
+        elif line.startswith("ORIGIN "):
+            if [float(value) for value in line.split()[1:3]] != [0.0, 0.0]:
+                raise ValueError("origin %s is not 0 0" % " ".join(line.split()[1:3]))
+        elif not MACRO_STATEMENT.match(line):
+            raise ValueError("statement not parsed: %s" % line)
+    if pin is not None or shapes is not None:
+        raise ValueError("PIN, PORT or OBS not closed")
+    return pins, obstructions
+
+
+def rect_region(kdb, rects, dbu):
+    region = kdb.Region()
+    for rect in rects:
+        region.insert(kdb.Box(*[int(round(value / dbu)) for value in rect]))
+    return region.merged()
+
+
+def find_hidden_contacts(lef_text, names, gds_path):
+    # Returns {cell: [(pin, added boxes, count already in the LEF)]} and the
+    # faults of cells that cannot be read
+    import klayout.db as kdb
+    layout = kdb.Layout()
+    try:
+        layout.read(gds_path)
+    except RuntimeError as error:
+        sys.exit("cell_list: cannot read %s (%s)" % (gds_path, error))
+    dbu = layout.dbu
+    mcon = layout.find_layer(*MCON_LAYER)
+    met1 = layout.find_layer(*MET1_LAYER)
+    macros = lef_macros(lef_text)
+    found = {}
+    faults = []
+
+    for name in names:
+        if name not in macros:
+            faults.append("%s: no LEF macro" % name)
+            continue
+        start, end = macros[name]
+        try:
+            pins, obstructions = parse_macro(name, lef_text[start:end])
+        except ValueError as error:
+            faults.append("%s: LEF macro cannot be read, %s" % (name, error))
+            continue
+        cell = layout.cell(name)
+        if cell is None:
+            faults.append("%s: no layout in %s" % (name, gds_path))
+            continue
+
+        signal_pins = [(pin, shapes["met1"]) for pin, (use, shapes) in sorted(pins.items())
+                       if use not in ("POWER", "GROUND") and shapes.get("met1")]
+        if not signal_pins:
+            continue
+        if mcon is None or met1 is None:
+            faults.append("%s: no met1 or mcon layer in %s" % (name, gds_path))
+            continue
+
+        # Contacts that the LEF shows already, on any pin or as obstructions
+        shown_rects = list(obstructions.get("mcon", []))
+        for _, shapes in pins.values():
+            shown_rects += shapes.get("mcon", [])
+        shown = rect_region(kdb, shown_rects, dbu)
+
+        drawn_met1 = kdb.Region(cell.begin_shapes_rec(met1))
+        taken = set()
+        for pin, rects in signal_pins:
+            pin_region = rect_region(kdb, rects, dbu)
+            if not (pin_region - drawn_met1).is_empty():
+                faults.append("%s: met1 of pin %s is not drawn in the layout" % (name, pin))
+                continue
+            added = []
+            under = 0
+            iterator = cell.begin_shapes_rec(mcon)
+            while not iterator.at_end():
+                box = iterator.shape().bbox().transformed(iterator.trans())
+                iterator.next()
+                if not pin_region.overlapping(kdb.Region(box)).is_empty():
+                    under += 1
+                    if (kdb.Region(box) - shown).is_empty() or (box.left, box.bottom) in taken:
+                        continue
+                    taken.add((box.left, box.bottom))
+                    added.append(box)
+            if under == 0:
+                faults.append("%s: no mcon under the met1 of pin %s in the layout" % (name, pin))
+                continue
+            found.setdefault(name, []).append((pin, added, under - len(added)))
+
+    return found, faults, dbu
+
+
+def add_hidden_contacts(text, found, dbu):
+    # New contacts go first in the OBS section, which is opened if the macro
+    # has none
+    macros = lef_macros(text)
+    pieces = []
+    position = 0
+    for name in sorted(found, key=lambda cell: macros[cell][0]):
+        boxes = [box for _, added, _ in found[name] for box in added]
+        if not boxes:
+            continue
+        start, end = macros[name]
+        body = text[start:end]
+        rects = "".join("        RECT %.3f %.3f %.3f %.3f ;\n"
+                        % (box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu)
+                        for box in boxes)
+        if "\n  OBS\n" in body:
+            body = body.replace("\n  OBS\n", "\n  OBS\n      LAYER mcon ;\n" + rects, 1)
+        else:
+            closing = "END %s\n" % name
+            body = body[:-len(closing)] + "  OBS\n      LAYER mcon ;\n" + rects + "  END\n" + closing
+        pieces += [text[position:start], body]
+        position = end
+    pieces.append(text[position:])
+    return "".join(pieces)
+
+
+def contact_lines(found):
+    lines = []
+    for name in sorted(found):
+        for pin, added, shown in found[name]:
+            lines.append("  %-40s %-4s %2d added %2d shown" % (name, pin, len(added), shown))
+    return lines
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 def main():
@@ -321,11 +448,29 @@ def main():
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     parser.add_argument("--table", action="store_true",
                         help="print the approved-cell table (reStructuredText) and exit")
+    parser.add_argument("--gds", help="cell layouts (default: the kit's sky130_fd_sc_hd.gds)")
+    parser.add_argument("--search-lef", metavar="LEF",
+                        help="print the macros of LEF with their hidden contacts added, and exit")
     options = parser.parse_args()
 
     kit = os.path.join(options.pdk_root, "sky130A", "libs.ref")
     cell_dir = os.path.join(kit, "sky130_fd_sc_hd")
     sram_dir = os.path.join(kit, "sky130_sram_macros")
+    gds_path = options.gds or os.path.join(cell_dir, "gds", "sky130_fd_sc_hd.gds")
+
+    # Contact search alone, on a LEF of its own
+    if options.search_lef:
+        with open(options.search_lef) as handle:
+            search_text = handle.read()
+        search_names = sorted(re.findall(r"^MACRO (\S+)", search_text, re.M))
+        found, faults, dbu = find_hidden_contacts(search_text, search_names, gds_path)
+        for fault in faults:
+            sys.stderr.write("cell_list: %s\n" % fault)
+        if faults:
+            sys.exit("cell_list: %d of %d cells cannot be read" % (len(faults), len(search_names)))
+        sys.stdout.write("\n".join(contact_lines(found)) + "\n\n")
+        sys.stdout.write(add_hidden_contacts(search_text, found, dbu))
+        return 0
 
     # Liberty views
     libraries = {}
@@ -374,6 +519,16 @@ def main():
         sys.stdout.write(table_rst(kept))
         return 0
 
+    # Restricted cell LEF with the contacts that it hides. Every approved cell
+    # is read before any view is written.
+    restricted_lef = restrict_lef(lef_text, macros, removed)
+    found, faults, dbu = find_hidden_contacts(restricted_lef, kept, gds_path)
+    for fault in faults:
+        sys.stderr.write("cell_list: %s\n" % fault)
+    if faults:
+        sys.exit("cell_list: %d approved cells cannot be read, no view written" % len(faults))
+    restricted_lef = add_hidden_contacts(restricted_lef, found, dbu)
+
     os.makedirs(options.out, exist_ok=True)
 
     # Restricted Liberty, one per corner
@@ -386,9 +541,6 @@ def main():
                          header + restricted)
 
     # Restricted cell LEF
-    restricted_lef = restrict_lef(lef_text, macros, removed)
-    restricted_lef, contacts = add_hidden_contacts(restricted_lef, lef_macros(restricted_lef),
-                                                   os.path.join(cell_dir, "gds", "sky130_fd_sc_hd.gds"))
     write_if_changed(os.path.join(options.out, "sky130_fd_sc_hd.lef"), restricted_lef)
 
     # SRAM run-time copies
@@ -417,14 +569,18 @@ def main():
     lines.append("")
     lines.append("SRAM Liberty: %d input limits of 0.04 ns removed" % relaxed)
     lines.append("SRAM LEF: ANTENNAGATEAREA %s on %d input pins" % (SRAM_ANTENNA_GATE_AREA, antennas))
-    lines.append("Cell LEF: %d contacts under met1 input pins as mcon obstructions (%s)"
-                 % (contacts, ", ".join(HIDDEN_CONTACT_CELLS)))
+    added = sum(len(boxes) for pins in found.values() for _, boxes, _ in pins)
+    lines.append("Cell LEF: %d contacts under met1 signal pins added as mcon obstructions"
+                 " in %d cells:" % (added, sum(1 for pins in found.values()
+                                               if any(boxes for _, boxes, _ in pins))))
+    lines += contact_lines(found)
+    printed = len(lines)
     lines.append("")
     for name in sorted(removed):
         lines.append("removed %-8s %s" % (removed[name], name))
     summary = "\n".join(lines) + "\n"
     write_if_changed(os.path.join(options.out, "summary.txt"), summary)
-    sys.stdout.write("\n".join(lines[:len(CLASSES) + 2 + len(delay_cells) + 5]) + "\n")
+    sys.stdout.write("\n".join(lines[:printed]) + "\n")
     return 0
 
 
