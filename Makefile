@@ -32,8 +32,18 @@ DESIGN_JSON := design.json
 else ifeq ($(BLOCK),dpm8)
 BLOCK_BUILD := build/dpm8
 DESIGN_JSON := designs/dpm8.json
+else ifeq ($(BLOCK),dpm_meco)
+BLOCK_BUILD := build/meco/dpm
+DESIGN_JSON := designs/dpm_meco.json
+ECO_BASE    := dpm
+ECO_START   := build/pnr
+else ifeq ($(BLOCK),dpm8_meco)
+BLOCK_BUILD := build/meco/dpm8
+DESIGN_JSON := designs/dpm8_meco.json
+ECO_BASE    := dpm8
+ECO_START   := build/dpm8/pnr
 else
-$(error BLOCK is dpm or dpm8, not $(BLOCK))
+$(error BLOCK is dpm, dpm8, dpm_meco or dpm8_meco, not $(BLOCK))
 endif
 RTL_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines') or []))")
 export BLOCK
@@ -72,7 +82,7 @@ export DPM_THREADS
 export DPM_CELLS   = $(abspath $(CELLS))
 export DPM_NETLIST = $(abspath $(NETLIST))
 export DPM_SDC     = $(abspath $(SDC))
-export DPM_BLOCK   = $(BLOCK)
+export DPM_BLOCK   = $(or $(ECO_BASE),$(BLOCK))
 
 .PHONY: floorplan place cts route eco finish check-floorplan check-floorplan-case picture ci audit-placed audit-all FORCE
 FORCE:
@@ -121,8 +131,10 @@ $(PNR_BUILD)/5_route.odb: $(call stamps,flow/5_route.tcl flow/stage_report.tcl $
 $(PNR_BUILD)/7_eco.odb: $(call stamps,flow/7_eco.tcl flow/stage_report.tcl scripts/antenna_check.tcl $(PNR_BUILD)/5_route.odb $(LAYOUT_INPUTS))
 	$(call run_stage,7_eco)
 
+ifeq ($(ECO_START),)
 $(PNR_BUILD)/6_final.odb: $(call stamps,flow/6_finish.tcl flow/6_views.tcl flow/stage_report.tcl $(PNR_BUILD)/7_eco.odb $(LAYOUT_INPUTS))
 	$(call run_stage,6_finish)
+endif
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check, picture
@@ -151,6 +163,32 @@ check-floorplan-case:
 	grep -qxF 'FAIL   spare-clock  1 spare flops, clock from clk_core through 1 to 1 cells: spare_0_flop_0/CLK passes clock gate u_gate' $(PNR_BUILD)/check_floorplan_spares_case.out
 	grep -qxF 'FAIL   spare-scan   1 spare flops, SCE, D and SCD traced, chains of 0 0 0 0 0 0 0 0 flops: spare_0_flop_0/SCE on spare_tie_0_high, not scan_en; spare_0_flop_0/SCD is not driven from a chain; spare_0_flop_0 is in no chain' $(PNR_BUILD)/check_floorplan_spares_case.out
 	test $$(grep -c '^FAIL' $(PNR_BUILD)/check_floorplan_spares_case.out) -eq 6
+
+# The contact search must refuse each macro of the bad case by its own
+# message and a GDS that cannot be read, and must add only the contacts that
+# a macro does not show already, each once
+.PHONY: cell-views-case
+cell-views-case:
+	mkdir -p $(CELLS_DIR)
+	! python3 scripts/cell_list.py --search-lef tests/cases/cell_views_bad.lef > $(CELLS_DIR)/cell_views_bad.out 2>&1
+	! python3 scripts/cell_list.py --search-lef tests/cases/cell_views_shown.lef --gds tests/cases/no_such.gds \
+	    >> $(CELLS_DIR)/cell_views_bad.out 2>&1
+	cat $(CELLS_DIR)/cell_views_bad.out
+	grep -q 'sky130_fd_sc_hd__xor2_9: no layout in ' $(CELLS_DIR)/cell_views_bad.out
+	grep -q 'sky130_fd_sc_hd__inv_1: met1 of pin A is not drawn in the layout' $(CELLS_DIR)/cell_views_bad.out
+	grep -q 'sky130_fd_sc_hd__conb_1: no mcon under the met1 of pin HI in the layout' $(CELLS_DIR)/cell_views_bad.out
+	grep -q 'sky130_fd_sc_hd__buf_1: LEF macro cannot be read, statement not parsed: POLYGON' $(CELLS_DIR)/cell_views_bad.out
+	grep -q '4 of 4 cells cannot be read' $(CELLS_DIR)/cell_views_bad.out
+	grep -q 'cannot read tests/cases/no_such.gds' $(CELLS_DIR)/cell_views_bad.out
+	python3 scripts/cell_list.py --search-lef tests/cases/cell_views_shown.lef > $(CELLS_DIR)/cell_views_shown.out
+	head -3 $(CELLS_DIR)/cell_views_shown.out
+	grep -Eq '__xor2_2 +B +0 added +2 shown' $(CELLS_DIR)/cell_views_shown.out
+	grep -Eq '__fa_1 +A +2 added +2 shown' $(CELLS_DIR)/cell_views_shown.out
+	grep -Eq '__clkinv_16 +A +4 added +0 shown' $(CELLS_DIR)/cell_views_shown.out
+	for rect in '1.065 1.105 1.235 1.275' '3.825 1.105 3.995 1.275' '1.070 1.105 1.240 1.275' \
+	            '4.310 1.105 4.480 1.275' '9.345 1.105 9.515 1.275'; do \
+	  test $$(grep -c "RECT $$rect ;" $(CELLS_DIR)/cell_views_shown.out) -eq 1 || exit 1; \
+	done
 
 picture: $(PNR_BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
@@ -304,6 +342,12 @@ build/pnr/dpm.lef:
 	$(MAKE) --no-print-directory BLOCK=dpm build/pnr/6_final.odb
 endif
 
+# An ECO block's LEF is held pin for pin to its release 2.0 block's
+ifneq ($(ECO_START),)
+TWIN_LEF = --twin-lef $(ECO_START)/dpm.lef
+HANDOFF_NETLISTS = $(NETLIST) $(PNR_BUILD)/6_final.v
+endif
+
 handoff: $(PNR_BUILD)/6_final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF) $(PNR_BUILD)/logs
@@ -383,9 +427,10 @@ all: $(PNR_BUILD)/6_final.gds
 # equivalence of the synthesized and the final netlist, floorplan and spares,
 # clock tree stop, layout, cell audit of every netlist, the KDP scenes, scan
 # shift through every chain of every stage and the four-state reset runs.
+ifeq ($(ECO_START),)
 own-checks: all
 	$(MAKE) --no-print-directory bench bench-case
-	$(MAKE) --no-print-directory check-cells
+	$(MAKE) --no-print-directory check-cells cell-views-case
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_BUILD)/6_final.v EQ_STITCHED=1
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-case ROUTED_DEF=$(PNR_BUILD)/6_final.def
@@ -395,6 +440,27 @@ own-checks: all
 	$(MAKE) --no-print-directory kdp-scene
 	$(MAKE) --no-print-directory scan-sim scan-sim-case
 	$(MAKE) --no-print-directory xprop xprop-final xprop-case
+
+else
+# The ECO blocks' own checks: the patched bench and the pass_count 0 scene,
+# equivalence of the patched RTL's netlist and of the final netlist with the
+# patched RTL, the spare items with the used spares, the layout checks, the
+# GDS layers against release 2.0's, the cell audit, the clock wires that the
+# router moved, scan shift through every chain of the final netlist and the
+# four-state runs. The other bad cases belong to release 2.0's build, whose
+# scripts these checks share.
+own-checks: all eco-src synth
+	$(MAKE) --no-print-directory bench pass-zero-scene
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_BUILD)/6_final.v EQ_STITCHED=1
+	$(MAKE) --no-print-directory check-floorplan-used check-floorplan-used-case
+	$(MAKE) --no-print-directory check-layout
+	$(MAKE) --no-print-directory gds-layers gds-layers-case
+	$(MAKE) --no-print-directory audit-all
+	$(MAKE) --no-print-directory eco-clock-wires clock-wires-case
+	$(MAKE) --no-print-directory scan-sim SCAN_STAGES=6_final SCAN_CHAINS=$(ECO_START)/scan_chains.txt
+	$(MAKE) --no-print-directory xprop xprop-final
+endif
 
 # Rebuilds every level from the committed files, runs the own checks and then
 # the whole sign-off. Only its last line SIGNOFF PASS signs the block off.
@@ -453,3 +519,105 @@ handoff-dpm8:
 
 own-checks-dpm8:
 	$(MAKE) --no-print-directory BLOCK=dpm8 own-checks
+
+# -----------------------------------------------------------------------------
+# Release 2.1: metal-only ECO on release 2.0's routed databases
+# -----------------------------------------------------------------------------
+# The head's sources stay release 2.0's. The ECO's RTL, model and testbench
+# changes are patches that are applied to a copy in build/eco/src, which the
+# ECO blocks' design descriptions name. BLOCK=dpm_meco and BLOCK=dpm8_meco
+# synthesize the patched RTL into the ECO's reference netlist, and the ECO
+# script rewires spare cells of release 2.0's final database, built in the
+# same run, into their own 6_final database, so that the layout checks,
+# sign-off and the hand-off views read it by the usual names.
+ECO_DIR     := eco/pass_zero
+ECO_SRC     := build/eco/src
+ECO_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/tb.patch
+
+.PHONY: eco-src dpm-meco dpm8-meco signoff-dpm-meco signoff-dpm8-meco handoff-dpm-meco handoff-dpm8-meco
+
+eco-src: $(ECO_SRC)/stamp
+
+$(ECO_SRC)/stamp: $(call build_stamps,$(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO_SRC)/%: $(ECO_SRC)/stamp ;
+
+ifneq ($(ECO_START),)
+# Runs of the RTL read the patched copy
+bench xprop xprop-final throughput: $(ECO_SRC)/stamp
+
+# The start is release 2.0's final database, as make rebuilds it
+$(ECO_START)/6_final.odb: FORCE
+	$(MAKE) --no-print-directory BLOCK=$(ECO_BASE) $@
+
+ECO_SCRIPT := $(ECO_DIR)/pass_zero.tcl
+
+$(PNR_BUILD)/6_final.odb: $(call stamps,$(ECO_SCRIPT) flow/6_views.tcl flow/stage_report.tcl scripts/antenna_check.tcl $(ECO_START)/6_final.odb $(LAYOUT_INPUTS))
+	$(call run_script,pass_zero,$(ECO_SCRIPT),DPM_ECO_START=$(abspath $(ECO_START)))
+endif
+
+# Release 2.0's and 2.1's GDS layer by layer: only mcon, met1 to met4 and the
+# vias between them may differ, and every cell instance must stay
+.PHONY: gds-layers gds-layers-case eco-clock-wires eco-picture
+gds-layers: $(PNR_BUILD)/6_final.gds
+	@mkdir -p $(PNR_BUILD)/logs
+	set -o pipefail; $(PYTHON_EXE) scripts/gds_layers.py --start $(ECO_START)/6_final.gds --final $(PNR_BUILD)/6_final.gds \
+	    | tee $(PNR_BUILD)/logs/gds_layers.log
+
+# Clock nets whose wiring the ECO's router changed, with the clock arrival at
+# their pins at ss and ff before and after
+eco-clock-wires: $(PNR_BUILD)/6_final.odb
+	@mkdir -p $(PNR_BUILD)/logs
+	python3 scripts/clock_wires.py --start $(ECO_START)/6_final.def --final $(PNR_BUILD)/6_final.def \
+	    --sinks $(PNR_BUILD)/clock_sinks.txt | tee $(PNR_BUILD)/logs/clock_wires.log
+	@if [ -s $(PNR_BUILD)/clock_sinks.txt ]; then \
+	  for layout in start final; do \
+	    database=$$([ $$layout = start ] && echo $(ECO_START) || echo $(PNR_BUILD))/6_final.odb; \
+	    for corner in slow fast; do \
+	      DPM_INSERTION_DB=$$database DPM_INSERTION_CORNER=$$corner DPM_INSERTION_PINS=$(PNR_BUILD)/clock_sinks.txt \
+	        $(PNR) $(PNR_FLAGS) scripts/clock_insertion.tcl || exit 1; \
+	    done > $(PNR_BUILD)/logs/clock_insertion_$$layout.log || exit 1; \
+	  done; \
+	  python3 scripts/clock_wires.py --arrivals $(PNR_BUILD)/logs/clock_insertion_start.log \
+	      $(PNR_BUILD)/logs/clock_insertion_final.log | tee -a $(PNR_BUILD)/logs/clock_wires.log; \
+	fi
+
+# Crop of the layout around the used spares and the rewired nets, into
+# doc/images/$(BLOCK)_spares.png
+eco-picture: $(PNR_BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(ECO_DIR)/picture.tcl
+	cp $(PNR_BUILD)/eco_spares.png doc/images/$(BLOCK)_spares.png
+
+# The comparison must refuse a DEF without clock nets
+.PHONY: clock-wires-case
+clock-wires-case:
+	@mkdir -p build
+	! python3 scripts/clock_wires.py --start tests/cases/routing_bad.def --final tests/cases/routing_bad.def \
+	    > build/clock_wires_case.out 2>&1
+	grep -q '^FAIL, no clock net in tests/cases/routing_bad.def$$' build/clock_wires_case.out
+	@echo "clock_wires fails on its bad case as it must"
+
+dpm-meco:
+	$(MAKE) --no-print-directory BLOCK=dpm_meco all
+
+dpm8-meco:
+	$(MAKE) --no-print-directory BLOCK=dpm8_meco all
+
+signoff-dpm-meco:
+	$(MAKE) --no-print-directory BLOCK=dpm_meco signoff
+
+signoff-dpm8-meco:
+	$(MAKE) --no-print-directory BLOCK=dpm8_meco signoff
+
+handoff-dpm-meco:
+	$(MAKE) --no-print-directory BLOCK=dpm_meco handoff
+
+handoff-dpm8-meco:
+	$(MAKE) --no-print-directory BLOCK=dpm8_meco handoff
