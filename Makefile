@@ -198,11 +198,6 @@ picture: $(PNR_BUILD)/3_place.odb
 spares-picture: $(PNR_BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/spares_picture.tcl
 
-# Routing congestion of the placed layout, from the open viewer's own router
-.PHONY: congestion-map
-congestion-map: $(PNR_BUILD)/3_place.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/congestion_map.tcl
-
 # -----------------------------------------------------------------------------
 # GDS and layout checks
 # -----------------------------------------------------------------------------

@@ -448,7 +448,8 @@ dict for {name net} $touched {
   incr rerouted
 }
 report_figure eco_nets_rerouted $rerouted
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $build_dir/6_final_congestion.rpt
+report_figure global_route_overflow [congestion_overflow $build_dir/6_final_congestion.rpt]
 log_step "global_route incremental"
 
 detailed_route \
