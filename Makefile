@@ -584,6 +584,38 @@ eco-clock-wires: $(PNR_BUILD)/6_final.odb
 	      $(PNR_BUILD)/logs/clock_insertion_final.log | tee -a $(PNR_BUILD)/logs/clock_wires.log; \
 	fi
 
+# The spare items on the ECO layout, given the spares that the ECO used
+.PHONY: check-floorplan-used check-floorplan-used-case
+check-floorplan-used: $(PNR_BUILD)/6_final.odb
+	python3 scripts/check_floorplan.py --placed $(PNR_BUILD)/6_final.def --routed $(PNR_BUILD)/6_final.def \
+	  --cells $(CELLS) --only spares --used-spares $(PNR_BUILD)/spares_used.txt
+
+# The spare items given a list of used spares must refuse a faulty change
+# on one cluster, and take the listed flop input as driven, not tied
+check-floorplan-used-case:
+	@mkdir -p $(PNR_BUILD)
+	! python3 scripts/check_floorplan.py --placed tests/cases/spares_used_bad.def --routed tests/cases/spares_used_bad.def \
+	    --cells $(CELLS) --only spares --used-spares tests/cases/spares_used_bad.txt > $(PNR_BUILD)/check_floorplan_used_case.out
+	grep -qxF 'FAIL   spare-count  1 clusters, 5 spare cells and 1 ties in spares_used_bad.def, 55.56 % of 9 placed cells, 5 spares used (spare_0_flop_0 spare_0_nor_0 spare_0_or spare_tie_0 u_drive): cluster 0 lacks and aoi buffer_0 buffer_1 flop_1 inverter_1 mux nand_1 nor_1 oai xor; listed spare_0_or is placed at 20.700 10.880, not 21.160 10.880; listed u_drive is not a spare gate; share outside 1.0 to 3.0 %' $(PNR_BUILD)/check_floorplan_used_case.out
+	grep -qxF 'FAIL   spare-ties   4 of 5 unlisted spare inputs on the tie net of their cluster, unlisted gate outputs open, 2 of 3 listed inputs driven, 0 of 2 listed outputs loaded, 5 spares used (spare_0_flop_0 spare_0_nor_0 spare_0_or spare_tie_0 u_drive): listed spare_tie_0/HI ties nothing off; listed spare_0_nor_0/C is not a signal pin of sky130_fd_sc_hd__nor2_2; spare_0_nor_0/B on floating, not spare_tie_0_low; listed spare_0_or/A on eco_undriven, which nothing drives; eco_x has 2 drivers (spare_0_or/X u_old/X)' $(PNR_BUILD)/check_floorplan_used_case.out
+	grep -qxF 'FAIL   spare-wiring 1 tie nets, 5 pins, 5 of them in li1 with a contact to met1, 4 joined to their tie cell through the wiring, wires on met1, 5 spares used (spare_0_flop_0 spare_0_nor_0 spare_0_or spare_tie_0 u_drive): listed spare_0_nor_0/A still touches the wiring of spare_tie_0_low; spare_0_inverter_0/A is not joined to spare_tie_0/LO by the wiring' $(PNR_BUILD)/check_floorplan_used_case.out
+	grep -qxF 'PASS   spare-scan   1 spare flops, SCE, D and SCD traced, chains of 1 0 0 0 0 0 0 0 flops, 5 spares used (spare_0_flop_0 spare_0_nor_0 spare_0_or spare_tie_0 u_drive)' $(PNR_BUILD)/check_floorplan_used_case.out
+	test $$(grep -c '^FAIL' $(PNR_BUILD)/check_floorplan_used_case.out) -eq 3
+
+# The comparison must refuse a poly square added to the start's GDS at run
+# time, and take a met2 square as a change on an allowed layer
+gds-layers-case:
+	@mkdir -p $(PNR_BUILD)/logs
+	! $(PYTHON_EXE) scripts/gds_layers.py --start $(ECO_START)/6_final.gds --final $(ECO_START)/6_final.gds \
+	    --add-shape 66/20 > $(PNR_BUILD)/logs/gds_layers_case.log
+	grep -q '^FAIL   66/20 poly  *XOR 1.0000 um2 in 1 polygons, .*must not change$$' $(PNR_BUILD)/logs/gds_layers_case.log
+	test $$(grep -c '^FAIL' $(PNR_BUILD)/logs/gds_layers_case.log) -eq 1
+	grep -q '^gds_layers: FAIL, .*changed on layers that must stay: 66/20, .* placed instances identical' $(PNR_BUILD)/logs/gds_layers_case.log
+	$(PYTHON_EXE) scripts/gds_layers.py --start $(ECO_START)/6_final.gds --final $(ECO_START)/6_final.gds \
+	    --add-shape 69/20 > $(PNR_BUILD)/logs/gds_layers_case_met2.log
+	grep -q '^DIFF   69/20 met2  *XOR 1.0000 um2 in 1 polygons' $(PNR_BUILD)/logs/gds_layers_case_met2.log
+	grep -q '^gds_layers: PASS, .*changed on mcon, metal and via layers: 69/20, changed on layers that must stay: none, ' $(PNR_BUILD)/logs/gds_layers_case_met2.log
+
 # Crop of the layout around the used spares and the rewired nets, into
 # doc/images/$(BLOCK)_spares.png
 eco-picture: $(PNR_BUILD)/6_final.odb

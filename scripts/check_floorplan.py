@@ -910,7 +910,12 @@ def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=N
                 problems.append("%s is not fixed" % name)
     for name, (master, x, y, pins) in sorted((used or {}).items()):
         match = SPARE_NAME.match(name)
-        if not match or match.group(2) not in SPARE_CELLS or name not in design.components:
+        tie = SPARE_TIE_NAME.match(name)
+        if tie and name in design.components:
+            # A tie cell's outputs may tie off a term of the logic
+            if set(pins) - {"LO", "HI"}:
+                problems.append("listed %s takes %s, not LO or HI" % (name, ",".join(sorted(set(pins) - {"LO", "HI"}))))
+        elif not match or match.group(2) not in SPARE_CELLS or name not in design.components:
             problems.append("listed %s is not a spare gate" % name)
             continue
         component = design.components[name]
@@ -975,13 +980,38 @@ def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=N
     tied = 0
     listed_inputs = [0, 0]
     listed_outputs = [0, 0]
+    tied_off = []
     for number, cells in sorted(spares.items()):
         tie_net = SPARE_TIE_NET % number
         if number in ties and netlist.driver.get(tie_net) != (ties[number], "LO"):
             problems.append("%s is not driven by %s/LO" % (tie_net, ties[number]))
+        tie_listed = listed.get(ties.get(number), set())
         for inst, pin in netlist.loads.get(tie_net, []):
-            if inst not in cells.values():
+            if inst in cells.values():
+                continue
+            if "LO" in tie_listed and not SPARE_NAME.match(inst) and not SPARE_TIE_NAME.match(inst):
+                tied_off.append("%s/%s" % (inst, pin))
+            else:
                 problems.append("%s also drives %s/%s" % (tie_net, inst, pin))
+
+        # A listed tie cell's outputs must drive logic alone
+        if number in ties:
+            for pin in sorted(tie_listed):
+                listed_outputs[1] += 1
+                net = netlist.pin_net.get((ties[number], pin))
+                loads = netlist.loads.get(net, []) if net is not None else []
+                drivers = net_drivers(design, netlist, net) if net is not None else []
+                logic = [load for load in loads if not SPARE_NAME.match(load[0]) and not SPARE_TIE_NAME.match(load[0])]
+                if net is None or not logic:
+                    problems.append("listed %s/%s ties nothing off" % (ties[number], pin))
+                elif len(drivers) > 1:
+                    problems.append("%s has %d drivers (%s)" % (net, len(drivers), " ".join("/".join(d) for d in drivers)))
+                elif pin == "HI" and len(logic) != len(loads):
+                    problems.append("%s/HI also drives a spare" % ties[number])
+                else:
+                    listed_outputs[0] += 1
+                    if pin == "HI":
+                        tied_off.extend("%s/%s" % load for load in logic)
         for kind, name in sorted(cells.items()):
             if kind not in SPARE_CELLS:
                 continue
@@ -1039,8 +1069,9 @@ def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=N
         summary = "%d of %d spare inputs on the tie net of their cluster, gate outputs open" % (tied, pins)
     else:
         summary = ("%d of %d unlisted spare inputs on the tie net of their cluster, unlisted gate outputs open, "
-                   "%d of %d listed inputs driven, %d of %d listed outputs loaded%s"
-                   % (tied, pins, listed_inputs[0], listed_inputs[1], listed_outputs[0], listed_outputs[1], note))
+                   "%d of %d listed inputs driven, %d of %d listed outputs loaded%s%s"
+                   % (tied, pins, listed_inputs[0], listed_inputs[1], listed_outputs[0], listed_outputs[1],
+                      ", tied off by a listed tie cell: %s" % " ".join(sorted(tied_off)) if tied_off else "", note))
     report.result("spare-ties", pins > 0 and not problems, "%s%s" % (summary, ": " + "; ".join(problems[:6]) if problems else ""))
 
     # Tie wiring of the routed layout
