@@ -41,6 +41,20 @@ dpm8_eco,setup_slack_ns,0.678872
 dpm8_eco,synth_cells,45658
 dpm8_eco,timed_endpoints,51089
 dpm8_eco,wire_length_um,2.91325e+06
+dpm8_meco,bench_dwell_cycles,8206
+dpm8_meco,cell_area_um2,584248
+dpm8_meco,core_area_um2,7.02957e+06
+dpm8_meco,die_area_um2,7.08494e+06
+dpm8_meco,excepted_endpoints,21077
+dpm8_meco,exceptions,16
+dpm8_meco,hold_slack_ns,0.113145
+dpm8_meco,max_delays_ns,19.2
+dpm8_meco,period_ns,12.8
+dpm8_meco,power_mw,105.13
+dpm8_meco,setup_slack_ns,0.404758
+dpm8_meco,synth_cells,45774
+dpm8_meco,timed_endpoints,51400
+dpm8_meco,wire_length_um,2.97613e+06
 dpm_eco,bench_dwell_cycles,16396
 dpm_eco,cell_area_um2,500163
 dpm_eco,core_area_um2,7.02957e+06
@@ -55,3 +69,17 @@ dpm_eco,setup_slack_ns,0.83582
 dpm_eco,synth_cells,38852
 dpm_eco,timed_endpoints,48883
 dpm_eco,wire_length_um,2.60325e+06
+dpm_meco,bench_dwell_cycles,16396
+dpm_meco,cell_area_um2,505629
+dpm_meco,core_area_um2,7.02957e+06
+dpm_meco,die_area_um2,7.08494e+06
+dpm_meco,excepted_endpoints,20300
+dpm_meco,exceptions,16
+dpm_meco,hold_slack_ns,0.117448
+dpm_meco,max_delays_ns,19.2
+dpm_meco,period_ns,12.8
+dpm_meco,power_mw,89.3856
+dpm_meco,setup_slack_ns,0.609768
+dpm_meco,synth_cells,38928
+dpm_meco,timed_endpoints,49194
+dpm_meco,wire_length_um,2.6226e+06
