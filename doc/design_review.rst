@@ -349,3 +349,72 @@ The failure under release 1.3's rules that the release 2.0 scene shows is the
 rain_gaps run's seed 39 scene in six passes (cell 1 mean error -96.7%), which
 passes under release 2.0's (worst gate 7.0%). Sign-off's simulator draws other
 scenes from the same seeds.
+
+6 Release 2.1
+=============
+
+Release 2.1 reads a pass_count of 0 as one pass, by a metal-only change on
+release 2.0's spare cells in both blocks (plan, section 11). The review of
+its plan kept five findings (32 to 36), each with a failing case, and the
+plan was changed as the fixes give. Runs r20 (closure) and r21 (release 2.1)
+are those of the table of runs.
+
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| No.  | Failing case                             | Severity | Fix or reason for none               | Covering test or run                   |
++======+==========================================+==========+======================================+========================================+
+| 32   | The change as first planned put two      | high     | The map of 0 to 1 moves after the    | sign-off timing of both ECO blocks in  |
+|      | gates and up to 500 um of wire on        |          | descriptor register, to the ray      | both modes at both corners; the slack  |
+|      | in_data[32] to in_data[34]. These nets   |          | descriptors' load, a full-period     | table of plan 11.4 from the ECO        |
+|      | are the input FIFO's read multiplexer,   |          | path. Only the range check stays on  | script's reports before and after,     |
+|      | so the paths lie under the 6.4 ns bound  |          | the crossing, and there the          | both with extracted parasitics (r20,   |
+|      | of the clk_in to clk_core crossing. From |          | zero-count term, which synthesis     | r21)                                   |
+|      | the slow Liberty a nor2_2 and an or2_2   |          | kept as a net of its own in both     |                                        |
+|      | with their wires add 1.6 to 2.0 ns, and  |          | blocks, is tied off: no gate and no  |                                        |
+|      | the extra load slows every other load of |          | load is added on in_data (plan,      |                                        |
+|      | those nets.                              |          | section 11.2).                       |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 33   | Error case 25 of the bench (a rejected   | medium   | Error case 17 leaves the errors run  | the patched bench on the patched RTL   |
+|      | descriptor after a good one) also used   |          | and case 25 takes pass_count 7. A    | and on both ECO netlists (sign-off's   |
+|      | pass_count 0 as its bad field, and every |          | 40-gate dwell sent with pass_count 1 | bench and gatesim); make               |
+|      | error case ends with a check that        |          | and then 0 joins the errors run      | pass-zero-scene, where release 2.0's   |
+|      | st_error is set. With the patched model  |          | after case 25, with its own checks   | RTL fails the dwell alone (st_error    |
+|      | the case is accepted, and relaxing its   |          | that st_error stays low and that the | set, its ray lost) and the patched RTL |
+|      | check would lose the only test that a    |          | two rays' words are equal. The model | passes                                 |
+|      | rejected descriptor invalidates a good   |          | maps 0 to 1 in its range check and   |                                        |
+|      | one. The model's tracker read the count  |          | in the count its tracker reads.      |                                        |
+|      | itself, so it gave zero KDP for 0.       |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 34   | Eleven registers load in_data[32] under  | medium   | The ECO script traces back from the  | sign-off's equiv and rtl checks of     |
+|      | one synchronous reset (pass_count[0],    |          | ray registers whose D gate reads     | both ECO blocks against the patched    |
+|      | noise_v[0], phidp_offset[0], four taps   |          | pass_count[0] and from field_bad,    | RTL; make equivalence on the final     |
+|      | and four gain bins), so synthesis keeps  |          | and rewires only the pass_count[0]   | netlists (r20, r21)                    |
+|      | one gate for several of them. Moving     |          | input of the gate that holds the     |                                        |
+|      | that gate's input moves them all: a      |          | reset term, after checking that the  |                                        |
+|      | phidp_offset of 1000 would load 1001. A  |          | gate feeds the two ray registers and |                                        |
+|      | rebuilt D term without its reset gives a |          | nothing else.                        |                                        |
+|      | reset value of 1 that no bench run sees. |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 35   | The floorplan check's spare items        | low      | The check takes the list of used     | the floorplan check on both ECO DEFs   |
+|      | require every spare input on its tie net |          | spares that the ECO script writes,   | with the list, and its bad case        |
+|      | and every output open, so they fail on   |          | and judges their connected pins as   | (make check-floorplan-used-case)       |
+|      | an ECO layout by design; skipping them   |          | used and every other pin as before.  |                                        |
+|      | leaves nothing to confirm that the       |          |                                      |                                        |
+|      | rerouted tie nets still reach every      |          |                                      |                                        |
+|      | unused spare input on met1 or above.     |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 36   | The 4-lane mutants item is held open by  | low      | The ECO block has its own pending    | the mutants item of the dpm_meco       |
+|      | a pending row keyed to the block name    |          | row, with its own draw's figure and  | sign-off (r20, r21)                    |
+|      | dpm. The ECO block dpm_meco takes the    |          | survivors.                           |                                        |
+|      | same bar of 26 of 30, so without its own |          |                                      |                                        |
+|      | row it would end SIGNOFF FAIL.           |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+
+The same review found these sound: the mapping gives 1 for 0 and keeps 1 to 7;
+the term "== 7" and a range check on the mapped count agree on all eight
+values; the ray descriptor copies the whole descriptor at the ray's start and
+the KDP estimator reads the count only from it; the DROP transition,
+st_error and field_bad all come from the one range check; scan chains and
+clock gates are untouched; every cluster holds the cells needed. It did not
+judge release 2.0's netlists, the slack on the crossing paths, antenna ratios
+of the new nets, pin access at spare outputs, clock-net wiring moves or power;
+runs r20 and r21 give those.

@@ -253,7 +253,7 @@ Word    Bits     Field                Sign    Range       Unit
 1       [9:0]    gate_count           u10     1 to 512    gates
 1       [22:16]  pulse_count          u7      8 to 64     pulses
 1       [27:24]  prescale             u4      0 to 15     right shift of each product sum
-1       [34:32]  pass_count           u3      1 to 6      KDP passes
+1       [34:32]  pass_count           u3      0 to 6      KDP passes (0 reads as 1)
 1       [43:40]  outlier_run          u4      1 to 15     outliers before a re-seed
 1       [63:48]  outlier_threshold    u16     any         2*pi/4096 rad
 2       [31:0]   noise_h              u32     any         accumulator units, whole dwell
@@ -270,6 +270,18 @@ Word    Bits     Field                Sign    Range       Unit
 Tap k lies in word 5 + k/4 at bits [16*(k%4)+15 : 16*(k%4)]. Gain bin b lies
 in word 10 + b/4 at bits [16*(b%4)+11 : 16*(b%4)], with the phase gain in the
 low six bits and the slope gain in the high six.
+
+A pass_count of 0 is valid and reads as one pass: the ray descriptor loads 1
+where the descriptor holds 0 (4.4), so the KDP estimator runs one forward pass
+exactly as for 1. A pass_count of 7 is out of range. That is the rule of
+release 2.1; the releases differ as follows.
+
+=============  ===========================================================
+Release        pass_count 0
+=============  ===========================================================
+2.0 and older  out of range: ``st_error``, the descriptor stays invalid
+2.1            valid, one pass
+=============  ===========================================================
 
 A descriptor header clears the valid descriptor at once. The descriptor becomes
 valid only when word 13 arrives with ``s_last`` and every range above holds.
