@@ -548,8 +548,8 @@ ifneq ($(ECO_START),)
 # Runs of the RTL read the patched copy
 bench xprop xprop-final throughput: $(ECO_SRC)/stamp
 
-# The start is release 2.0's final database, as make rebuilds it
-$(ECO_START)/6_final.odb: FORCE
+# The start is release 2.0's final database and GDS, as make rebuilds them
+$(ECO_START)/6_final.odb $(ECO_START)/6_final.gds: FORCE
 	$(MAKE) --no-print-directory BLOCK=$(ECO_BASE) $@
 
 ECO_SCRIPT := $(ECO_DIR)/pass_zero.tcl
@@ -561,7 +561,7 @@ endif
 # Release 2.0's and 2.1's GDS layer by layer: only mcon, met1 to met4 and the
 # vias between them may differ, and every cell instance must stay
 .PHONY: gds-layers gds-layers-case eco-clock-wires eco-picture
-gds-layers: $(PNR_BUILD)/6_final.gds
+gds-layers: $(PNR_BUILD)/6_final.gds $(ECO_START)/6_final.gds
 	@mkdir -p $(PNR_BUILD)/logs
 	set -o pipefail; $(PYTHON_EXE) scripts/gds_layers.py --start $(ECO_START)/6_final.gds --final $(PNR_BUILD)/6_final.gds \
 	    | tee $(PNR_BUILD)/logs/gds_layers.log
@@ -604,7 +604,7 @@ check-floorplan-used-case:
 
 # The comparison must refuse a poly square added to the start's GDS at run
 # time, and take a met2 square as a change on an allowed layer
-gds-layers-case:
+gds-layers-case: $(ECO_START)/6_final.gds
 	@mkdir -p $(PNR_BUILD)/logs
 	! $(PYTHON_EXE) scripts/gds_layers.py --start $(ECO_START)/6_final.gds --final $(ECO_START)/6_final.gds \
 	    --add-shape 66/20 > $(PNR_BUILD)/logs/gds_layers_case.log
