@@ -418,3 +418,28 @@ clock gates are untouched; every cluster holds the cells needed. It did not
 judge release 2.0's netlists, the slack on the crossing paths, antenna ratios
 of the new nets, pin access at spare outputs, clock-net wiring moves or power;
 runs r20 and r21 give those.
+
+Four findings came from reading release 2.0 as built, each handled in
+release 2.1:
+
+- The figures of release 2.0's release run r19 (verdicts, slack, power,
+  random compare points, hand-off checks) are those the README gives; the
+  head's rebuild of release 2.0 in run r21 gave its verdicts again.
+- The cell views added the contacts that xor2_2's LEF omits only after a
+  route failed, while any approved cell whose LEF draws a signal pin in met1
+  can hide the same fault and a metal-only change may connect any spare
+  kind. The cell view script now compares every approved cell's met1 signal
+  pins with the contacts under them in the kit's GDS, adds each hidden one
+  (58 contacts in 17 cells; xor2_2 is the only spare kind among them), lists
+  them in the cell list document and fails on a cell it cannot read (``make
+  cell-views-case``). Synthesis and both final DEFs of release 2.0 came out
+  byte for byte the same with the new views (run r20).
+- ``make congestion-map`` drew no heat map on this machine, so it left the
+  build; congestion is read from the flow's global route, and the ECO's
+  incremental global route reports its overflow (3 and 1 gcell edges, those
+  of release 2.0's route).
+- Setup slack at ss fell from release 1.3's +0.836 to +0.610 ns at 4 lanes
+  because the new tree clocks a lane multiplier's launch register 0.42 ns
+  later than its capture register. A metal-only change cannot touch the
+  tree; the README names it as what limits setup, and the ECO's slack table
+  shows that the change takes none of that margin.

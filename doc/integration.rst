@@ -528,3 +528,62 @@ made for release 1.3 stands. The GDS, netlists, SPEF and timing views are
 new, so the chip must read them all again, close its timing with the new
 reference latencies, and run DRC and LVS on the new GDS. The hand-off views
 come from ``make handoff`` and ``make handoff-dpm8`` at the release commit.
+
+15 Release 2.1
+==============
+
+Release 2.1 reads a descriptor's pass_count of 0 as one pass (plan, sections
+4.2 and 11). It is a metal-only change of release 2.0's layouts, made on
+their spare cells: ``dpm_meco`` is the 4-lane block and ``dpm8_meco`` the
+8-lane one, each built by ``make handoff-dpm-meco`` and ``make
+handoff-dpm8-meco`` with the same view names as before (``dpm.gds``,
+``dpm.lef``, ``dpm.v`` and the rest).
+
+15.1 What the chip redoes
+-------------------------
+
+Only these GDS layers differ from release 2.0's, as the layer comparison of
+runs r20 and r21 found (``make gds-layers``): mcon (67/44), met1 (68/20), via
+(68/44), met2 (69/20), via2 (69/44), met3 (70/20), via3 (70/44) and met4
+(71/20). via4, met5 and every base layer are unchanged, li1 included, and
+every cell instance is in the same place. A chip that holds release 2.0
+therefore changes those eight masks. The LEF is equal pin for pin to release
+2.0's (the hand-off's twin check), and ports, pins, clocks, modes, port
+budgets, the clock tree and the reference latencies of the hand-off SDC
+(3.442 / 1.878 / 1.236 ns at 4 lanes) are unchanged, as are the scan chains.
+The chip reads the new netlists, SPEF and timing views, times again, and
+runs DRC and LVS on the new GDS. Moment words, flags, ray order, stream
+timing and throughput do not change; a descriptor with pass_count 0 no
+longer sets ``st_error`` and its dwell runs as with 1.
+
+15.2 Spares used and left
+-------------------------
+
+=====================  ===============================  ===============================
+Item                   dpm_meco                         dpm8_meco
+=====================  ===============================  ===============================
+cluster used           25: nor_0 and or                 18: nor_0 and or
+left in that cluster   14 of 16 (no OR2; nor_1 free)    14 of 16 (no OR2; nor_1 free)
+tie cell used          spare_tie_16, LO                 spare_tie_23, HI (new net
+                       (spare_tie_16_low now also       spare_tie_23_high)
+                       ties u_seq/_1341_/A low)
+other clusters         49 of 51 untouched, 16 each      49 of 51 untouched, 16 each
+=====================  ===============================  ===============================
+
+Every other spare input still reaches its tie net on met1 or above, which the
+floorplan check confirms with the list of used spares
+(``spares_used.txt`` beside each final database; ``make
+check-floorplan-used``). ``doc/images/dpm_meco_spares.png`` and
+``dpm8_meco_spares.png`` show the used spares and the new wires.
+
+15.3 The next change
+--------------------
+
+A later metal-only change starts from release 2.1's final database in the
+same way: it takes free spares by their names (``spare_<n>_<kind>``, free
+while the output is open) and places, lifts dont_touch from those and from
+the tie nets it changes only, cuts their inputs from the tie net, wires them,
+and routes the changed nets alone; ``eco/pass_zero/pass_zero.tcl`` is the
+pattern. It must keep the tie-off wires of release 2.1 (spare_tie_16_low to
+u_seq/_1341_/A at 4 lanes, spare_tie_23_high to u_seq/_2170_/D at 8) and
+add its own spares to the list that the floorplan check reads.

@@ -785,7 +785,8 @@ the macros fill 14.3% of the free core against 12.5%.
 .. image:: images/dpm8_congestion.png
    :width: 49%
 
-The maps above (``make congestion-map``; 4 lanes left, 8 lanes right) colour
+The maps above (drawn for release 1.2 by ``make congestion-map``, a target
+that has since left the build; 4 lanes left, 8 lanes right) colour
 each gcell of the placed layout by the share of its met1 to met4 tracks that
 the open layout viewer's global router uses, from blue (free) to red (full);
 the SRAMs show full. That router is not the flow's, so the maps show where the
@@ -1058,9 +1059,146 @@ all in the moment unit, and 10 at 8 lanes, one of them in the lag array at
 violation in either block. ``make congestion-map`` drew no heat map on the
 release 2.0 layouts: the open viewer reported the map as not populated
 (GUI-0066) when run without its window, so the channel's congestion is read
-from the flow's global route alone. Sign-off's routing and DRC checks of run r18
+from the flow's global route alone, and the target left the build with
+release 2.1. Sign-off's routing and DRC checks of run r18
 found three mcon spacing faults in each block, all at spare XORs, where the
 router placed the tied A pin's contact beside a contact under the met1 B pin
 that the cell's LEF omits. The cell views now carry those contacts, and the
 4-lane layout then passed the routing check with placement and synthesis
-unchanged.
+unchanged. Since release 2.1 the cell view script finds such contacts for
+every approved cell from the kit's GDS (58 contacts in 17 cells, four of
+them placed here); with those views synthesis and both final DEFs of
+release 2.0 came out byte for byte the same (run r20).
+
+11 Release 2.1
+==============
+
+Release 2.1 reads a pass_count of 0 as one pass (4.2). Under release 2.0 such
+a descriptor set ``st_error`` and stayed invalid, and the data packet after
+it was dropped for want of a valid descriptor, so a dwell lost its moments
+because a KDP setting was left at zero. The change is made in metal alone, on
+release 2.0's spare cells, in both blocks; a chip that holds release 2.0
+changes its metal and via masks and nothing below them.
+
+11.1 Function
+-------------
+
+The range check's pass-count term becomes ``in_data[34:32] == 7``, and the
+ray descriptors load bit 0 of pass_count as ``pass_count[0] |
+~(pass_count[1] | pass_count[2])`` of the descriptor, under the register's
+reset. The map sits after the descriptor register, on a full-period clk_core
+path, and not on in_data, whose read multiplexer paths lie under the 6.4 ns
+bound of the clk_in to clk_core crossing (design review, finding 32). The
+descriptor register itself keeps the value loaded. Moment words, KDP rules,
+flags, ray order, stream timing and throughput do not change, nor does any
+dwell with a pass_count of 1 to 6.
+
+11.2 Method
+-----------
+
+The head keeps release 2.0's RTL, model, bench and scripts, so that ``make
+signoff`` and ``make signoff-dpm8`` still build and judge release 2.0, and
+the locked files stay release 2.0's. The changes are the patches
+``eco/pass_zero/rtl.patch``, ``model.patch`` and ``tb.patch``, which ``make
+eco-src`` applies to a copy in ``build/eco/src``; the design descriptions
+``designs/dpm_meco.json`` and ``designs/dpm8_meco.json`` name the copy.
+``make BLOCK=dpm_meco`` and ``BLOCK=dpm8_meco`` synthesize the patched RTL
+with the same script into the ECO's reference netlist, rebuild release 2.0's
+final database in the same run, and run ``eco/pass_zero/pass_zero.tcl`` on
+it. The script:
+
+1. finds in_data[32] to in_data[34] as the data inputs of the pass_count
+   registers' D gates, traces back from field_bad's D pin to the
+   three-input gate on those bits that detects a zero count, and checks that
+   its output has one load;
+2. traces back from every ray descriptor register to the one whose D gate
+   reads the descriptor's pass_count[0], expects that bit of both copies, and
+   checks that the gate takes the reset term and feeds those two registers
+   alone;
+3. takes a free nor2_2 and or2_2 of the cluster nearest those gates and the
+   tie cell nearest the zero term's load, by name pattern and a query of
+   their places, and lifts dont_touch from them and from the tie nets they
+   change only;
+4. wires the NOR2 to pass_count[1] and [2], the OR2 to pass_count[0] and the
+   NOR2's output, and moves the ray gate's pass_count[0] input to the OR2;
+5. ties the zero term's load to the value that the term takes at any other
+   count: 0 from the tie cell's LO for a nor3 term, 1 from its HI for an or3
+   term;
+6. puts dont_touch back, writes the used spares to ``spares_used.txt``,
+   destroys the wires of the nets whose pins changed, routes them with the
+   incremental global route and the detailed router, and judges antennas in
+   a session of its own on the written DEF (no diode may be added);
+7. writes the final database, netlists, LEF, SDC, SPEF and timing views as
+   the flow's last stage does, and reports the paths through the tie's load
+   and into the ray registers before the change, with release 2.0's
+   parasitics, and after it, with the new wires extracted.
+
+No cell is added, removed, resized or moved, there is no legalization, and
+fill and taps stay. The sign-off configurations ``signoff/dpm_meco.toml`` and
+``signoff/dpm8_meco.toml`` include the locked limits unchanged, and their
+[frozen] table keeps ports, pins, pin order, outline, clock tree, placement
+and base layers against release 2.0's final DEF, with no exception. Goals
+hold cells_added, cells_removed, cells_resized and cells_moved at 0.
+
+11.3 Verification
+-----------------
+
+The model maps 0 to 1 in its range check and in the pass count its tracker
+reads. In the patched bench, error case 17 (pass_count 0) leaves the errors
+run, and error case 25 (a rejected descriptor after a good one) takes
+pass_count 7 as its bad field. After case 25 the errors run sends a 40-gate,
+8-pulse dwell twice on the same samples, with pass_count 1 and then 0, and
+checks that ``st_error`` stays low, that both rays arrive whole and agree
+word for word but for the ray number, and that some KDP value is nonzero.
+``make pass-zero-scene`` runs the errors run of the patched bench on release
+2.0's RTL, where the dwell alone fails (``st_error`` set, its ray lost), and
+on the patched RTL, where it passes. Every other run and check of release
+2.0's bench stays, in its twelve runs.
+
+Beyond sign-off, the ECO blocks' own checks (``make BLOCK=dpm_meco
+own-checks``) run the patched bench and the scene, the equivalence of the
+patched RTL's netlist and of the final netlist with the patched RTL, the
+floorplan check's spare items given the used spares (``check-floorplan-used``,
+with its bad case), the layout checks, the GDS layer comparison with release
+2.0's (``gds-layers``, with its bad case), the cell audit, the clock nets whose
+wiring the router moved (``eco-clock-wires``), scan shift through every chain
+and the four-state runs.
+
+11.4 Results
+------------
+
+Runs r20 (closure) and r21 (release) give the figures; both blocks used one
+NOR2 and one OR2 of one cluster and one tie cell of another, and routed 8
+nets again with no routing or antenna violation. Synthesis kept the
+zero-count term as a net of its own in both blocks: a nor3_1 into a nor4_1
+at 4 lanes, tied low, and an or3_4 into a nand4b_1 at 8 lanes, tied high.
+
+=====================  ===================================  ===================================
+Item                   dpm_meco                             dpm8_meco
+=====================  ===================================  ===================================
+spares                 spare_25_nor_0, spare_25_or          spare_18_nor_0, spare_18_or
+tie cell               spare_tie_16, LO to u_seq/_1341_/A   spare_tie_23, HI to u_seq/_2170_/D
+ray gate               u_seq/_2257_/B                       u_seq/_2021_/B
+=====================  ===================================  ===================================
+
+The slack from the ECO script's reports (flow's extraction, setup at ss and
+hold at ff) is given below; sign-off's worst setup and hold slack of both
+blocks equal release 2.0's.
+
+=======  ====================================  ==========  ==========
+Block    Paths                                 2.0 (ns)    2.1 (ns)
+=======  ====================================  ==========  ==========
+dpm      range check, setup (6.4 ns bound)     +1.114      +1.114
+dpm      range check, hold                     +1.241      +1.240
+dpm      ray pass_count[0] registers, setup    +7.436      +7.436
+dpm      ray pass_count[0] registers, hold     +0.206      +0.382
+dpm8     range check, setup (6.4 ns bound)     +1.180      +1.209
+dpm8     range check, hold                     +1.127      +1.128
+dpm8     ray pass_count[0] registers, setup    +8.321      +8.320
+dpm8     ray pass_count[0] registers, hold     +0.306      +0.470
+=======  ====================================  ==========  ==========
+
+No clock net's wiring changed in either block (0 of 1,093 and 0 of 1,203
+clock nets), so clock insertion at every sink is release 2.0's. The GDS
+comparison finds differences on mcon, met1 to met4 and via to via3 only,
+with li1 of the same geometry and every placed instance identical.
