@@ -42,6 +42,10 @@ r18    ec68190  4      sign-off   +0.610      0.000     +0.117     3    3 tracks
 r18    ec68190  8      sign-off   +0.405      0.000     +0.113     3    10 tracks  53,608  584,245
 r19    1529143  4      sign-off   +0.610      0.000     +0.117     0    3 tracks   45,721  505,629
 r19    1529143  8      sign-off   +0.405      0.000     +0.113     0    10 tracks  53,609  584,248
+r20    fa27ba1  4      ECO        +0.610      0.000     +0.117     0    .          45,721  505,629
+r20    fa27ba1  8      ECO        +0.405      0.000     +0.113     0    .          53,609  584,248
+r21    01b4704  4      ECO        +0.610      0.000     +0.117     0    .          45,721  505,629
+r21    01b4704  8      ECO        +0.405      0.000     +0.113     0    .          53,609  584,248
 =====  =======  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
 
 Area is given where the run recorded it; the records of r01, r02 and r04 do
@@ -156,3 +160,16 @@ checks passed and only the mutants row open, ``dpm8`` SIGNOFF PASS with 31,
 the record check passing for both; both hand-offs, the twin check against
 release 1.2's LEF and the sustained-part power ran in the same clones. Its
 record is ``r19_release_2_0.rst``.
+
+Run r20 was the closure run of release 2.1's metal-only ECO on both blocks
+(``dpm_meco`` and ``dpm8_meco``), with ``--record``: release 2.0 rebuilt with
+the new cell views came out byte for byte the same, ``dpm8_meco`` gave
+SIGNOFF PASS and ``dpm_meco`` failed on its mutants draw alone (25 of 30),
+which then got its own pending row. Its record is
+``r20_release_2_1_closure.rst``.
+
+Run r21 was the release run of release 2.1 from two clean checkouts of
+``01b4704``: ``dpm_meco`` SIGNOFF OPEN (31 passed, only its mutants row
+open), ``dpm8_meco`` SIGNOFF PASS (32 passed), both hand-offs built, and
+release 2.0 judged again from the same clones. Its record is
+``r21_release_2_1.rst``.

@@ -18,10 +18,13 @@ Two grades are built from the same RTL and the same constraints:
   the same SRAM positions, power grid, ports, clocks, modes and timing
   targets (`designs/dpm8.json` defines `DPM_LANES=8`).
 
-The head of the repository builds release 2.0 of both grades: new layouts
+The head of the repository builds release 2.0 of both grades (new layouts
 from RTL with the KDP slope fix, spare cells and the clk_core root at its
-pin. Releases 1.2 and 1.3 are rebuilt from their release commits (section
-Releases 1.2 and 1.3, under Release 2.0).
+pin) and release 2.1 of both, `dpm_meco` and `dpm8_meco`: a metal-only
+change of release 2.0's layouts on their spare cells that reads a
+pass_count of 0 as one pass (section Release 2.1). Releases 1.2 and 1.3 are
+rebuilt from their release commits (section Releases 1.2 and 1.3, under
+Release 2.0).
 
 ![Routed layout of dpm](doc/images/dpm_layout.png)
 ![Routed layout of dpm8](doc/images/dpm8_layout.png)
@@ -39,35 +42,161 @@ The spare clusters of the 4-lane block (green) over its placed cells (`make
 spares-picture`); `doc/images/dpm8_spares.png` shows the 8-lane block's, on
 the same grid.
 
+![Used spares and new wires of dpm_meco](doc/images/dpm_meco_spares.png)
+
+Release 2.1's change in the 4-lane block (`make eco-picture BLOCK=dpm_meco`,
+run r20): the nets that the ECO routed again (yellow) between the used NOR2
+and OR2 of cluster 25 with the pass_count registers and the ray descriptors'
+gate (right), and the tie-off from cluster 16's tie cell to the range check
+(left); `doc/images/dpm8_meco_spares.png` shows the 8-lane block's.
+
 ## Targets
 
-The release 2.0 columns come from the closure run r18 and the release run
-r19 (`make signoff` and `make signoff-dpm8` from two clean checkouts of
-`1529143`), the release 1.3 columns from its release run r17. Figures that
-rest on the typical-only SRAM view are estimates.
+The release 2.1 columns come from the closure run r20 and the release run
+r21 (`make signoff-dpm-meco` and `make signoff-dpm8-meco` from two clean
+checkouts of `01b4704`), the release 2.0 columns from runs r18 and r19 and,
+for the head's rebuild, r21. Release 1.3's figures stand in its section.
+Figures that rest on the typical-only SRAM view are estimates.
 
-| Target | Specification | dpm (2.0) | dpm8 (2.0) | dpm_eco (1.3) | dpm8_eco (1.3) | State |
+| Target | Specification | dpm_meco (2.1) | dpm8_meco (2.1) | dpm (2.0) | dpm8 (2.0) | State |
 |---|---|---|---|---|---|---|
-| clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | 12.8 ns | +0.610 ns | +0.405 ns | +0.836 ns | +0.679 ns | met, all |
-| Hold at ff_n40C_1v95 | met | +0.117 ns (both modes) | +0.113 ns (both modes) | +0.096 ns | +0.091 ns | met, all |
-| clk_in | 16.0 ns, asynchronous | crossings listed and bounded | crossings listed and bounded | as release 1.2 | as release 1.2 | met, all |
-| Modes | func, shift at 25 MHz | both timed at three corners | both timed at three corners | both timed at three corners | both timed at three corners | met, all |
-| Scan | 8 balanced chains, clock gating | 7 x 1,114 and 1 x 1,113 flops, spares included | 6 x 1,162 and 2 x 1,163 flops, spares included | 8 x 1,101 flops | 8 x 1,149 or 1,150 flops | met, all |
-| Input / output delay | 7.2 ns on clk_in / 5.1 ns on clk_core | from the mean clock arrival | from the mean clock arrival | as release 1.2 | as release 1.2 | met, all |
+| clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | 12.8 ns | +0.610 ns | +0.405 ns | +0.610 ns | +0.405 ns | met, all |
+| Hold at ff_n40C_1v95 | met | +0.117 ns (both modes) | +0.113 ns (both modes) | +0.117 ns | +0.113 ns | met, all |
+| clk_in to clk_core crossing | 6.4 ns bound | range check paths +1.114 ns (2.0: +1.114) | +1.209 ns (2.0: +1.180) | crossings listed and bounded | crossings listed and bounded | met, all |
+| Modes | func, shift at 25 MHz | both timed at three corners | both timed at three corners | the same | the same | met, all |
+| Scan | 8 balanced chains, clock gating | 7 x 1,114 and 1 x 1,113 flops, as 2.0 | 6 x 1,162 and 2 x 1,163 flops, as 2.0 | 7 x 1,114 and 1 x 1,113 | 6 x 1,162 and 2 x 1,163 | met, all |
+| Input / output delay | 7.2 ns on clk_in / 5.1 ns on clk_core | from the mean clock arrival, latencies as 2.0 | the same | from the mean clock arrival | the same | met, all |
 | Outline and die area | 1.5:1, at most 7.085 mm2 | 3260.02 x 2173.28 um, 7.085 mm2 | the same | the same | the same | met, all |
-| Pins and SRAM positions | those of release 1.2 | LEF equal pin for pin to release 1.2's (r19) | LEF equal pin for pin to the 4-lane block's (r19) | LEF equal to release 1.2's | LEF equal to release 1.2's | met, all |
+| Pins and SRAM positions | those of release 1.2 | LEF equal pin for pin to release 2.0's | LEF equal pin for pin to release 2.0's | LEF equal to release 1.2's (r19) | LEF equal to the 4-lane block's | met, all |
 | Layers | signals met1-met4, power met4-met5 | routing check passes | routing check passes | routing check passes | routing check passes | met, all |
-| Static IR drop | within 2% per rail, SRAM at 6 mW | 0.30% | 0.33% | 0.29% VDD, 0.30% VSS | 0.32% VDD, 0.33% VSS | met, all |
-| Hold buffers | under 8% of cell area | 1.52% | 1.90% | 1.02% | 1.86% | met, all |
-| Cell list | no instance outside the list | audit passes on every netlist | audit passes on every netlist | audit passes | audit passes | met, all |
-| Size | about 40,000 placed cells | 45,721 final, 816 spares and 51 ties among them | 53,609 final (r19), with the same spares | 43,920 final | 52,211 final | dpm met; dpm8 about 20% over 40,000, as planned for 8 lanes |
+| Metal-only change (release 2.1) | spares only, no base layer | 0 cells added, removed, resized or moved; 8 nets routed again; GDS differs on mcon, met1-met4 and via-via3 only | the same | . | . | met, release 2.1 |
+| Frozen against release 2.0 | ports, pins, pin order, outline, clock tree, placement, base layers | 7 of 7 items, 0 changes | 7 of 7 items, 0 changes | . | . | met, release 2.1 |
+| Spares used | by name, kind and place | spare_25_nor_0, spare_25_or, spare_tie_16 (LO) | spare_18_nor_0, spare_18_or, spare_tie_23 (HI) | none | none | release 2.1 |
+| Static IR drop | within 2% per rail, SRAM at 6 mW | 0.29% VDD, 0.30% VSS | 0.33% VDD, 0.33% VSS | 0.30% | 0.33% | met, all |
+| Hold buffers | under 8% of cell area | 1.52% | 1.90% | 1.52% | 1.90% | met, all |
+| Cell list | no instance outside the list | audit passes on every netlist | audit passes on every netlist | the same | the same | met, all |
+| Size | about 40,000 placed cells | 45,721 final, as 2.0 | 53,609 final, as 2.0 | 45,721 final, 816 spares and 51 ties among them | 53,609 final | dpm met; dpm8 about 20% over 40,000, as planned for 8 lanes |
 | Throughput, 512 gates x 8 pulses | at most 16,500 cycles at 4 lanes, 8,300 at 8 | 16,396 | 8,206 | 16,396 | 8,206 | met, all |
-| Power, workload run (typical) | goals of release 1.2: at most 100 mW (dpm), 115 mW (dpm8) | 89.4 mW | 105.1 mW | 88.3 mW | 103.9 mW | met, all (estimates) |
-| Power, sustained part (typical) | . | 90.8 mW, 50.5 mA (r19) | 110.7 mW, 61.5 mA (r19) | not run | not run | estimate |
-| clk_core register mean at ss after routing | at most 4.0 ns (release 2.0) | 3.459 ns | 3.935 ns | 4.489 ns | 3.935 ns | met, release 2.0 |
-| Late insertion at the clock tree stage | stop above 3.87 ns | 3.522 ns | 3.864 ns | . | . | met, release 2.0 |
-| Spare cells | about 2%, no row site over 250 um from a cluster | 51 clusters, 1.78% of placed cells, 227.6 um | 51 clusters, 1.52%, 227.6 um | none | none | met, release 2.0 |
-| KDP accuracy over six passes | the rain rule of 6.5 | 600 of 600 runs (300 seeds each of rain and rain_gaps, r18) | 600 of 600 runs (r19) | rain_gaps fails at seed 39 in six passes | as 4 lanes | met, release 2.0 |
+| Power, workload run (typical) | goals of release 1.2: at most 100 mW (dpm), 115 mW (dpm8) | 89.4 mW | 105.1 mW | 89.4 mW | 105.1 mW | met, all (estimates) |
+| Power, sustained part (typical) | . | 90.8 mW, drop 0.29% / 0.30% | 110.7 mW, drop 0.34% / 0.35% | 90.8 mW, 50.5 mA (r19) | 110.7 mW, 61.5 mA (r19) | estimate |
+| clk_core register mean at ss after routing | at most 4.0 ns (release 2.0) | 3.459 ns, tree unchanged | 3.935 ns, tree unchanged | 3.459 ns | 3.935 ns | met, all |
+| Spare cells | about 2%, no row site over 250 um from a cluster | 49 clusters untouched, every unused input on its tie net | the same | 51 clusters, 1.78%, 227.6 um | 51 clusters, 1.52%, 227.6 um | met, all |
+| KDP accuracy over six passes | the rain rule of 6.5 | as 2.0 (bench) | as 2.0 (bench) | 600 of 600 runs (r18) | 600 of 600 runs (r19) | met, all |
+| pass_count 0 | one pass (release 2.1) | passes the dwell; release 2.0's RTL fails it | the same | sets st_error (2.0 rule) | the same | met, release 2.1 |
+
+## Release 2.1
+
+Release 2.1 is commit `01b4704`. It reads a descriptor's pass_count of 0 as
+one pass, in both blocks, by a metal-only change of release 2.0's routed
+layouts that uses spare cells alone (plan, sections 4.2 and 11). Under
+release 2.0 such a descriptor set `st_error` and stayed invalid, and the data
+packet after it was dropped, so the dwell lost its moments. The ECO blocks
+are `dpm_meco` and `dpm8_meco`; a chip that holds release 2.0 changes its
+mcon, met1 to met4 and via to via3 masks and nothing else (integration
+notes, section 15).
+
+- The head keeps release 2.0's RTL, model, bench and scripts; the RTL,
+  model and bench changes are the patches in `eco/pass_zero/`, which make
+  applies to a copy. `make signoff` and `make signoff-dpm8` still build and
+  judge release 2.0, and the locked files are release 2.0's.
+- `eco/pass_zero/pass_zero.tcl` runs on release 2.0's final database, built
+  in the same run. It traces back from field_bad and from the ray
+  descriptors' pass_count[0] registers, ties the range check's zero-count
+  term off from a spare tie cell (low at 4 lanes, high at 8), and builds
+  `pass_count[0] | ~(pass_count[1] | pass_count[2])` for the ray registers'
+  reset gate from one spare NOR2 and one spare OR2. It routes only the 8 nets
+  whose pins changed; no cell is added, removed, resized or moved.
+- The patched bench drops error case 17, gives case 25 pass_count 7, and
+  sends a 40-gate dwell with pass_count 1 and then 0 in the errors run, with
+  its own checks; `make pass-zero-scene` shows that dwell failing on release
+  2.0's RTL (`st_error` set, its ray lost) and passing on the patched RTL.
+
+The way to it, each run with its record in `runs/`:
+
+- r20: the closure run (`--record`, rows in `81a152f`). Release 2.0 was
+  rebuilt with the new cell views (58 hidden contacts in 17 cells) and came
+  out byte for byte the same; `dpm8_meco` gave SIGNOFF PASS and `dpm_meco`
+  failed on its mutants draw alone (25 of 30, the survivors of every earlier
+  draw), which now has its own pending row.
+- r21, the release run, from two clean checkouts of `01b4704` with empty
+  build folders and no `HOME`, without `--record`: in one, `make
+  signoff-dpm-meco`, `make handoff-dpm-meco`, `make signoff` and `make
+  handoff`; in the other the same for the 8-lane blocks. A first attempt at
+  `871e097` stopped in the ECO blocks' own checks, whose GDS comparison found
+  no release 2.0 GDS in a clean build folder; `01b4704` builds it first.
+
+**`dpm8_meco` is signed off: SIGNOFF PASS**, 32 checks passed. **`dpm_meco`
+is not signed off: SIGNOFF OPEN**, 31 checks passed, with only its mutants
+row of `signoff/pending` open (25 of 30, bar 26). Release 2.0, judged again
+in the same clones, gave its verdicts and figures of run r19 again. The last
+lines of run r21's four reports:
+
+```
+SIGNOFF OPEN dpm_meco (not signed off): 31 passed; open: mutants; not applicable: levels, faults
+SIGNOFF PASS dpm8_meco: 32 passed; not applicable: levels, faults
+SIGNOFF OPEN dpm (not signed off): 30 passed; open: mutants; not applicable: frozen, levels, faults
+SIGNOFF PASS dpm8: 31 passed; not applicable: frozen, levels, faults
+```
+
+The record check passed 16 of 16 in all four. In both ECO blocks the frozen
+check found 0 changes in each of its seven items, the goals cells_added,
+cells_removed, cells_resized and cells_moved read 0, and DRC, LVS, routing
+and antenna passed. `make handoff-dpm-meco` and `make handoff-dpm8-meco`
+built both hand-offs in the same clones (30 checks each, the twin check
+against release 2.0's LEF among them), and both manifests name `01b4704`
+without uncommitted changes; `make handoff` and `make handoff-dpm8` built
+release 2.0's again.
+
+The ECO's slack on the paths it touches, from its own reports (flow's
+extraction; setup at ss, hold at ff):
+
+| Paths | dpm 2.0 | dpm_meco 2.1 | dpm8 2.0 | dpm8_meco 2.1 |
+|---|---|---|---|---|
+| range check, setup under the 6.4 ns crossing bound | +1.114 ns | +1.114 ns | +1.180 ns | +1.209 ns |
+| range check, hold | +1.241 ns | +1.240 ns | +1.127 ns | +1.128 ns |
+| ray pass_count[0] registers, setup | +7.436 ns | +7.436 ns | +8.321 ns | +8.320 ns |
+| ray pass_count[0] registers, hold | +0.206 ns | +0.382 ns | +0.306 ns | +0.470 ns |
+
+Sign-off's worst setup and hold slack of both ECO blocks equal release
+2.0's, so the change takes none of the margin. What limits setup is the
+clock tree, which a metal-only change cannot touch: the worst 4-lane path,
+`u_lag/u_lanes.multiplier[3][2]` to `u_lag/u_lanes.products[27]` at
++0.610 ns, has its launch register clocked at 3.548 ns and its capture
+register at 3.124 ns, 0.42 ns apart, and the 8-lane one selects the slope
+gain into `u_kdp/u_tracker.stage1_slope_gain[5]` (+0.405 ns). No clock net's
+wiring changed (0 of 1,093 and 0 of 1,203 clock nets), so every clock
+insertion is release 2.0's.
+
+Closed in release 2.1: pass_count 0 read as one pass in both blocks, by
+spares alone, with every release 2.0 target held (setup, hold, the crossing
+bound, port budgets, chains, IR drop, hold buffers, cell list, dwell goals,
+power goals of 100 and 115 mW, and the sustained-part power: 90.8 mW with
+0.29% / 0.30% drop and 110.7 mW with 0.34% / 0.35%, `make power-sustained`
+on the ECO blocks in the working checkout at `7ef1d6d` and `01b4704`);
+frozen ports, pins, pin order, outline, clock tree, placement and base
+layers; the GDS comparison with its bad case; the floorplan check's spare
+items with the list of used spares and its bad case; the cell views' search
+for hidden contacts in every approved cell (`make cell-views-case`).
+
+Open in release 2.1:
+
+- `dpm_meco`, mutants: 25 of 30 caught against a bar of 26, the same
+  survivors as `dpm`'s (`signoff/pending`, row `dpm_meco:mutants:all`); no
+  survivor lies in the patched lines. The 8-lane draw catches 27 of 30.
+- Setup margins stay those of release 2.0, limited by the tree as above.
+- `dpm8_meco` stays about 20% over the requirements' 40,000 placed cells.
+- The cell views' search compares contacts under met1 signal pins; contacts
+  under met1 obstructions (321 in 53 cells, the flip-flops among them) are
+  left out on the argument that the router keeps met1 0.14 um from an
+  obstruction, which no run has checked.
+- `make congestion-map` left the build: the open viewer drew no heat map
+  without its window. Congestion is read from the flow's global route; the
+  ECO's incremental global route left 3 gcell edges over at 4 lanes and 1
+  at 8, those of release 2.0's route.
+- The slack table above comes from the flow's extraction in the ECO script,
+  not from sign-off's, which reports the worst paths alone.
+- `make check-tree-case` and `make handoff-twin-release12` need the
+  repository's history and are not in CI.
 
 ## Release 2.0
 
@@ -171,8 +300,9 @@ Open in release 2.0:
 - The RTL comparison leaves some compare points to random cycles: 363 of
   27,170 at 4 lanes and 576 of 28,331 at 8 in runs r18 and r19; the number
   has moved from run to run in earlier releases.
-- `make congestion-map` draws no heat map on the release 2.0 layouts (the
-  viewer reports it as not populated without its window), so the lag array
+- `make congestion-map` drew no heat map on the release 2.0 layouts (the
+  viewer reports it as not populated without its window; the target left
+  the build with release 2.1), so the lag array
   channel's congestion with spares is read from the flow's global route: 3
   gcell edges one track over at 4 lanes, none in the channel, and 10 at 8
   lanes, one of them in the lag array 16 um above a spare cluster (plan,
@@ -470,6 +600,13 @@ block). Every target takes `BLOCK=dpm8` for the 8-lane block.
 | `make handoff` | the 4-lane hand-off views in `build/handoff`, their manifest and their consistency check |
 | `make handoff-dpm8` | the 8-lane views in `build/dpm8/handoff`, with the check that holds their LEF to the 4-lane block's |
 | `make handoff-twin-release12` | after `make handoff`: the 4-lane LEF held pin for pin to release 1.2's, rebuilt from its release commit (needs the repository's history) |
+| `make signoff-dpm-meco`, `make signoff-dpm8-meco` | release 2.1: release 2.0's layout, the ECO on its spares, the ECO block's own checks and its whole `signoff` run (`signoff/dpm_meco.toml`, `signoff/dpm8_meco.toml`) |
+| `make handoff-dpm-meco`, `make handoff-dpm8-meco` | release 2.1's hand-off views in `build/meco/dpm/handoff` and `build/meco/dpm8/handoff`, with the LEF held pin for pin to release 2.0's |
+| `make pass-zero-scene BLOCK=dpm_meco` | the errors run of the patched bench on release 2.0's RTL (must fail on the pass_count 0 dwell) and on the patched RTL (must pass) |
+| `make gds-layers BLOCK=dpm_meco`, `gds-layers-case` | release 2.0's and 2.1's GDS compared layer by layer; only mcon, met1 to met4 and via to via3 may differ |
+| `make check-floorplan-used BLOCK=dpm_meco`, `check-floorplan-used-case` | the spare items on the ECO layout, given the list of used spares |
+| `make eco-clock-wires BLOCK=dpm_meco`, `eco-picture` | clock nets whose wiring the ECO's router moved, with the insertion at their sinks; the crop picture of the used spares |
+| `make cell-views-case` | the cell views' search for hidden contacts, on its bad case |
 | `make kdp-scene` | rain and rain_gaps under release 1.3's slope update (must fail the accuracy rule) and release 2.0's (must pass), and a tracker that reads the live direction (must fail the words) |
 | `make kdp-sweep` | outside CI: 300 seeds each of six-pass rain and rain_gaps on the RTL; lists every failure |
 | `make check-tree`, `make check-tree-case` | the clock tree stage's 3.87 ns stop on the block's tree, and on release 1.2's 4-lane tree rebuilt from its commit, where it must fail |
@@ -490,9 +627,9 @@ Each stage runs again only when the content of one of its inputs changes.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with formats, arithmetic, floorplan (both blocks), clocking and release 2.0 (section 10)
+- `doc/plan.rst`: the specification, with formats, arithmetic, floorplan (both blocks), clocking, release 2.0 (section 10) and release 2.1 (section 11)
 - `doc/interface.rst`: ports, protocols and the outcome where requests meet
-- `doc/integration.rst`: notes for chip integration, with the 8-lane block in section 12 and release 2.0 in section 14
+- `doc/integration.rst`: notes for chip integration, with the 8-lane block in section 12, release 2.0 in section 14 and release 2.1 in section 15
 - `doc/design_review.rst`: the review findings and their tests
 - `doc/cell_list.rst`: the restricted cell list and its reasons
 - `runs/`: the table of runs and their records
