@@ -198,6 +198,8 @@ Open in release 2.1:
 - `make check-tree-case` and `make handoff-twin-release12` need the
   repository's history and are not in CI.
 
+The commits after `01b4704` change only documents and run records.
+
 ## Release 2.0
 
 Release 2.0 is commit `1529143`, with both blocks rebuilt from RTL in the
@@ -308,10 +310,14 @@ Open in release 2.0:
   lanes, one of them in the lag array 16 um above a spare cluster (plan,
   section 10.5).
 
-The commits after `1529143` change only documents, run records and the CI
-entry (`.ci/run`, which now installs the Python layout module and patch where
-they are missing); none changes a file that the build, sign-off or hand-off
-reads.
+The commits after `1529143` up to `13851cf` change only documents, run
+records and the CI entry (`.ci/run`, which installs the Python layout module
+and patch where they are missing). Release 2.1's commits add the ECO blocks'
+files beside release 2.0's and change two scripts that release 2.0's build
+reads: the cell view script, whose new views left release 2.0's synthesis
+and final DEFs byte for byte the same (run r20), and the floorplan check,
+whose output without a list of used spares is unchanged. Run r21 judged
+release 2.0 again at `01b4704` with run r19's verdicts and figures.
 
 ### Releases 1.2 and 1.3
 
