@@ -198,7 +198,8 @@ Open in release 2.1:
 - `make check-tree-case` and `make handoff-twin-release12` need the
   repository's history and are not in CI.
 
-The commits after `01b4704` change only documents and run records.
+The commits after `01b4704` change only documents, run records and the
+order of two CI steps (`cfc2389`), which no build, sign-off or hand-off reads.
 
 ## Release 2.0
 
@@ -622,7 +623,7 @@ block). Every target takes `BLOCK=dpm8` for the 8-lane block.
 | `make throughput` | where the sample stream waits in the workload run, and the KDP tracker's pace |
 | `make sram-clocks` | the gated SRAM clocks of the final layout at ss and ff: clk0 against the read-capture registers, gate enable setup slack, hold at the SRAM inputs |
 | `make power-split` | sign-off's workload power split into SRAM Liberty power, SRAM allowance, clock tree, registers and other logic (after a sign-off run) |
-| `make ci` | the checks run on every landing (what `.ci/run` calls), both blocks through placement and the KDP scenes: 28 steps, all passed in 458 s from a clean clone of `10adc1a` with no `HOME`; the later commits change only documents and run records |
+| `make ci` | the checks run on every landing (what `.ci/run` calls), both blocks through placement, the KDP scenes and release 2.1's patched bench, pass_count 0 scene and bad cases: 35 steps, all passed in 527 s of steps from a clean clone of `cfc2389` with no `HOME`; the later commits change only documents and run records |
 | `make bench` | the twelve testbench runs on the RTL, in four states |
 | `make own-checks` | bench, cell list, equivalence of the synthesized and final netlists, floorplan and spares, clock tree stop, layout, audit, KDP scenes, scan and reset checks |
 | `signoff run signoff/dpm.toml` | the sign-off alone (`signoff/dpm8.toml` for the 8-lane block); only SIGNOFF PASS signs a block off |
