@@ -43,7 +43,7 @@ synth: $(SYNTH_DIR)/dpm.v
 # cell view changes, never for a newer date alone.
 # The design description's defines (the lane count of dpm8) reach read_slang
 # through DPM_RTL_DEFINES.
-$(SYNTH_DIR)/dpm.v: $(call build_stamps,tools/synth.tcl constraints/dpm_func.sdc $(DESIGN_JSON) $(RTL_FILES) $(CELL_VIEWS))
+$(SYNTH_DIR)/dpm.v: $(call build_stamps,tools/synth.tcl $(SDC) $(SDC_BODY) $(DESIGN_JSON) $(RTL_FILES) $(CELL_VIEWS))
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	DPM_RTL_DEFINES="$(RTL_DEFINES)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \

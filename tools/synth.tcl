@@ -50,7 +50,12 @@ set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 L
 # -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
-read_sdc -read_dir /opt/signoff constraints/dpm_func.sdc
+# The grade's functional constraints (DPM_SDC from make), which source the
+# common body beside them
+read_sdc -read_dir /opt/signoff $::env(DPM_SDC)
+if {[llength [get_clocks -quiet clk_core]] == 0} {
+  error "no clk_core clock from $::env(DPM_SDC)"
+}
 
 # Layout margin: synthesis builds for a late derate 5% over the sign-off one
 set_timing_derate -late 1.10 -cell_delay
