@@ -23,8 +23,10 @@ endif
 # -----------------------------------------------------------------------------
 # BLOCK=dpm, the default, builds the released 4-lane block into build/ from
 # design.json. BLOCK=dpm8 builds the 8-lane derivative into build/dpm8 from
-# designs/dpm8.json, whose defines set the lane count. Both share the cell
-# views in build/cells and the constant tables.
+# designs/dpm8.json, whose defines set the lane count. BLOCK=dpm_89mhz builds
+# the 4-lane block's faster speed grade into build/dpm_89mhz from
+# designs/dpm_89mhz.json, whose functional constraints set clk_core at 11.2 ns.
+# All share the RTL, the cell views in build/cells and the constant tables.
 BLOCK ?= dpm
 ifeq ($(BLOCK),dpm)
 BLOCK_BUILD := build
@@ -32,6 +34,9 @@ DESIGN_JSON := design.json
 else ifeq ($(BLOCK),dpm8)
 BLOCK_BUILD := build/dpm8
 DESIGN_JSON := designs/dpm8.json
+else ifeq ($(BLOCK),dpm_89mhz)
+BLOCK_BUILD := build/dpm_89mhz
+DESIGN_JSON := designs/dpm_89mhz.json
 else ifeq ($(BLOCK),dpm_meco)
 BLOCK_BUILD := build/meco/dpm
 DESIGN_JSON := designs/dpm_meco.json
@@ -43,7 +48,7 @@ DESIGN_JSON := designs/dpm8_meco.json
 ECO_BASE    := dpm8
 ECO_START   := build/dpm8/pnr
 else
-$(error BLOCK is dpm, dpm8, dpm_meco or dpm8_meco, not $(BLOCK))
+$(error BLOCK is dpm, dpm8, dpm_89mhz, dpm_meco or dpm8_meco, not $(BLOCK))
 endif
 RTL_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines') or []))")
 export BLOCK
@@ -51,7 +56,10 @@ export BLOCK
 PNR_BUILD ?= $(BLOCK_BUILD)/pnr
 NETLIST   ?= $(BLOCK_BUILD)/synth/dpm.v
 CELLS     ?= build/cells
-SDC       ?= constraints/dpm_func.sdc
+# The grade's functional constraints, as its design description names them;
+# each sources the common body
+SDC       ?= $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['flow']['sdc'][0])")
+SDC_BODY   = constraints/dpm_func_body.sdc
 HASHES     = $(PNR_BUILD)/hash
 
 # -----------------------------------------------------------------------------
@@ -94,7 +102,7 @@ FORCE:
 LAYOUT_VIEWS  = $(addprefix $(CELLS)/,cells.txt sky130_fd_sc_hd.lef sky130_fd_sc_hd__ss_100C_1v60.lib \
                   sky130_fd_sc_hd__ff_n40C_1v95.lib sky130_sram_2kbyte_1rw1r_32x512_8.lef \
                   sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib)
-LAYOUT_INPUTS = flow/settings.tcl $(SDC) $(LAYOUT_VIEWS)
+LAYOUT_INPUTS = flow/settings.tcl $(SDC) $(SDC_BODY) $(LAYOUT_VIEWS)
 
 # The floorplan reads no constraints
 FLOORPLAN_INPUTS = flow/settings.tcl flow/pins_dpm.tcl $(LAYOUT_VIEWS)
@@ -284,6 +292,16 @@ lag-paths: $(PNR_BUILD)/6_final.odb
 	    || { tail -n 20 $(PNR_BUILD)/logs/lag_paths.log; exit 1; }
 	grep -E '^PATH' $(PNR_BUILD)/logs/lag_paths.log
 
+# Setup slack at ss by unit on one stage's database (UNIT_STAGE, the placed
+# one by default), for the faster grade's table of where the time goes
+UNIT_STAGE ?= 3_place
+.PHONY: unit-paths
+unit-paths: $(PNR_BUILD)/$(UNIT_STAGE).odb
+	@mkdir -p $(PNR_BUILD)/logs
+	DPM_CHECK_INPUT=$(abspath $<) $(PNR) $(PNR_FLAGS) scripts/unit_paths.tcl > $(PNR_BUILD)/logs/unit_paths_$(UNIT_STAGE).log 2>&1 \
+	    || { tail -n 20 $(PNR_BUILD)/logs/unit_paths_$(UNIT_STAGE).log; exit 1; }
+	grep -E '^UNIT' $(PNR_BUILD)/logs/unit_paths_$(UNIT_STAGE).log
+
 # Worst setup path into each register group of the KDP tracker's state loop
 # at ss, from the final database
 .PHONY: tracker-loop
@@ -329,8 +347,9 @@ HANDOFF_NETLISTS = $(NETLIST) $(addprefix $(PNR_BUILD)/,2_floorplan.v 3_place.v 
 
 # Every view comes from the final database. The constraints of each mode are
 # resolved against it, so that they source nothing at the integrating level.
-# dpm8's LEF is held pin for pin to the 4-lane block's, which is built first.
-ifeq ($(BLOCK),dpm8)
+# dpm8's and dpm_89mhz's LEF are held pin for pin to the 4-lane block's,
+# which is built first.
+ifneq ($(filter dpm8 dpm_89mhz,$(BLOCK)),)
 TWIN_LEF = --twin-lef build/pnr/dpm.lef
 handoff: build/pnr/dpm.lef
 build/pnr/dpm.lef:

@@ -6,7 +6,13 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/stage_report.tcl
 
 set mode     $::env(DPM_HANDOFF_MODE)
-set sdc_file $root_dir/constraints/dpm_$mode.sdc
+# Functional constraints are the grade's file, which sources the common body;
+# shift constraints are shared by every grade
+if {$mode eq "func"} {
+  set sdc_file $::env(DPM_SDC)
+} else {
+  set sdc_file $root_dir/constraints/dpm_$mode.sdc
+}
 set out_file $::env(DPM_HANDOFF_OUT)
 set corners  {slow typical fast}
 
@@ -32,9 +38,21 @@ proc mid_arrival {pin corner} {
 # -----------------------------------------------------------------------------
 # Reference registers of the port budgets
 # -----------------------------------------------------------------------------
-set handle [open $sdc_file]
-set text [read $handle]
-close $handle
+# The grade's file with the common body that it sources spliced in
+proc read_text {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+set text ""
+foreach line [split [read_text $sdc_file] "\n"] {
+  if {[regexp {^\s*source .*dpm_func_body\.sdc} $line]} {
+    append text [read_text [file join [file dirname $sdc_file] dpm_func_body.sdc]]
+  } else {
+    append text $line "\n"
+  }
+}
 
 set budget_clocks [lsort -unique [regexp -all -inline -- {at_mean_arrival \w+} $text]]
 if {[llength $budget_clocks] == 0} {
@@ -66,6 +84,11 @@ set propagated 0
 foreach line [split [string trimright $text "\n"] "\n"] {
   if {[regexp {^\s*source\s} $line]} {
     continue
+  }
+  # A budget derived from the period is written as the value it took here
+  if {[regexp {^set (\w+) \S} $line -> name] && [info exists ::$name]
+      && [string is double -strict [set ::$name]]} {
+    set line "set $name [set ::$name]"
   }
   if {[regexp {^\s*if \{\[info exists ::clock_tree_built\]} $line]} {
     set propagated 1
@@ -99,8 +122,8 @@ set banner [lrange $lines 0 2]
 
 set handle [open $out_file w]
 puts $handle [join $banner "\n"]
-puts $handle "# Written by flow/handoff_sdc.tcl from constraints/dpm_$mode.sdc and the"
-puts $handle "# final database, with every clock propagated. It sources no file."
+puts $handle "# Written by flow/handoff_sdc.tcl from [file tail $sdc_file] and the final"
+puts $handle "# database, with every clock propagated. It sources no file."
 puts $handle "#"
 puts $handle "# Port delays count from the clock arrival at one register near the mean"
 puts $handle "# arrival of its clock's registers. The latency that the budgets assume, and"

@@ -52,7 +52,8 @@ foreach view [list $tech_lef $cell_lef $sram_lef $sram_lib $corner_lib(slow) $co
 # -----------------------------------------------------------------------------
 # Block
 # -----------------------------------------------------------------------------
-# dpm, the released 4-lane block, or dpm8, the 8-lane derivative. Both take
+# dpm, the released 4-lane block, dpm8, the 8-lane derivative, or dpm_89mhz,
+# the 4-lane block's faster speed grade. All take
 # the pins of the released 4-lane block, as its floorplan placed them for
 # releases 1.0 and 1.1, from a generated list, so that either block drops
 # into the same slot. The floorplan's own pin placement follows the netlist,
@@ -63,7 +64,7 @@ if {[info exists ::env(DPM_BLOCK)]} {
 } else {
   set block_name dpm
 }
-if {$block_name eq "dpm" || $block_name eq "dpm8"} {
+if {$block_name in {dpm dpm8 dpm_89mhz}} {
   set pin_placement $flow_dir/pins_dpm.tcl
 } else {
   error "unknown block $block_name"

@@ -7,6 +7,17 @@ design  = "design.json"
 patience = 3
 
 # -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/dpm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dpm_shift.sdc"]
+
+# -----------------------------------------------------------------------------
 # Build results
 # -----------------------------------------------------------------------------
 [files]

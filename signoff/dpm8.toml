@@ -8,6 +8,17 @@ design  = "designs/dpm8.json"
 patience = 3
 
 # -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/dpm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dpm_shift.sdc"]
+
+# -----------------------------------------------------------------------------
 # Build results
 # -----------------------------------------------------------------------------
 [files]

@@ -1,19 +1,10 @@
 # =============================================================================
-# dpm_common.toml : sign-off settings that the 4-lane block dpm and the 8-lane
-# derivative dpm8 share: modes, the SRAM view, generated RTL, scan, clock-domain
-# crossings and the stream ports in shift mode
+# dpm_common.toml : sign-off settings that the 4-lane block dpm, the 8-lane
+# derivative dpm8 and the faster speed grade dpm_89mhz share: the SRAM view,
+# generated RTL, scan, clock-domain crossings and the stream ports in shift
+# mode. Each block's own file names its modes, whose functional constraints
+# set its clk_core period.
 # =============================================================================
-
-# -----------------------------------------------------------------------------
-# Modes
-# -----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/dpm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/dpm_shift.sdc"]
 
 # -----------------------------------------------------------------------------
 # Macros
