@@ -300,7 +300,7 @@ unit-paths: $(PNR_BUILD)/$(UNIT_STAGE).odb
 	@mkdir -p $(PNR_BUILD)/logs
 	DPM_CHECK_INPUT=$(abspath $<) $(PNR) $(PNR_FLAGS) scripts/unit_paths.tcl > $(PNR_BUILD)/logs/unit_paths_$(UNIT_STAGE).log 2>&1 \
 	    || { tail -n 20 $(PNR_BUILD)/logs/unit_paths_$(UNIT_STAGE).log; exit 1; }
-	grep -E '^UNIT' $(PNR_BUILD)/logs/unit_paths_$(UNIT_STAGE).log
+	grep -E '^(UNIT|SKEW)' $(PNR_BUILD)/logs/unit_paths_$(UNIT_STAGE).log
 
 # Worst setup path into each register group of the KDP tracker's state loop
 # at ss, from the final database

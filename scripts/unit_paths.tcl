@@ -8,8 +8,12 @@
 # slow corner's extracted parasitics. Each setup endpoint at the slow corner
 # is given to the unit that holds its register, or to the ports. A UNIT line
 # per unit gives the endpoints, the number of them under 0, 0.4 and 1.6 ns of
-# slack, and the worst slack with its path. DPM_UNIT_SLACK (3.0) bounds the
-# endpoints read; a unit without one inside the bound reports none.
+# slack, and the worst slack with its path. With propagated clocks a SKEW line
+# per unit gives the clock arrival at the worst path's launch and capture
+# registers at the slow corner, early and late, and the skew as capture minus
+# launch at the late arrivals, so that the derate's spread is left out.
+# DPM_UNIT_SLACK (3.0) bounds the endpoints read; a unit without one inside
+# the bound reports none.
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow open_check.tcl]
 
 if {![info exists ::env(DPM_CHECK_INPUT)]} {
@@ -109,3 +113,49 @@ foreach {unit patterns text} $units {
           $under04($unit) $under16($unit) $slack $from $to]
 }
 puts "UNIT total endpoints read [llength $paths]"
+
+# Clock arrival at a register's clock pin at the slow corner, early and late
+proc clock_arrival {pin_name} {
+  sta::redirect_string_begin
+  report_arrival -scene slow -digits 4 [get_pins $pin_name]
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> early late]} {
+      return [list $early $late]
+    }
+  }
+  error "no rising clock arrival at $pin_name"
+}
+
+proc clock_pin {pin_name} {
+  set inst [get_cells -quiet [file dirname $pin_name]]
+  if {$inst eq "" || [string match "*/*" [file tail $pin_name]]} {
+    return ""
+  }
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      return [get_full_name $pin]
+    }
+  }
+  return ""
+}
+
+if {$clocks ne "ideal, placement estimate"} {
+  puts [format "SKEW %-10s %17s %17s %8s  %s" unit "launch early:late" "capture early:late" skew "launch -> capture register"]
+  foreach {unit patterns text} $units {
+    if {$worst($unit) eq ""} {
+      continue
+    }
+    lassign $worst($unit) slack from to
+    set launch [clock_pin $from]
+    set capture [clock_pin $to]
+    if {$launch eq "" || $capture eq ""} {
+      puts [format "SKEW %-10s %s" $unit "port or latch at an end of the worst path, no skew"]
+      continue
+    }
+    lassign [clock_arrival $launch] launch_early launch_late
+    lassign [clock_arrival $capture] capture_early capture_late
+    puts [format "SKEW %-10s %8.3f:%-8.3f %8.3f:%-8.3f %8.3f  %s -> %s" $unit $launch_early $launch_late \
+            $capture_early $capture_late [expr {$capture_late - $launch_late}] $launch $capture]
+  }
+}
