@@ -204,6 +204,7 @@ proc is_tie_output {iterm} {
 set diode_master   [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diode_step     [expr {400.0 * 0.4347}]
 set diode_limit    20
+set split_master   [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set antenna_rounds 3
 set antenna_edits  0
 set new_cells      0
@@ -307,8 +308,34 @@ for {set round 0} {1} {incr round} {
 
     # Diodes beside the worst sink
     set count [expr {int(ceil($gap / $diode_step)) + 1}]
+    # A wire too long for the diodes is split by a buffer halfway along, and
+    # the next round puts diodes on the halves where they still need them.
     if {$count > $diode_limit} {
-      puts "ANTENNA $net_name: $count diodes needed, more than $diode_limit, left open"
+      if {$driver eq "" || [is_tie_output $driver]} {
+        puts "ANTENNA $net_name: $count diodes needed, more than $diode_limit, left open"
+        continue
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      incr new_cells
+      set split_net [odb::dbNet_create $block eco_antenna_split_$new_cells]
+      $split_net setSigType SIGNAL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+          $iterm disconnect
+          $iterm connect $split_net
+        }
+      }
+      set buffer [odb::dbInst_create $block $split_master eco_antenna_buffer_$new_cells]
+      $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $split_net
+      dict set placed [$buffer getName] 1
+      dict set touched $net_name 1
+      dict set touched [$split_net getName] 1
+      puts [format "ANTENNA %s: %d diodes needed, buffer %s halfway to %s/%s" $net_name $count \
+              [$buffer getName] $inst_name $pin_name]
+      incr antenna_edits
       continue
     }
     for {set index 0} {$index < $count} {incr index} {
