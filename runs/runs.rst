@@ -10,43 +10,45 @@ Every run that decided something is listed below, with the figures of its
 last stage. Setup is worst slack at ss_100C_1v60 and hold at ff_n40C_1v95,
 from the flow's own extracted report unless the sign-off ran. Cells are
 placed cells without taps, fill and macros. Area is standard-cell area.
+Clock is the clk_core period in ns.
 
-=====  =======  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
-Run    Commit   LANES  Stage      Setup (ns)  TNS (ns)  Hold (ns)  DRC  Overflow   Cells   Area (um2)
-=====  =======  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
-r01    d5d15cb  8      GDS        -1.674      -1.674    +0.083     0    15 tracks  50,639  .
-r02    f6c108a  4      placement  +0.890      0.000     +0.164     .    .          45,026  .
-r03    f6c108a  4      sign-off   +0.504      0.000     -0.881     0    14 tracks  47,558  526,515
-r04    c9bb58c  4      sign-off   +0.338      0.000     -0.014     0    2 tracks   44,119  .
-r05    5176308  4      sign-off   +0.347      0.000     +0.111     0    2 tracks   44,550  490,947
-r06    0dad512  4      sign-off   +0.347      0.000     +0.111     0    2 tracks   44,550  490,947
-r07    2d7fa34  4      sign-off   +0.347      0.000     +0.111     0    2 tracks   44,550  490,947
-r08    a13e81c  4      sign-off   +0.788      0.000     +0.114     0    4 tracks   44,376  492,291
-r09    0d3bae5  4      sign-off   +0.788      0.000     +0.114     0    4 tracks   44,376  492,291
-r10    c1a47c7  8      flow       +0.712      0.000     +0.120     0    14 tracks  51,482  569,198
-r11    039f47d  4      sign-off   +0.788      0.000     +0.114     0    4 tracks   44,376  492,291
-r11    039f47d  8      sign-off   +0.882      0.000     +0.110     0    14 tracks  51,482  569,198
-r12    7315d71  4      sign-off   +1.053      0.000     +0.115     0    2 tracks   44,409  497,284
-r12    7315d71  8      sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
-r13    e918da2  4      sign-off   +1.053      0.000     +0.115     0    2 tracks   44,409  497,284
-r13    e918da2  8      sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
-r14    e096768  4      sign-off   +0.836      0.000     +0.096     0    2 tracks   43,911  500,035
-r14    e096768  8      sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
-r15    1b51603  4      sign-off   +0.836      0.000     +0.096     0    2 tracks   43,911  500,035
-r15    1b51603  8      sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
-r16    65003e6  4      ECO        +0.836      0.000     +0.096     0    .          43,920  500,163
-r16    65003e6  8      ECO        +0.679      0.000     +0.091     0    .          52,211  575,207
-r17    ad158d5  4      ECO        +0.836      0.000     +0.096     0    .          43,920  500,163
-r17    ad158d5  8      ECO        +0.679      0.000     +0.091     0    .          52,211  575,207
-r18    ec68190  4      sign-off   +0.610      0.000     +0.117     3    3 tracks   45,721  505,629
-r18    ec68190  8      sign-off   +0.405      0.000     +0.113     3    10 tracks  53,608  584,245
-r19    1529143  4      sign-off   +0.610      0.000     +0.117     0    3 tracks   45,721  505,629
-r19    1529143  8      sign-off   +0.405      0.000     +0.113     0    10 tracks  53,609  584,248
-r20    fa27ba1  4      ECO        +0.610      0.000     +0.117     0    .          45,721  505,629
-r20    fa27ba1  8      ECO        +0.405      0.000     +0.113     0    .          53,609  584,248
-r21    01b4704  4      ECO        +0.610      0.000     +0.117     0    .          45,721  505,629
-r21    01b4704  8      ECO        +0.405      0.000     +0.113     0    .          53,609  584,248
-=====  =======  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
+=====  =======  =====  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
+Run    Commit   LANES  Clock  Stage      Setup (ns)  TNS (ns)  Hold (ns)  DRC  Overflow   Cells   Area (um2)
+=====  =======  =====  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
+r01    d5d15cb  8      12.8   GDS        -1.674      -1.674    +0.083     0    15 tracks  50,639  .
+r02    f6c108a  4      12.8   placement  +0.890      0.000     +0.164     .    .          45,026  .
+r03    f6c108a  4      12.8   sign-off   +0.504      0.000     -0.881     0    14 tracks  47,558  526,515
+r04    c9bb58c  4      12.8   sign-off   +0.338      0.000     -0.014     0    2 tracks   44,119  .
+r05    5176308  4      12.8   sign-off   +0.347      0.000     +0.111     0    2 tracks   44,550  490,947
+r06    0dad512  4      12.8   sign-off   +0.347      0.000     +0.111     0    2 tracks   44,550  490,947
+r07    2d7fa34  4      12.8   sign-off   +0.347      0.000     +0.111     0    2 tracks   44,550  490,947
+r08    a13e81c  4      12.8   sign-off   +0.788      0.000     +0.114     0    4 tracks   44,376  492,291
+r09    0d3bae5  4      12.8   sign-off   +0.788      0.000     +0.114     0    4 tracks   44,376  492,291
+r10    c1a47c7  8      12.8   flow       +0.712      0.000     +0.120     0    14 tracks  51,482  569,198
+r11    039f47d  4      12.8   sign-off   +0.788      0.000     +0.114     0    4 tracks   44,376  492,291
+r11    039f47d  8      12.8   sign-off   +0.882      0.000     +0.110     0    14 tracks  51,482  569,198
+r12    7315d71  4      12.8   sign-off   +1.053      0.000     +0.115     0    2 tracks   44,409  497,284
+r12    7315d71  8      12.8   sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
+r13    e918da2  4      12.8   sign-off   +1.053      0.000     +0.115     0    2 tracks   44,409  497,284
+r13    e918da2  8      12.8   sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
+r14    e096768  4      12.8   sign-off   +0.836      0.000     +0.096     0    2 tracks   43,911  500,035
+r14    e096768  8      12.8   sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
+r15    1b51603  4      12.8   sign-off   +0.836      0.000     +0.096     0    2 tracks   43,911  500,035
+r15    1b51603  8      12.8   sign-off   +0.679      0.000     +0.091     0    5 tracks   52,203  575,099
+r16    65003e6  4      12.8   ECO        +0.836      0.000     +0.096     0    .          43,920  500,163
+r16    65003e6  8      12.8   ECO        +0.679      0.000     +0.091     0    .          52,211  575,207
+r17    ad158d5  4      12.8   ECO        +0.836      0.000     +0.096     0    .          43,920  500,163
+r17    ad158d5  8      12.8   ECO        +0.679      0.000     +0.091     0    .          52,211  575,207
+r18    ec68190  4      12.8   sign-off   +0.610      0.000     +0.117     3    3 tracks   45,721  505,629
+r18    ec68190  8      12.8   sign-off   +0.405      0.000     +0.113     3    10 tracks  53,608  584,245
+r19    1529143  4      12.8   sign-off   +0.610      0.000     +0.117     0    3 tracks   45,721  505,629
+r19    1529143  8      12.8   sign-off   +0.405      0.000     +0.113     0    10 tracks  53,609  584,248
+r20    fa27ba1  4      12.8   ECO        +0.610      0.000     +0.117     0    .          45,721  505,629
+r20    fa27ba1  8      12.8   ECO        +0.405      0.000     +0.113     0    .          53,609  584,248
+r21    01b4704  4      12.8   ECO        +0.610      0.000     +0.117     0    .          45,721  505,629
+r21    01b4704  8      12.8   ECO        +0.405      0.000     +0.113     0    .          53,609  584,248
+r22    3d02d2a  4      11.2   sign-off   +0.486      0.000     +0.114     0    5 tracks   47,886  521,174
+=====  =======  =====  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
 
 Area is given where the run recorded it; the records of r01, r02 and r04 do
 not give it. Hold figures of the sign-off runs include the shift mode, where
@@ -173,3 +175,10 @@ Run r21 was the release run of release 2.1 from two clean checkouts of
 open), ``dpm8_meco`` SIGNOFF PASS (32 passed), both hand-offs built, and
 release 2.0 judged again from the same clones. Its record is
 ``r21_release_2_1.rst``.
+
+Run r22 was the first run of the faster grade ``dpm_89mhz`` (clk_core at 11.2
+ns) on release 2.1's RTL with no timing change: synthesis and placement at
+11.2 ns left no unit with negative placed slack, and sign-off failed only its
+mutants draw (25 of 30, the survivors of release 2.0's 4-lane draw) and the
+record item, for which it wrote no row. Its record is
+``r22_fast_grade_trial.rst``.
