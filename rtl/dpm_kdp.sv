@@ -244,6 +244,7 @@ module dpm_kdp
 
   dpm_kdp_tracker u_tracker (
     .clk               (track_clk),
+    .scan_en           (scan_en),
     .stage1_valid      (stage1_gate.valid),
     .word              (read_word),
     .forward           (stage1_gate.forward),

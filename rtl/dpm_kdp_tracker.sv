@@ -6,6 +6,7 @@ module dpm_kdp_tracker
   import dpm_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        stage1_valid,
   input  logic [31:0]                 word,
   input  logic                        forward,
@@ -35,6 +36,8 @@ module dpm_kdp_tracker
   logic        replaced;
   logic [23:0] slope_step;
   logic [23:0] predicted;
+  logic [23:0] step_term;
+  logic [23:0] step_carry;
   logic [23:0] innovation;
   logic [25:0] innovation_wide;
   logic [25:0] threshold_wide;
@@ -49,7 +52,13 @@ module dpm_kdp_tracker
   assign replaced   = word[2] | word[0];
   assign slope_step = {{8{slope[23]}}, slope[23:8]};
   assign predicted  = forward ? phase + slope_step : phase - slope_step;
-  assign innovation = measured - predicted;
+
+  // The innovation is summed from the measurement, the complemented phase and
+  // the signed step in one adder, not from the prediction, which would put two
+  // carry chains in series before the outlier compare.
+  assign step_term  = forward ? ~slope_step : slope_step;
+  assign step_carry = forward ? 24'd2 : 24'd1;
+  assign innovation = measured + ~phase + step_term + step_carry;
 
   assign innovation_wide = {{2{innovation[23]}}, innovation};
   assign threshold_wide  = {2'b00, outlier_threshold, 8'h00};
@@ -85,17 +94,22 @@ module dpm_kdp_tracker
   logic [5:0]  stage1_slope_gain;
   logic        stage1_forward;
 
+  // Stage 2 always follows stage 1 by one cycle, so these registers load in
+  // every cycle and need no enable multiplexer.
+  always_ff @(posedge clk) begin
+    stage1_predicted  <= predicted;
+    stage1_innovation <= innovation;
+    stage1_measured   <= word[31:16];
+    stage1_reseed     <= reseed;
+    stage1_coast      <= coast;
+    stage1_phase_gain <= gain[5:0];
+    stage1_slope_gain <= gain[11:6];
+    stage1_forward    <= forward;
+  end
+
   always_ff @(posedge clk) begin
     if (stage1_valid) begin
-      stage1_predicted  <= predicted;
-      stage1_innovation <= innovation;
-      stage1_measured   <= word[31:16];
-      stage1_reseed     <= reseed;
-      stage1_coast      <= coast;
-      stage1_phase_gain <= gain[5:0];
-      stage1_slope_gain <= gain[11:6];
-      stage1_forward    <= forward;
-      outliers          <= outliers_next;
+      outliers <= outliers_next;
     end
   end
 
@@ -132,17 +146,27 @@ module dpm_kdp_tracker
     slope_sum = {slope, 2'b00} + slope_product;
   end
 
-  always_ff @(posedge clk) begin
-    if (stage2_valid) begin
-      if (stage1_reseed) begin
-        phase <= {stage1_measured, 8'h00};
-        slope <= '0;
-      end else if (stage1_coast) begin
-        phase <= stage1_predicted;
-      end else begin
-        phase <= phase_sum[29:6];
-        slope <= slope_sum[25:2];
-      end
+  // Phase and slope take their clock only in stage 2 cycles, which keeps the
+  // stage 2 enable out of their input multiplexers. The gate is not forced on
+  // in reset, since neither register has one.
+  logic state_clk;
+
+  dpm_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    if (stage1_reseed) begin
+      phase <= {stage1_measured, 8'h00};
+      slope <= '0;
+    end else if (stage1_coast) begin
+      phase <= stage1_predicted;
+    end else begin
+      phase <= phase_sum[29:6];
+      slope <= slope_sum[25:2];
     end
   end
 
