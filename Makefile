@@ -535,6 +535,33 @@ own-checks-dpm8:
 	$(MAKE) --no-print-directory BLOCK=dpm8 own-checks
 
 # -----------------------------------------------------------------------------
+# Releases 2.0 and 2.1 from their release commit
+# -----------------------------------------------------------------------------
+# Release 2.1's commit holds release 2.0's sources and scripts with the ECO
+# beside them, so its own make files rebuild and judge both releases. The
+# commit is cloned into RELEASE21_DIR, which may lie outside the checkout, and
+# the goals run there with the variables of this make cleared. It is a clone
+# and not an archive because the hand-off manifest reads its commit from git.
+# A folder that exists must be empty or a checkout of the commit.
+RELEASE21_COMMIT = 01b4704
+RELEASE21_DIR   ?= build/release21
+RELEASE21_GOALS ?= signoff-dpm-meco signoff-dpm8-meco handoff-dpm-meco handoff-dpm8-meco
+RELEASE21_ROOT   = $(abspath $(RELEASE21_DIR))
+
+$(RELEASE21_ROOT)/Makefile:
+	@if [ -e $(RELEASE21_ROOT) ] && [ -n "$$(ls -A $(RELEASE21_ROOT))" ]; then \
+	  echo "release21: $(RELEASE21_ROOT) is not empty and holds no checkout"; exit 1; fi
+	git clone --quiet --no-checkout $(CURDIR) $(RELEASE21_ROOT)
+	git -C $(RELEASE21_ROOT) checkout --quiet --detach $(RELEASE21_COMMIT)
+
+.PHONY: release21
+release21: $(RELEASE21_ROOT)/Makefile
+	test "$$(git -C $(RELEASE21_ROOT) rev-parse HEAD)" = "$$(git rev-parse '$(RELEASE21_COMMIT)^{commit}')"
+	test -z "$$(git -C $(RELEASE21_ROOT) status --porcelain --untracked-files=no)"
+	cd $(RELEASE21_ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BLOCK -u PNR_BUILD -u NETLIST -u CELLS -u SDC \
+	    $(MAKE) --no-print-directory DPM_THREADS=$(DPM_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) $(RELEASE21_GOALS)
+
+# -----------------------------------------------------------------------------
 # Release 2.1: metal-only ECO on release 2.0's routed databases
 # -----------------------------------------------------------------------------
 # The head's sources stay release 2.0's. The ECO's RTL, model and testbench
