@@ -561,6 +561,25 @@ release21: $(RELEASE21_ROOT)/Makefile
 	cd $(RELEASE21_ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BLOCK -u PNR_BUILD -u NETLIST -u CELLS -u SDC \
 	    $(MAKE) --no-print-directory DPM_THREADS=$(DPM_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) $(RELEASE21_GOALS)
 
+# Used spares and rewired nets of both ECO layouts, drawn from the databases
+# that release21 rebuilds, as an overview above a close view of each group of
+# spares, into doc/images/dpm_meco_spares.png and dpm8_meco_spares.png
+RELEASE21_PICTURES = build/release21_pictures
+
+.PHONY: release21-pictures
+release21-pictures:
+	$(MAKE) --no-print-directory release21 RELEASE21_GOALS="dpm-meco dpm8-meco"
+	@for base in dpm dpm8; do \
+	  pnr=$(RELEASE21_ROOT)/build/meco/$$base/pnr; pictures=$(abspath $(RELEASE21_PICTURES))/$$base; \
+	  mkdir -p $$pictures; \
+	  DPM_BUILD=$$pnr DPM_CELLS=$(RELEASE21_ROOT)/build/cells DPM_BLOCK=$$base DPM_PICTURE_DIR=$$pictures \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/release21_picture.tcl > $$pictures/picture.log 2>&1 \
+	    || { tail -n 20 $$pictures/picture.log; exit 1; }; \
+	  grep '^PICTURE' $$pictures/picture.log; \
+	  $(PYTHON_EXE) scripts/tile_pictures.py --out doc/images/$${base}_meco_spares.png \
+	      $$pictures/0_overview.png $$(ls $$pictures/[1-9]*.png | sort -V) || exit 1; \
+	done
+
 # -----------------------------------------------------------------------------
 # Release 2.1: metal-only ECO on release 2.0's routed databases
 # -----------------------------------------------------------------------------
