@@ -90,7 +90,7 @@ export DPM_THREADS
 export DPM_CELLS   = $(abspath $(CELLS))
 export DPM_NETLIST = $(abspath $(NETLIST))
 export DPM_SDC     = $(abspath $(SDC))
-export DPM_BLOCK   = $(or $(ECO_BASE),$(BLOCK))
+export DPM_BLOCK   = $(BLOCK)
 
 .PHONY: floorplan place cts route eco finish check-floorplan check-floorplan-case picture ci audit-placed audit-all FORCE
 FORCE:
@@ -139,10 +139,8 @@ $(PNR_BUILD)/5_route.odb: $(call stamps,flow/5_route.tcl flow/stage_report.tcl $
 $(PNR_BUILD)/7_eco.odb: $(call stamps,flow/7_eco.tcl flow/stage_report.tcl scripts/antenna_check.tcl $(PNR_BUILD)/5_route.odb $(LAYOUT_INPUTS))
 	$(call run_stage,7_eco)
 
-ifeq ($(ECO_START),)
 $(PNR_BUILD)/6_final.odb: $(call stamps,flow/6_finish.tcl flow/6_views.tcl flow/stage_report.tcl $(PNR_BUILD)/7_eco.odb $(LAYOUT_INPUTS))
 	$(call run_stage,6_finish)
-endif
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check, picture
@@ -356,12 +354,6 @@ build/pnr/dpm.lef:
 	$(MAKE) --no-print-directory BLOCK=dpm build/pnr/6_final.odb
 endif
 
-# An ECO block's LEF is held pin for pin to its release 2.0 block's
-ifneq ($(ECO_START),)
-TWIN_LEF = --twin-lef $(ECO_START)/dpm.lef
-HANDOFF_NETLISTS = $(NETLIST) $(PNR_BUILD)/6_final.v
-endif
-
 handoff: $(PNR_BUILD)/6_final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF) $(PNR_BUILD)/logs
@@ -441,7 +433,6 @@ all: $(PNR_BUILD)/6_final.gds
 # equivalence of the synthesized and the final netlist, floorplan and spares,
 # clock tree stop, layout, cell audit of every netlist, the KDP scenes, scan
 # shift through every chain of every stage and the four-state reset runs.
-ifeq ($(ECO_START),)
 own-checks: all
 	$(MAKE) --no-print-directory bench bench-case
 	$(MAKE) --no-print-directory check-cells cell-views-case
@@ -454,27 +445,6 @@ own-checks: all
 	$(MAKE) --no-print-directory kdp-scene
 	$(MAKE) --no-print-directory scan-sim scan-sim-case
 	$(MAKE) --no-print-directory xprop xprop-final xprop-case
-
-else
-# The ECO blocks' own checks: the patched bench and the pass_count 0 scene,
-# equivalence of the patched RTL's netlist and of the final netlist with the
-# patched RTL, the spare items with the used spares, the layout checks, the
-# GDS layers against release 2.0's, the cell audit, the clock wires that the
-# router moved, scan shift through every chain of the final netlist and the
-# four-state runs. The other bad cases belong to release 2.0's build, whose
-# scripts these checks share.
-own-checks: all eco-src synth
-	$(MAKE) --no-print-directory bench pass-zero-scene
-	$(MAKE) --no-print-directory equivalence
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PNR_BUILD)/6_final.v EQ_STITCHED=1
-	$(MAKE) --no-print-directory check-floorplan-used check-floorplan-used-case
-	$(MAKE) --no-print-directory check-layout
-	$(MAKE) --no-print-directory gds-layers gds-layers-case
-	$(MAKE) --no-print-directory audit-all
-	$(MAKE) --no-print-directory eco-clock-wires clock-wires-case
-	$(MAKE) --no-print-directory scan-sim SCAN_STAGES=6_final SCAN_CHAINS=$(ECO_START)/scan_chains.txt
-	$(MAKE) --no-print-directory xprop xprop-final
-endif
 
 # Rebuilds every level from the committed files, runs the own checks and then
 # the whole sign-off. Only its last line SIGNOFF PASS signs the block off.
@@ -579,137 +549,3 @@ release21-pictures:
 	  $(PYTHON_EXE) scripts/tile_pictures.py --out doc/images/$${base}_meco_spares.png \
 	      $$pictures/0_overview.png $$(ls $$pictures/[1-9]*.png | sort -V) || exit 1; \
 	done
-
-# -----------------------------------------------------------------------------
-# Release 2.1: metal-only ECO on release 2.0's routed databases
-# -----------------------------------------------------------------------------
-# The head's sources stay release 2.0's. The ECO's RTL, model and testbench
-# changes are patches that are applied to a copy in build/eco/src, which the
-# ECO blocks' design descriptions name. BLOCK=dpm_meco and BLOCK=dpm8_meco
-# synthesize the patched RTL into the ECO's reference netlist, and the ECO
-# script rewires spare cells of release 2.0's final database, built in the
-# same run, into their own 6_final database, so that the layout checks,
-# sign-off and the hand-off views read it by the usual names.
-ECO_DIR     := eco/pass_zero
-ECO_SRC     := build/eco/src
-ECO_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/tb.patch
-
-.PHONY: eco-src dpm-meco dpm8-meco signoff-dpm-meco signoff-dpm8-meco handoff-dpm-meco handoff-dpm8-meco
-
-eco-src: $(ECO_SRC)/stamp
-
-$(ECO_SRC)/stamp: $(call build_stamps,$(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv))
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
-	done
-	touch $@
-
-$(ECO_SRC)/%: $(ECO_SRC)/stamp ;
-
-ifneq ($(ECO_START),)
-# Runs of the RTL read the patched copy
-bench xprop xprop-final throughput: $(ECO_SRC)/stamp
-
-# The start is release 2.0's final database and GDS, as make rebuilds them
-$(ECO_START)/6_final.odb $(ECO_START)/6_final.gds: FORCE
-	$(MAKE) --no-print-directory BLOCK=$(ECO_BASE) $@
-
-ECO_SCRIPT := $(ECO_DIR)/pass_zero.tcl
-
-$(PNR_BUILD)/6_final.odb: $(call stamps,$(ECO_SCRIPT) flow/6_views.tcl flow/stage_report.tcl scripts/antenna_check.tcl $(ECO_START)/6_final.odb $(LAYOUT_INPUTS))
-	$(call run_script,pass_zero,$(ECO_SCRIPT),DPM_ECO_START=$(abspath $(ECO_START)))
-endif
-
-# Release 2.0's and 2.1's GDS layer by layer: only mcon, met1 to met4 and the
-# vias between them may differ, and every cell instance must stay
-.PHONY: gds-layers gds-layers-case eco-clock-wires eco-picture
-gds-layers: $(PNR_BUILD)/6_final.gds $(ECO_START)/6_final.gds
-	@mkdir -p $(PNR_BUILD)/logs
-	set -o pipefail; $(PYTHON_EXE) scripts/gds_layers.py --start $(ECO_START)/6_final.gds --final $(PNR_BUILD)/6_final.gds \
-	    | tee $(PNR_BUILD)/logs/gds_layers.log
-
-# Clock nets whose wiring the ECO's router changed, with the clock arrival at
-# their pins at ss and ff before and after
-eco-clock-wires: $(PNR_BUILD)/6_final.odb
-	@mkdir -p $(PNR_BUILD)/logs
-	python3 scripts/clock_wires.py --start $(ECO_START)/6_final.def --final $(PNR_BUILD)/6_final.def \
-	    --sinks $(PNR_BUILD)/clock_sinks.txt | tee $(PNR_BUILD)/logs/clock_wires.log
-	@if [ -s $(PNR_BUILD)/clock_sinks.txt ]; then \
-	  for layout in start final; do \
-	    database=$$([ $$layout = start ] && echo $(ECO_START) || echo $(PNR_BUILD))/6_final.odb; \
-	    for corner in slow fast; do \
-	      DPM_INSERTION_DB=$$database DPM_INSERTION_CORNER=$$corner DPM_INSERTION_PINS=$(PNR_BUILD)/clock_sinks.txt \
-	        $(PNR) $(PNR_FLAGS) scripts/clock_insertion.tcl || exit 1; \
-	    done > $(PNR_BUILD)/logs/clock_insertion_$$layout.log || exit 1; \
-	  done; \
-	  python3 scripts/clock_wires.py --arrivals $(PNR_BUILD)/logs/clock_insertion_start.log \
-	      $(PNR_BUILD)/logs/clock_insertion_final.log | tee -a $(PNR_BUILD)/logs/clock_wires.log; \
-	fi
-
-# The spare items on the ECO layout, given the spares that the ECO used
-.PHONY: check-floorplan-used check-floorplan-used-case
-check-floorplan-used: $(PNR_BUILD)/6_final.odb
-	python3 scripts/check_floorplan.py --placed $(PNR_BUILD)/6_final.def --routed $(PNR_BUILD)/6_final.def \
-	  --cells $(CELLS) --only spares --used-spares $(PNR_BUILD)/spares_used.txt
-
-# The spare items given a list of used spares must refuse a faulty change
-# on one cluster, and take the listed flop input as driven, not tied
-check-floorplan-used-case:
-	@mkdir -p $(PNR_BUILD)
-	! python3 scripts/check_floorplan.py --placed tests/cases/spares_used_bad.def --routed tests/cases/spares_used_bad.def \
-	    --cells $(CELLS) --only spares --used-spares tests/cases/spares_used_bad.txt > $(PNR_BUILD)/check_floorplan_used_case.out
-	grep -qxF 'FAIL   spare-count  1 clusters, 5 spare cells and 1 ties in spares_used_bad.def, 55.56 % of 9 placed cells, 5 spares used (spare_0_flop_0 spare_0_nor_0 spare_0_or spare_tie_0 u_drive): cluster 0 lacks and aoi buffer_0 buffer_1 flop_1 inverter_1 mux nand_1 nor_1 oai xor; listed spare_0_or is placed at 20.700 10.880, not 21.160 10.880; listed u_drive is not a spare gate; share outside 1.0 to 3.0 %' $(PNR_BUILD)/check_floorplan_used_case.out
-	grep -qxF 'FAIL   spare-ties   4 of 5 unlisted spare inputs on the tie net of their cluster, unlisted gate outputs open, 2 of 3 listed inputs driven, 0 of 2 listed outputs loaded, 5 spares used (spare_0_flop_0 spare_0_nor_0 spare_0_or spare_tie_0 u_drive): listed spare_tie_0/HI ties nothing off; listed spare_0_nor_0/C is not a signal pin of sky130_fd_sc_hd__nor2_2; spare_0_nor_0/B on floating, not spare_tie_0_low; listed spare_0_or/A on eco_undriven, which nothing drives; eco_x has 2 drivers (spare_0_or/X u_old/X)' $(PNR_BUILD)/check_floorplan_used_case.out
-	grep -qxF 'FAIL   spare-wiring 1 tie nets, 5 pins, 5 of them in li1 with a contact to met1, 4 joined to their tie cell through the wiring, wires on met1, 5 spares used (spare_0_flop_0 spare_0_nor_0 spare_0_or spare_tie_0 u_drive): listed spare_0_nor_0/A still touches the wiring of spare_tie_0_low; spare_0_inverter_0/A is not joined to spare_tie_0/LO by the wiring' $(PNR_BUILD)/check_floorplan_used_case.out
-	grep -qxF 'PASS   spare-scan   1 spare flops, SCE, D and SCD traced, chains of 1 0 0 0 0 0 0 0 flops, 5 spares used (spare_0_flop_0 spare_0_nor_0 spare_0_or spare_tie_0 u_drive)' $(PNR_BUILD)/check_floorplan_used_case.out
-	test $$(grep -c '^FAIL' $(PNR_BUILD)/check_floorplan_used_case.out) -eq 3
-
-# The comparison must refuse a poly square added to the start's GDS at run
-# time, and take a met2 square as a change on an allowed layer
-gds-layers-case: $(ECO_START)/6_final.gds
-	@mkdir -p $(PNR_BUILD)/logs
-	! $(PYTHON_EXE) scripts/gds_layers.py --start $(ECO_START)/6_final.gds --final $(ECO_START)/6_final.gds \
-	    --add-shape 66/20 > $(PNR_BUILD)/logs/gds_layers_case.log
-	grep -q '^FAIL   66/20 poly  *XOR 1.0000 um2 in 1 polygons, .*must not change$$' $(PNR_BUILD)/logs/gds_layers_case.log
-	test $$(grep -c '^FAIL' $(PNR_BUILD)/logs/gds_layers_case.log) -eq 1
-	grep -q '^gds_layers: FAIL, .*changed on layers that must stay: 66/20, .* placed instances identical' $(PNR_BUILD)/logs/gds_layers_case.log
-	$(PYTHON_EXE) scripts/gds_layers.py --start $(ECO_START)/6_final.gds --final $(ECO_START)/6_final.gds \
-	    --add-shape 69/20 > $(PNR_BUILD)/logs/gds_layers_case_met2.log
-	grep -q '^DIFF   69/20 met2  *XOR 1.0000 um2 in 1 polygons' $(PNR_BUILD)/logs/gds_layers_case_met2.log
-	grep -q '^gds_layers: PASS, .*changed on mcon, metal and via layers: 69/20, changed on layers that must stay: none, ' $(PNR_BUILD)/logs/gds_layers_case_met2.log
-
-# Crop of the layout around the used spares and the rewired nets, into
-# doc/images/$(BLOCK)_spares.png
-eco-picture: $(PNR_BUILD)/6_final.odb
-	QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(ECO_DIR)/picture.tcl
-	cp $(PNR_BUILD)/eco_spares.png doc/images/$(BLOCK)_spares.png
-
-# The comparison must refuse a DEF without clock nets
-.PHONY: clock-wires-case
-clock-wires-case:
-	@mkdir -p build
-	! python3 scripts/clock_wires.py --start tests/cases/routing_bad.def --final tests/cases/routing_bad.def \
-	    > build/clock_wires_case.out 2>&1
-	grep -q '^FAIL, no clock net in tests/cases/routing_bad.def$$' build/clock_wires_case.out
-	@echo "clock_wires fails on its bad case as it must"
-
-dpm-meco:
-	$(MAKE) --no-print-directory BLOCK=dpm_meco all
-
-dpm8-meco:
-	$(MAKE) --no-print-directory BLOCK=dpm8_meco all
-
-signoff-dpm-meco:
-	$(MAKE) --no-print-directory BLOCK=dpm_meco signoff
-
-signoff-dpm8-meco:
-	$(MAKE) --no-print-directory BLOCK=dpm8_meco signoff
-
-handoff-dpm-meco:
-	$(MAKE) --no-print-directory BLOCK=dpm_meco handoff
-
-handoff-dpm8-meco:
-	$(MAKE) --no-print-directory BLOCK=dpm8_meco handoff

@@ -40,8 +40,6 @@ SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
 SPARE_TIE_NAME = re.compile(r"^spare_tie_(\d+)$")
 SPARE_TIE_NET = "spare_tie_%d_low"
 SPARE_TIE_NET_NAME = re.compile(r"^spare_tie_\d+_low$")
-USED_NAMED = 6
-USED_PLACE_UM = 0.01
 
 # Planned row and orientation of each SRAM slot
 MACRO_PLAN = {
@@ -124,7 +122,6 @@ class Def:
         self.vias = {}
         self.wiring = {}
         self.pins = {}
-        self.pin_directions = {}
         self.blockages = []
         self.nets = {}
         self.routed_layers = defaultdict(set)
@@ -164,8 +161,6 @@ class Def:
         for statement in self.section(text, "PINS"):
             match = re.match(r"-\s+(\S+)", statement)
             name = match.group(1)
-            direction = re.search(r"\+\s+DIRECTION\s+(\S+)", statement)
-            self.pin_directions[name] = direction.group(1) if direction else None
             ports = []
             for port in re.split(r"\+\s+PORT", statement):
                 layers = re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
@@ -735,141 +730,8 @@ def free_pieces(x0, x1, y0, y1, boxes):
     return pieces
 
 
-def read_used_spares(path):
-    # Returns {instance: (master, x_um, y_um, [pins])} from a list of used
-    # spares, one line each: instance master x_um y_um pins (comma separated)
-    used = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split("#", 1)[0].split()
-            if not words:
-                continue
-            if len(words) != 5:
-                raise ValueError("%s line %d is not 'instance master x_um y_um pins'" % (path, number))
-            name, master, x, y, pins = words
-            try:
-                x, y = float(x), float(y)
-            except ValueError:
-                raise ValueError("%s line %d: place %s %s is not a number" % (path, number, words[2], words[3]))
-            pins = pins.split(",")
-            if "" in pins:
-                raise ValueError("%s line %d: empty pin name in %s" % (path, number, words[4]))
-            if name in used:
-                raise ValueError("%s line %d: %s is listed twice" % (path, number, name))
-            used[name] = (master, x, y, pins)
-    return used
-
-
-def used_note(used):
-    if used is None:
-        return ""
-    if not used:
-        return ", no spare used"
-    names = sorted(used)
-    if len(names) == 1:
-        return ", 1 spare used (%s)" % names[0]
-    if len(names) <= USED_NAMED:
-        return ", %d spares used (%s)" % (len(names), " ".join(names))
-    return ", %d spares used" % len(names)
-
-
-def net_drivers(design, netlist, net):
-    drivers = []
-    for inst, pin in design.nets.get(net, []):
-        if inst == "PIN":
-            if design.pin_directions.get(pin) == "INPUT":
-                drivers.append((inst, pin))
-        elif netlist.pins_of(inst).get(pin) == "OUTPUT":
-            drivers.append((inst, pin))
-    return drivers
-
-
-class Wiring:
-    # Points of one net's routing, grouped where its wires and vias join.
-    # Wires are taken as centre lines, so two wires that touch only through
-    # their width count as apart.
-    def __init__(self, text, via_layers):
-        self.parent = {}
-        self.segments = defaultdict(list)
-        for piece in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+", text)[1:]:
-            words = piece.replace("(", " ( ").replace(")", " ) ").split()
-            if not words:
-                continue
-            layer = words[0]
-            point = (None, None)
-            last = None
-            index = 1
-            while index < len(words):
-                word = words[index]
-                if word == "(":
-                    x, y = words[index + 1], words[index + 2]
-                    point = (int(x) if x != "*" else point[0], int(y) if y != "*" else point[1])
-                    self.find((layer,) + point)
-                    if last is not None:
-                        self.segments[layer].append((last, point))
-                        self.join((layer,) + last, (layer,) + point)
-                    last = point
-                    index = words.index(")", index) + 1
-                    continue
-                if word == "RECT":
-                    index = words.index(")", index) + 1
-                    continue
-                if word == "+":
-                    break
-                if word in ("STYLE", "TAPERRULE", "MASK"):
-                    index += 2
-                    continue
-                if word in ("TAPER", "VIRTUAL"):
-                    if word == "VIRTUAL":
-                        last = None
-                    index += 1
-                    continue
-                metals = [name for name in LAYER_ORDER if name in via_layers.get(word, ())]
-                if len(metals) != 2 or layer not in metals or None in point:
-                    raise ValueError("via %s on %s cannot be traced" % (word, layer))
-                other = metals[1] if metals[0] == layer else metals[0]
-                self.join((layer,) + point, (other,) + point)
-                layer = other
-                index += 1
-
-        # Points that lie on another wire of the same layer
-        for layer, pieces in self.segments.items():
-            nodes = [node for node in self.parent if node[0] == layer]
-            for a, b in pieces:
-                x0, x1 = sorted((a[0], b[0]))
-                y0, y1 = sorted((a[1], b[1]))
-                for node in nodes:
-                    if x0 <= node[1] <= x1 and y0 <= node[2] <= y1:
-                        self.join(node, (layer,) + a)
-
-    def find(self, node):
-        self.parent.setdefault(node, node)
-        while self.parent[node] != node:
-            self.parent[node] = self.parent[self.parent[node]]
-            node = self.parent[node]
-        return node
-
-    def join(self, a, b):
-        self.parent[self.find(a)] = self.find(b)
-
-    def touching(self, shapes):
-        # Groups that reach any of the shapes (layer, x0, y0, x1, y1)
-        groups = set()
-        for layer, x0, y0, x1, y1 in shapes:
-            for node in [node for node in self.parent if node[0] == layer]:
-                if x0 <= node[1] <= x1 and y0 <= node[2] <= y1:
-                    groups.add(self.find(node))
-            for a, b in self.segments.get(layer, []):
-                if (min(a[0], b[0]) <= x1 and max(a[0], b[0]) >= x0
-                        and min(a[1], b[1]) <= y1 and max(a[1], b[1]) >= y0):
-                    groups.add(self.find((layer,) + a))
-        return groups
-
-
-def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=None, used=None):
+def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=None):
     netlist = Netlist(design, macros)
-    note = used_note(used)
-    listed = dict((name, set(entry[3])) for name, entry in (used or {}).items())
     spares = defaultdict(dict)
     ties = {}
     placed_cells = 0
@@ -908,31 +770,14 @@ def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=N
                 problems.append("%s is not on the approved list" % master)
             if x is None or design.placement.get(name) != "FIXED":
                 problems.append("%s is not fixed" % name)
-    for name, (master, x, y, pins) in sorted((used or {}).items()):
-        match = SPARE_NAME.match(name)
-        tie = SPARE_TIE_NAME.match(name)
-        if tie and name in design.components:
-            # A tie cell's outputs may tie off a term of the logic
-            if set(pins) - {"LO", "HI"}:
-                problems.append("listed %s takes %s, not LO or HI" % (name, ",".join(sorted(set(pins) - {"LO", "HI"}))))
-        elif not match or match.group(2) not in SPARE_CELLS or name not in design.components:
-            problems.append("listed %s is not a spare gate" % name)
-            continue
-        component = design.components[name]
-        if component[0] != master:
-            problems.append("listed %s is %s, not %s" % (name, component[0], master))
-        if component[1] is None or max(abs(design.um(component[1]) - x), abs(design.um(component[2]) - y)) > USED_PLACE_UM:
-            problems.append("listed %s is placed at %s, not %.3f %.3f"
-                            % (name, "%.3f %.3f" % (design.um(component[1]), design.um(component[2]))
-                                     if component[1] is not None else "no place", x, y))
     spare_cells = sum(len(cells) for cells in spares.values())
     share = 100.0 * spare_cells / placed_cells if placed_cells else 0.0
     if not spares:
         problems.append("no spare cells")
     if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
         problems.append("share outside %.1f to %.1f %%" % SPARE_SHARE)
-    report.result("spare-count", not problems, "%d clusters, %d spare cells and %d ties in %s, %.2f %% of %d placed cells%s%s"
-                  % (len(spares), spare_cells, len(ties), os.path.basename(design.path), share, placed_cells, note,
+    report.result("spare-count", not problems, "%d clusters, %d spare cells and %d ties in %s, %.2f %% of %d placed cells%s"
+                  % (len(spares), spare_cells, len(ties), os.path.basename(design.path), share, placed_cells,
                      ": " + "; ".join(problems[:6]) if problems else ""))
 
     # Straight-line reach of every row site, those under the soft street
@@ -945,7 +790,7 @@ def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=N
             centres.append((design.um(min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2.0,
                             design.um(min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2.0))
     if not centres or not design.row_sites:
-        report.result("spare-reach", False, "no placed cluster or no rows in %s%s" % (design.path, note))
+        report.result("spare-reach", False, "no placed cluster or no rows in %s" % design.path)
     else:
         soft = [box for soft, box in design.blockages if soft]
         worst = (-1.0, None)
@@ -969,88 +814,27 @@ def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=N
         distance, where = worst
         ok = unjudged == 0 and where is not None and 0 <= distance <= SPARE_REACH_UM
         report.result("spare-reach", ok,
-                      "worst of %d row sites, %d of them under soft blockages, %.1f um from a cluster (reach %.0f)%s%s%s"
+                      "worst of %d row sites, %d of them under soft blockages, %.1f um from a cluster (reach %.0f)%s%s"
                       % (sites, street_sites, distance, SPARE_REACH_UM,
-                         " at %.1f %.1f" % where if where else "", note,
+                         " at %.1f %.1f" % where if where else "",
                          "; %d rows could not be judged" % unjudged if unjudged else ""))
 
     # Every spare input on its own cluster's tie net, every gate output open
     problems = []
     pins = 0
     tied = 0
-    listed_inputs = [0, 0]
-    listed_outputs = [0, 0]
-    tied_off = []
     for number, cells in sorted(spares.items()):
         tie_net = SPARE_TIE_NET % number
         if number in ties and netlist.driver.get(tie_net) != (ties[number], "LO"):
             problems.append("%s is not driven by %s/LO" % (tie_net, ties[number]))
-        tie_listed = listed.get(ties.get(number), set())
         for inst, pin in netlist.loads.get(tie_net, []):
-            if inst in cells.values():
-                continue
-            if "LO" in tie_listed and not SPARE_NAME.match(inst) and not SPARE_TIE_NAME.match(inst):
-                tied_off.append("%s/%s" % (inst, pin))
-            else:
+            if inst not in cells.values():
                 problems.append("%s also drives %s/%s" % (tie_net, inst, pin))
-
-        # A listed tie cell's outputs must drive logic alone
-        if number in ties:
-            for pin in sorted(tie_listed):
-                listed_outputs[1] += 1
-                net = netlist.pin_net.get((ties[number], pin))
-                loads = netlist.loads.get(net, []) if net is not None else []
-                drivers = net_drivers(design, netlist, net) if net is not None else []
-                logic = [load for load in loads if not SPARE_NAME.match(load[0]) and not SPARE_TIE_NAME.match(load[0])]
-                if net is None or not logic:
-                    problems.append("listed %s/%s ties nothing off" % (ties[number], pin))
-                elif len(drivers) > 1:
-                    problems.append("%s has %d drivers (%s)" % (net, len(drivers), " ".join("/".join(d) for d in drivers)))
-                elif pin == "HI" and len(logic) != len(loads):
-                    problems.append("%s/HI also drives a spare" % ties[number])
-                else:
-                    listed_outputs[0] += 1
-                    if pin == "HI":
-                        tied_off.extend("%s/%s" % load for load in logic)
         for kind, name in sorted(cells.items()):
             if kind not in SPARE_CELLS:
                 continue
-
-            # Pins that the change took off the tie net or connected
-            chosen = listed.get(name, set())
-            signals = netlist.signal_pins(name, "INPUT") + netlist.signal_pins(name, "OUTPUT")
-            for pin in sorted(chosen - set(signals)):
-                problems.append("listed %s/%s is not a signal pin of %s" % (name, pin, netlist.master_of(name)))
-            for pin in sorted(chosen & set(signals)):
-                net = netlist.pin_net.get((name, pin))
-                drivers = net_drivers(design, netlist, net) if net is not None else []
-                is_input = pin in netlist.signal_pins(name, "INPUT")
-                counter = listed_inputs if is_input else listed_outputs
-                counter[1] += 1
-                fault = None
-                if net is None:
-                    fault = "listed %s/%s is not connected" % (name, pin)
-                elif len(drivers) > 1:
-                    fault = "%s has %d drivers (%s)" % (net, len(drivers), " ".join("/".join(driver) for driver in drivers))
-                elif not is_input:
-                    if not netlist.loads.get(net) and not any(
-                            inst == "PIN" and design.pin_directions.get(port) == "OUTPUT"
-                            for inst, port in design.nets.get(net, [])):
-                        fault = "listed %s/%s drives nothing on %s" % (name, pin, net)
-                elif not drivers:
-                    fault = "listed %s/%s on %s, which nothing drives" % (name, pin, net)
-                elif SPARE_TIE_NET_NAME.match(net) or any(inst != "PIN" and netlist.master_of(inst) == TIE_CELL
-                                                          for inst, port in drivers):
-                    fault = "listed %s/%s on tie net %s" % (name, pin, net)
-                if fault:
-                    problems.append(fault)
-                else:
-                    counter[0] += 1
-
             inputs = ["D"] if kind.startswith("flop") else netlist.signal_pins(name, "INPUT")
             for pin in inputs:
-                if pin in chosen:
-                    continue
                 pins += 1
                 net = netlist.pin_net.get((name, pin))
                 if net != tie_net:
@@ -1060,19 +844,11 @@ def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=N
             if kind.startswith("flop"):
                 continue
             for pin in netlist.signal_pins(name, "OUTPUT"):
-                if pin in chosen:
-                    continue
                 net = netlist.pin_net.get((name, pin))
                 if net is not None and (netlist.loads.get(net) or net in netlist.net_port):
                     problems.append("%s/%s drives %s" % (name, pin, net))
-    if used is None:
-        summary = "%d of %d spare inputs on the tie net of their cluster, gate outputs open" % (tied, pins)
-    else:
-        summary = ("%d of %d unlisted spare inputs on the tie net of their cluster, unlisted gate outputs open, "
-                   "%d of %d listed inputs driven, %d of %d listed outputs loaded%s%s"
-                   % (tied, pins, listed_inputs[0], listed_inputs[1], listed_outputs[0], listed_outputs[1],
-                      ", tied off by a listed tie cell: %s" % " ".join(sorted(tied_off)) if tied_off else "", note))
-    report.result("spare-ties", pins > 0 and not problems, "%s%s" % (summary, ": " + "; ".join(problems[:6]) if problems else ""))
+    report.result("spare-ties", pins > 0 and not problems, "%d of %d spare inputs on the tie net of their cluster, gate outputs open%s"
+                  % (tied, pins, ": " + "; ".join(problems[:6]) if problems else ""))
 
     # Tie wiring of the routed layout
     if via_layers is None:
@@ -1085,7 +861,6 @@ def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=N
         wire_layers = set()
         contacts = 0
         tie_pins = 0
-        joined = 0
         for number in sorted(ties):
             net = SPARE_TIE_NET % number
             connections = [pair for pair in design.nets.get(net, []) if pair[0] != "PIN"]
@@ -1102,27 +877,6 @@ def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=N
                 problems.append("%s has li1 wire" % net)
             elif not [layer for layer in layers if layer in LAYER_ORDER[1:]]:
                 problems.append("%s has no wire on met1 or above" % net)
-
-            # With a list of used spares, the rerouted net must still join
-            # every pin left on it to the tie cell, and no longer touch a pin
-            # that the change took off it
-            trace = None
-            source = set()
-            if used is not None and wiring and not unknown:
-                trace = Wiring(wiring, via_layers)
-                tie_shapes = [placed_shape(shape, design.components[ties[number]], macros, design.units)
-                              for shape in pin_shapes.get((design.components[ties[number]][0], "LO"), [])]
-                source = trace.touching(tie_shapes)
-                if not source:
-                    problems.append("%s does not reach %s/LO" % (net, ties[number]))
-                for kind, name in sorted(spares.get(number, {}).items()):
-                    for pin in sorted(listed.get(name, ())):
-                        component = design.components[name]
-                        shapes = [placed_shape(shape, component, macros, design.units)
-                                  for shape in pin_shapes.get((component[0], pin), [])]
-                        if trace.touching(shapes):
-                            problems.append("listed %s/%s still touches the wiring of %s" % (name, pin, net))
-
             for inst, pin in connections:
                 tie_pins += 1
                 component = design.components[inst]
@@ -1131,11 +885,6 @@ def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=N
                 if not shapes:
                     problems.append("%s/%s has no shape in the LEF" % (inst, pin))
                     continue
-                if trace is not None:
-                    if source and trace.touching(shapes) & source:
-                        joined += 1
-                    elif source:
-                        problems.append("%s/%s is not joined to %s/LO by the wiring" % (inst, pin, ties[number]))
                 if any(shape[0] != "li1" for shape in shapes):
                     continue
                 inside = [point for point in drops
@@ -1145,15 +894,10 @@ def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=N
                 else:
                     problems.append("%s/%s has no contact from li1 to met1" % (inst, pin))
         known = [layer for layer in LAYER_ORDER if layer in wire_layers] + sorted(wire_layers - set(LAYER_ORDER))
-        if used is None:
-            summary = "%d tie nets, %d pins, %d of them in li1 with a contact to met1, wires on %s" \
-                % (len(ties), tie_pins, contacts, " ".join(known) or "no layer")
-        else:
-            summary = ("%d tie nets, %d pins, %d of them in li1 with a contact to met1, %d joined to their tie cell "
-                       "through the wiring, wires on %s%s"
-                       % (len(ties), tie_pins, contacts, joined, " ".join(known) or "no layer", note))
         report.result("spare-wiring", bool(ties) and not problems,
-                      "%s%s" % (summary, ": " + "; ".join(problems[:6]) if problems else ""))
+                      "%d tie nets, %d pins, %d of them in li1 with a contact to met1, wires on %s%s"
+                      % (len(ties), tie_pins, contacts, " ".join(known) or "no layer",
+                         ": " + "; ".join(problems[:6]) if problems else ""))
 
     # Spare flops on the ungated clock tree and in the chains
     flops = [name for cells in spares.values() for kind, name in cells.items() if kind.startswith("flop")]
@@ -1167,8 +911,8 @@ def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=N
         elif gates:
             problems.append("%s/CLK passes clock gate %s" % (name, gates[0]))
         depths.append(len(passed))
-    report.result("spare-clock", bool(flops) and not problems, "%d spare flops, clock from clk_core through %s cells%s%s"
-                  % (len(flops), "%d to %d" % (min(depths), max(depths)) if depths else "no", note,
+    report.result("spare-clock", bool(flops) and not problems, "%d spare flops, clock from clk_core through %s cells%s"
+                  % (len(flops), "%d to %d" % (min(depths), max(depths)) if depths else "no",
                      ": " + "; ".join(problems[:6]) if problems else ""))
 
     chains, visited, chain_problems = trace_chains(netlist)
@@ -1178,12 +922,10 @@ def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=N
         root, passed = netlist.trace_back(netlist.pin_net.get((name, "SCE")))
         if root != "scan_en":
             problems.append("%s/SCE on %s, not scan_en" % (name, netlist.pin_net.get((name, "SCE"))))
-        # A listed D input was judged with the other used pins
-        if "D" not in listed.get(name, ()):
-            if netlist.pin_net.get((name, "D")) != SPARE_TIE_NET % number:
-                problems.append("%s/D is not tied low" % name)
-            elif netlist.driver.get(SPARE_TIE_NET % number, (None, None))[1] != "LO":
-                problems.append("%s/D is tied high" % name)
+        if netlist.pin_net.get((name, "D")) != SPARE_TIE_NET % number:
+            problems.append("%s/D is not tied low" % name)
+        elif netlist.driver.get(SPARE_TIE_NET % number, (None, None))[1] != "LO":
+            problems.append("%s/D is tied high" % name)
         source, passed = netlist.trace_back(netlist.pin_net.get((name, "SCD")))
         from_chain = (isinstance(source, str) and re.match(r"^scan_in\[\d+\]$", source)) or \
             (isinstance(source, tuple) and source[1] == "Q" and netlist.is_scan_flop(source[0]))
@@ -1193,8 +935,8 @@ def check_spares(design, macros, approved, report, via_layers=None, pin_shapes=N
             problems.append("%s is in no chain" % name)
     lengths = [len(chain) for chain in chains]
     report.result("spare-scan", bool(flops) and not problems,
-                  "%d spare flops, SCE, D and SCD traced, chains of %s flops%s%s"
-                  % (len(flops), " ".join(str(length) for length in lengths), note,
+                  "%d spare flops, SCE, D and SCD traced, chains of %s flops%s"
+                  % (len(flops), " ".join(str(length) for length in lengths),
                      ": " + "; ".join(problems[:6]) if problems else ""))
 
 
@@ -1255,7 +997,6 @@ def main():
     parser.add_argument("--tech-lef", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref",
                                                            "sky130_fd_sc_hd", "techlef", "sky130_fd_sc_hd__nom.tlef"),
                         help="technology LEF, for the layers of the vias in the routed DEF")
-    parser.add_argument("--used-spares", help="spares that an ECO used: instance master x_um y_um pins, one a line")
     parser.add_argument("--only", nargs="+", choices=GROUPS, help="run these groups alone")
     options = parser.parse_args()
 
@@ -1288,14 +1029,13 @@ def main():
                 if "spares" in groups:
                     with open(os.path.join(options.cells, "cells.txt")) as handle:
                         approved = set(handle.read().split())
-                    used = read_used_spares(options.used_spares) if options.used_spares else None
                     if options.routed:
                         routed = Def(options.routed)
                         masters = set(component[0] for component in routed.components.values())
                         check_spares(routed, macros, approved, report, read_via_layers([options.tech_lef], routed),
-                                     read_pin_shapes(lefs[0], masters), used)
+                                     read_pin_shapes(lefs[0], masters))
                     else:
-                        check_spares(design, macros, approved, report, used=used)
+                        check_spares(design, macros, approved, report)
     except (OSError, ValueError, KeyError, IndexError) as error:
         report.result("run", False, "check could not run: %s" % error)
 

@@ -76,17 +76,8 @@ step dpm8_signoff_early signoff run signoff/dpm8.toml --early build/dpm8/pnr/3_p
 step kdp_scene          make kdp-scene
 step dpm8_kdp_scene     make kdp-scene BLOCK=dpm8
 
-# Release 2.1: the cell views' contact search on its bad case, the patched
-# bench of both ECO blocks (whose first run makes the patched copy that the
-# function checks read), the pass_count 0 dwell failing on release 2.0's
-# RTL and passing on the patched copy, and the clock-wire comparison's case
+# The cell views' contact search on its bad case
 step cell_views_case    make cell-views-case
-step meco_bench         make bench BLOCK=dpm_meco
-step meco_function      signoff run signoff/dpm_meco.toml --only lock,design,bench --out build/signoff-ci/meco-function -j 8
-step meco_pass_zero     make pass-zero-scene BLOCK=dpm_meco
-step dpm8_meco_bench    make bench BLOCK=dpm8_meco
-step dpm8_meco_pass_zero make pass-zero-scene BLOCK=dpm8_meco
-step clock_wires_case   make clock-wires-case
 
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then

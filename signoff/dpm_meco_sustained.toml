@@ -1,17 +1,0 @@
-# =============================================================================
-# dpm_meco_sustained.toml : release 2.1's 4-lane block's power over the sustained part of the
-# workload run only, for the supply current of the integration notes
-# =============================================================================
-# The workload run ends with the last ray's six KDP passes while the gate bank
-# idles, 8.7% of its cycles at 4 lanes. This variant of dpm_meco takes its activity
-# from the first data word that the sequencer takes to the last one (the dwells
-# back to back), as make throughput prints them. Only its power and ir checks
-# are run (make power-sustained); dpm_meco.toml's whole-run figure stays the
-# sign-off one.
-
-include = "signoff/dpm_meco.toml"
-name    = "dpm_meco-sustained"
-
-[power]
-from_ns = 761.6
-to_ns   = 840019.2
