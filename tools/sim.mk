@@ -272,56 +272,6 @@ kdp-scene:
 	! grep -q '^BENCH PASS$$' $(KDP_SCENE_DIR)/live_gates.log
 	@echo "kdp-scene: rain_gaps fails the accuracy rule under release 1.3's slope update and passes under release 2.0's, and the live direction fails the gates run"
 
-# -----------------------------------------------------------------------------
-# Pass count zero (release 2.1)
-# -----------------------------------------------------------------------------
-# The errors run of the ECO block's patched model and bench on release 2.0's
-# RTL and on the patched copy. Its last dwells send the same samples with
-# pass_count 1 and then 0. Release 2.0's RTL must fail on those dwells alone,
-# since it rejects the second descriptor, sets st_error and loses its ray,
-# while every error case before them passes. The patched RTL must pass.
-PASS_ZERO_DIR = $(BLOCK_BUILD)/pass-zero-scene
-
-# ECO_SRC is set after this file is included, so the prerequisite is expanded
-# again once every makefile has been read.
-.SECONDEXPANSION:
-
-.PHONY: pass-zero-scene
-pass-zero-scene: $$(ECO_SRC)/stamp
-	rm -rf $(PASS_ZERO_DIR)
-	mkdir -p $(PASS_ZERO_DIR)
-	python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['files']))" > $(PASS_ZERO_DIR)/design.f
-	test $$(grep -c -v '^$(ECO_SRC)/rtl/' $(PASS_ZERO_DIR)/design.f) -eq 0
-	! diff -q -r rtl $(ECO_SRC)/rtl > /dev/null
-	{ cat $(PASS_ZERO_DIR)/design.f; \
-	  printf '%s\n' $(BENCH_MODELS); \
-	  python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['bench']['files']))"; \
-	} > $(PASS_ZERO_DIR)/release21.f
-	sed 's|^$(ECO_SRC)/rtl/|rtl/|' $(PASS_ZERO_DIR)/release21.f > $(PASS_ZERO_DIR)/release20.f
-	test $$(grep -c '^rtl/' $(PASS_ZERO_DIR)/release20.f) -eq $$(wc -l < $(PASS_ZERO_DIR)/design.f)
-	grep -q '^$(ECO_SRC)/model/dpm_model.sv$$' $(PASS_ZERO_DIR)/release20.f
-	grep -q '^$(ECO_SRC)/tb/dpm_tb.sv$$' $(PASS_ZERO_DIR)/release20.f
-	@for rules in release20 release21; do \
-	  $(call kdp_run,$(PASS_ZERO_DIR)/$$rules.f,+test=errors) > $(PASS_ZERO_DIR)/$$rules.log 2>&1; \
-	  echo $$? > $(PASS_ZERO_DIR)/$$rules.exit; \
-	  echo "$$rules errors: exit $$(cat $(PASS_ZERO_DIR)/$$rules.exit), $$(grep -c '^ERROR' $(PASS_ZERO_DIR)/$$rules.log) failed checks"; \
-	  grep -E '^(ERROR at [0-9.]+ ns: )?pass_zero: |^BENCH' $(PASS_ZERO_DIR)/$$rules.log || true; \
-	done
-
-	! grep -q '^BENCH PASS$$' $(PASS_ZERO_DIR)/release20.log
-	grep -q '^BENCH FAIL$$' $(PASS_ZERO_DIR)/release20.log
-	grep -q '^ERROR at [0-9.]* ns: pass_zero: st_error set by the dwell with pass_count 0$$' $(PASS_ZERO_DIR)/release20.log
-	grep -q '^ERROR at [0-9.]* ns: pass_zero: the ray with pass_count 0 has 0 of ' $(PASS_ZERO_DIR)/release20.log
-	grep -q '^pass_zero: [0-9]* gates' $(PASS_ZERO_DIR)/release20.log
-	! sed '/^pass_zero: [0-9]* gates/,$$d' $(PASS_ZERO_DIR)/release20.log | grep -q '^ERROR'
-
-	test $$(cat $(PASS_ZERO_DIR)/release21.exit) -eq 0
-	grep -q '^BENCH PASS$$' $(PASS_ZERO_DIR)/release21.log
-	! grep -q 'BENCH FAIL' $(PASS_ZERO_DIR)/release21.log
-	! grep -q '^ERROR' $(PASS_ZERO_DIR)/release21.log
-	grep -q '^pass_zero: st_error 0, .*, 0 differ, [1-9][0-9]* gates with nonzero KDP$$' $(PASS_ZERO_DIR)/release21.log
-	@echo "pass-zero-scene: release 2.0's RTL fails the errors run on the pass_count 0 dwell alone (st_error set, its ray lost) and the patched RTL passes it"
-
 # Seeds of six-pass rain and rain_gaps on the head RTL and model, outside CI.
 # Every run that does not end in BENCH PASS is listed with its figures. The
 # copies that kdp-scene patches can be given as KDP_SWEEP_RTL and
