@@ -37,18 +37,8 @@ DESIGN_JSON := designs/dpm8.json
 else ifeq ($(BLOCK),dpm_89mhz)
 BLOCK_BUILD := build/dpm_89mhz
 DESIGN_JSON := designs/dpm_89mhz.json
-else ifeq ($(BLOCK),dpm_meco)
-BLOCK_BUILD := build/meco/dpm
-DESIGN_JSON := designs/dpm_meco.json
-ECO_BASE    := dpm
-ECO_START   := build/pnr
-else ifeq ($(BLOCK),dpm8_meco)
-BLOCK_BUILD := build/meco/dpm8
-DESIGN_JSON := designs/dpm8_meco.json
-ECO_BASE    := dpm8
-ECO_START   := build/dpm8/pnr
 else
-$(error BLOCK is dpm, dpm8, dpm_89mhz, dpm_meco or dpm8_meco, not $(BLOCK))
+$(error BLOCK is dpm, dpm8 or dpm_89mhz, not $(BLOCK))
 endif
 RTL_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines') or []))")
 export BLOCK

@@ -30,6 +30,42 @@ log_step "tie cells"
 global_placement -incremental -timing_driven -density $place_density
 log_step "timing-driven placement"
 
+# The output stream's registers drive their pins with no logic between, so
+# each moves to the east edge beside its pin, and legalization settles it.
+# Timing-driven placement may already have buffered a pin's net, with
+# buffers or pairs of inverters.
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set core_box [$block getCoreArea]
+set edge_x [expr {[$core_box xMax] - 4 * [$block micronsToDbu 2.76]}]
+set edge_moved 0
+foreach port [get_ports {m_valid m_last m_data[*]}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set driver [net_driver_inst [$bterm getNet]]
+  set chain {}
+  for {set hops 0} {$hops < 6 && $driver ne "" && [regexp {__(clk)?(buf|inv)_} [[$driver getMaster] getName]]} {incr hops} {
+    lappend chain $driver
+    set driver [net_driver_inst [[$driver findITerm A] getNet]]
+  }
+  if {$driver eq "" || ![[$driver getMaster] isSequential]} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  foreach inst [linsert $chain end $driver] {
+    $inst setLocation [expr {$edge_x - [[$inst getMaster] getWidth]}] $pin_y
+  }
+  incr edge_moved
+}
+puts "PLACE output registers moved to the east edge: $edge_moved"
+
 estimate_parasitics -placement
 report_corner_timing "placed"
 

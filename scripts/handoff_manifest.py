@@ -31,7 +31,7 @@ def main():
     parser.add_argument("--views", default="build/handoff")
     parser.add_argument("--gds", default="build/pnr/6_final.gds", help="the GDS that sign-off reads")
     parser.add_argument("--report", default="build/signoff/dpm/report.json")
-    parser.add_argument("--block", default="dpm", help="dpm, or dpm8 for the 8-lane derivative")
+    parser.add_argument("--block", default="dpm", help="dpm, dpm8 for the 8-lane derivative or dpm_89mhz for the faster grade")
     args = parser.parse_args()
 
     names = sorted(name for name in os.listdir(args.views) if name != "MANIFEST")
@@ -64,7 +64,8 @@ def main():
 
     lines = [
         "# Hand-off views of %s%s, written by scripts/handoff_manifest.py"
-        % (args.block, " (the 8-lane derivative, cell name dpm)" if args.block == "dpm8" else ""),
+        % (args.block, {"dpm8": " (the 8-lane derivative, cell name dpm)",
+                        "dpm_89mhz": " (the 4-lane block at 11.2 ns, cell name dpm)"}.get(args.block, "")),
         "commit   %s (%s)" % (commit, state),
         "signoff  %s" % signoff_line,
         "",
