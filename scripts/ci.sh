@@ -70,6 +70,14 @@ step dpm8_floorplan     make check-floorplan BLOCK=dpm8
 step dpm8_scan_sim      make scan-sim BLOCK=dpm8 SCAN_STAGES=3_place
 step dpm8_signoff_early signoff run signoff/dpm8.toml --early build/dpm8/pnr/3_place.def --out build/signoff-ci/dpm8-early -j 8
 
+# The faster grade dpm_89mhz: synthesis and placement at 11.2 ns with its
+# own constraints, the floorplan check, the early run against its limits and
+# its placed slack by unit. It shares the bench and the RTL with dpm.
+step fast_place         make place BLOCK=dpm_89mhz
+step fast_floorplan     make check-floorplan BLOCK=dpm_89mhz
+step fast_signoff_early signoff run signoff/dpm_89mhz.toml --early build/dpm_89mhz/pnr/3_place.def --out build/signoff-ci/fast-early -j 8
+step fast_unit_paths    make unit-paths BLOCK=dpm_89mhz
+
 # The KDP slope update of release 2.0: the rain runs fail the accuracy rule
 # under release 1.3's update and pass under release 2.0's, and a stage 2 that
 # reads the live direction fails on the words
