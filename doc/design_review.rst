@@ -443,3 +443,66 @@ release 2.1:
   later than its capture register. A metal-only change cannot touch the
   tree; the README names it as what limits setup, and the ECO's slack table
   shows that the change takes none of that margin.
+
+7 Release 3.0
+=============
+
+Release 3.0 adds the 4-lane block's faster speed grade, ``dpm_89mhz``, with
+clk_core at 11.2 ns, and rebuilds both base grades from the same RTL (plan,
+section 12). The review of its plan kept five findings (37 to 41), each with
+a failing case. Three changed the plan and two stand as written, for the
+reasons given. Runs r22 (trial), r23 (RTL freeze), r24 (closure) and r25
+(release 3.0) are those of the table of runs.
+
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| No.  | Failing case                             | Severity | Fix or reason for none               | Covering test or run                   |
++======+==========================================+==========+======================================+========================================+
+| 37   | Sign-off reads a limits file's cells     | medium   | None in the limits. Every level's    | the placed cell count of each run      |
+|      | entry as the planned size and allows     |          | cells entry is twice its own         | record and the README's size row,      |
+|      | synthesized logic at 1.5 times it. With  |          | estimate (80,000 at 4 lanes, 96,000  | against 40,000 and 48,000; sign-off's  |
+|      | 96,000 the bar is 144,000 logic cells,   |          | at 8 lanes and for the fast grade),  | size item (r22 to r25)                 |
+|      | three times the fast grade's estimate of |          | because synthesis settings alone     |                                        |
+|      | 48,000, so a synthesis of 120,000 would  |          | move the count by half. The size     |                                        |
+|      | pass.                                    |          | target is the placed instance count  |                                        |
+|      |                                          |          | against 40,000, reported beside the  |                                        |
+|      |                                          |          | estimate.                            |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 38   | Freezing the RTL with placed timing      | medium   | The RTL is frozen when placed timing | the trial's placed slack by unit (r22) |
+|      | within 5% of 11.2 ns admits a placed     |          | at ss meets 11.2 ns with no negative | and the run that declares the freeze   |
+|      | worst slack of -0.5 ns. The base grade's |          | slack (plan, section 12.2).          | (r23)                                  |
+|      | tree alone cost its worst multiplier     |          |                                      |                                        |
+|      | path 0.42 ns, so that path would end     |          |                                      |                                        |
+|      | near -0.9 ns after routing, with the RTL |          |                                      |                                        |
+|      | frozen and the period locked.            |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 39   | The plan allowed a 3-cycle tracker pace  | medium   | The 3-cycle fallback is taken out.   | the tracker loop report at ss of each  |
+|      | at 4 lanes, but the requirements fix the |          | The loop is shortened within its two | block (make tracker-loop); the bench's |
+|      | tracker's update at one gate every two   |          | cycles at both lane counts, and the  | dwell figure and pace at both lane     |
+|      | cycles, and one RTL serves both 4-lane   |          | windows are corrected (plan, section | counts (r23, r24)                      |
+|      | grades. The windows it quoted were also  |          | 12.3).                               |                                        |
+|      | wrong: 14,336 cycles at 4 lanes and      |          |                                      |                                        |
+|      | 7,168 at 8, not 16,400 and 8,206.        |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 40   | The 5.6 ns bound on the clk_in to        | low      | None in the limits. Crossings are    | constraints/dpm_89mhz_func.sdc and the |
+|      | clk_core crossings and the reset ports   |          | the project's own derivation at      | common body; the trial's placed report |
+|      | is not in the fast grade's limits, so a  |          | every level. The fast grade's        | shows the 5.6 ns max_delay applied     |
+|      | constraint file that kept 6.4 ns would   |          | constraints derive 5.6 ns from the   | (r22); sign-off's constrained item     |
+|      | pass sign-off.                           |          | period (plan, section 12.1), and its |                                        |
+|      |                                          |          | run record shows the bound applied.  |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 41   | The plan's flow section named the        | low      | It speaks of the synthesis tool and  | reading of doc/ and of the scripts     |
+|      | synthesis tool and the router by their   |          | the router.                          | outside tools/                         |
+|      | product names, which the project keeps   |          |                                      |                                        |
+|      | in tools/ alone.                         |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+
+The same review found these sound: 11.2 ns is 89.286 MHz, seven eighths of
+12.8 ns, and a 16,400-cycle dwell takes 184 us in place of 210 us; m_* and
+st_* get 4.48 ns (40% of 11.2 ns), s_* keep 7.2 ns and scan_* 16 ns in
+shift; the crossing bound and the SRAM read capture are both 5.6 ns, below
+the shortest update interval of either Gray pointer; 6 mW scaled by 12.8 /
+11.2 gives 6.86 mW, rounded to 6.9; the dwell goal counts cycles and does not
+move with the period; hold at ff and the register mean target do not depend
+on the period. It did not judge the RTL's pipeline schedules, the gate
+bank's read-modify-write spacing with an added stage, congestion or the
+tree's skew at the new period; runs r22 to r25 give those that apply.

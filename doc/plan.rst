@@ -39,7 +39,7 @@ Lag array                 dpm_lag_array       LANES multipliers, accumulators, g
 Moment unit               dpm_moments         vectoring CORDIC, log2 units, moment arithmetic
 Range stage               dpm_range           PhiDP unwrap, 17-tap FIR, ray SRAM writer
 KDP estimator             dpm_kdp             two-state tracker, ray SRAMs R0 and R1
-Output                    dpm_output          moment and KDP word merge, 8-entry output FIFO
+Output                    dpm_output          moment and KDP word merge, 8-word output FIFO
 ========================  ==================  ==========================================
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``dpm_sram``,
@@ -98,8 +98,9 @@ A reset of clk_in's domain alone aborts the dwell being received (4.6). The
 core keeps its descriptor and its rays. Words already in the output FIFO are
 delivered. A reset of clk_core's domain clears every descriptor, ray, counter
 and the output FIFO, so ``m_valid`` is low while clk_core's domain is in
-reset, and ``st_error`` is cleared. Clock-gate enables are forced on while
-their domain is in reset.
+reset, and ``st_error`` is cleared. The enables of clock gates whose
+registers have a reset are forced on while their domain is in reset. The
+tracker's phase and slope registers have none, and their gate is not.
 
 2.3 Modes
 ---------
@@ -1202,3 +1203,50 @@ No clock net's wiring changed in either block (0 of 1,093 and 0 of 1,203
 clock nets), so clock insertion at every sink is release 2.0's. The GDS
 comparison finds differences on mcon, met1 to met4 and via to via3 only,
 with li1 of the same geometry and every placed instance identical.
+
+12 Release 3.0
+==============
+
+Release 3.0 adds a faster speed grade of the 4-lane block, ``dpm_89mhz``,
+with clk_core at 11.2 ns (89.286 MHz) in place of 12.8 ns, so that a
+512-gate, 8-pulse dwell takes about 184 us in place of 210 us. It drops into
+the 4-lane slot: outline, pins, SRAM places and orientations, power grid,
+ports, clocks, modes and function are those of release 2.0's 4-lane block,
+and its LEF is held pin for pin to that block's. clk_in stays at 62.5 MHz and
+scan shift at 25 MHz. The grade is named for its clock, since fast and slow
+already name the corners of the hand-off views. All three blocks, ``dpm``,
+``dpm8`` and ``dpm_89mhz``, are built from one RTL, which holds release 2.1's
+function (4.2) from the start of this release.
+
+12.1 Budgets
+------------
+
+The fast grade's budgets are given below beside the base grade's. Each
+functional constraint file sets the clk_core period and the m_* and st_*
+budget of its grade (``constraints/dpm_func.sdc``,
+``constraints/dpm_89mhz_func.sdc``) and then reads the common body
+``constraints/dpm_func_body.sdc``, which derives the other clk_core bounds
+from the period.
+
+======================================================  ===============  ===========================================
+Item                                                    Base grade       Fast grade
+======================================================  ===============  ===========================================
+clk_core period at ss_100C_1v60                         12.8 ns          11.2 ns
+setup and hold uncertainty, OCV                         0.4, 0.05 ns, 5% unchanged
+m_* and st_* port delays, 40% of the period             5.1 ns           4.48 ns
+s_* port delays on clk_in, 45% of 16 ns                 7.2 ns           unchanged
+crossings and reset ports, half a clk_core period       6.4 ns           5.6 ns
+scan_en, scan_in and scan_out in func, one period       12.8 ns          11.2 ns
+SRAM read data to its capture register, half a period   6.4 ns           5.6 ns
+SRAM power in the static drop, 6 mW x 12.8 / period     6.0 mW           6.9 mW
+workload power, typical corner                          at most 100 mW   at most 115 mW (the 8-lane slot's figure)
+dwell of 512 gates and 8 pulses                         16,500 cycles    unchanged
+clk_core register mean at ss after routing              4.0 ns           unchanged
+placed cells                                            45,721 (2.0)     estimate 48,000, ceiling 96,000
+======================================================  ===============  ===========================================
+
+The crossing bound keeps the bits of one Gray pointer value within one
+clk_core edge of each other, so it follows the clk_core period. The SRAM
+gives read data after the falling edge, so its capture keeps half a period
+without a constraint of its own. Setup at ss uses the same SRAM view and
+10% derate as the base grade.
