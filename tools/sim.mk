@@ -127,7 +127,8 @@ xprop-run:
 # own model of the clock-gate cell. Sign-off runs the same bench in Verilator.
 BENCH_DIR    := $(BLOCK_BUILD)/bench-rtl
 BENCH_MODELS  = $(KIT_SRAM) tb/models/sky130_fd_sc_hd__sdlclkp_4.v
-BENCH_PERIOD ?= 12.8
+# The clk_core period of the grade, from its design description
+BENCH_PERIOD ?= $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('$(DESIGN_JSON)'))['clocks'] if c['port'] == 'clk_core'))")
 
 .PHONY: bench
 bench:
