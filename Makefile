@@ -335,9 +335,9 @@ HANDOFF_NETLISTS = $(NETLIST) $(addprefix $(PNR_BUILD)/,2_floorplan.v 3_place.v 
 
 # Every view comes from the final database. The constraints of each mode are
 # resolved against it, so that they source nothing at the integrating level.
-# dpm8's and dpm_89mhz's LEF are held pin for pin to the 4-lane block's,
-# which is built first.
-ifneq ($(filter dpm8 dpm_89mhz,$(BLOCK)),)
+# dpm8's LEF is held pin for pin to the 4-lane block's, which is built first,
+# and dpm_89mhz's to release 2.0's 4-lane LEF (section Releases 2.0 and 2.1).
+ifeq ($(BLOCK),dpm8)
 TWIN_LEF = --twin-lef build/pnr/dpm.lef
 handoff: build/pnr/dpm.lef
 build/pnr/dpm.lef:
@@ -495,6 +495,24 @@ own-checks-dpm8:
 	$(MAKE) --no-print-directory BLOCK=dpm8 own-checks
 
 # -----------------------------------------------------------------------------
+# The faster grade
+# -----------------------------------------------------------------------------
+# The same targets with BLOCK=dpm_89mhz
+.PHONY: dpm-89mhz signoff-dpm-89mhz handoff-dpm-89mhz own-checks-dpm-89mhz
+
+dpm-89mhz:
+	$(MAKE) --no-print-directory BLOCK=dpm_89mhz all
+
+signoff-dpm-89mhz:
+	$(MAKE) --no-print-directory BLOCK=dpm_89mhz signoff
+
+handoff-dpm-89mhz:
+	$(MAKE) --no-print-directory BLOCK=dpm_89mhz handoff
+
+own-checks-dpm-89mhz:
+	$(MAKE) --no-print-directory BLOCK=dpm_89mhz own-checks
+
+# -----------------------------------------------------------------------------
 # Releases 2.0 and 2.1 from their release commit
 # -----------------------------------------------------------------------------
 # Release 2.1's commit holds release 2.0's sources and scripts with the ECO
@@ -520,6 +538,26 @@ release21: $(RELEASE21_ROOT)/Makefile
 	test -z "$$(git -C $(RELEASE21_ROOT) status --porcelain --untracked-files=no)"
 	cd $(RELEASE21_ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BLOCK -u PNR_BUILD -u NETLIST -u CELLS -u SDC \
 	    $(MAKE) --no-print-directory DPM_THREADS=$(DPM_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) $(RELEASE21_GOALS)
+
+# Release 2.0's 4-lane LEF, rebuilt at release 2.1's commit. The faster
+# grade's hand-off holds its LEF to it, and handoff-twin-release20 holds any
+# block's hand-off LEF to it after make handoff.
+RELEASE20_LEF = $(RELEASE21_ROOT)/build/pnr/dpm.lef
+
+$(RELEASE20_LEF):
+	$(MAKE) --no-print-directory release21 RELEASE21_GOALS=build/pnr/6_final.odb
+
+ifeq ($(BLOCK),dpm_89mhz)
+TWIN_LEF = --twin-lef $(RELEASE20_LEF)
+handoff: $(RELEASE20_LEF)
+endif
+
+.PHONY: handoff-twin-release20
+handoff-twin-release20: $(RELEASE20_LEF)
+	test -f $(HANDOFF)/dpm.lef
+	set -o pipefail; $(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF) --twin-lef $< \
+	    | tee $(PNR_BUILD)/logs/check_twin_release20.log
+	grep -q '^PASS   twin' $(PNR_BUILD)/logs/check_twin_release20.log
 
 # Used spares and rewired nets of both ECO layouts, drawn from the databases
 # that release21 rebuilds, as an overview above a close view of each group of
