@@ -48,7 +48,10 @@ proc read_text {file} {
 set text ""
 foreach line [split [read_text $sdc_file] "\n"] {
   if {[regexp {^\s*source .*dpm_func_body\.sdc} $line]} {
-    append text [read_text [file join [file dirname $sdc_file] dpm_func_body.sdc]]
+    # The body's banner is left out
+    set body [read_text [file join [file dirname $sdc_file] dpm_func_body.sdc]]
+    regsub {^(#[^\n]*\n)+\n} $body "" body
+    append text $body
   } else {
     append text $line "\n"
   }
@@ -78,6 +81,7 @@ foreach {- clock} [join $budget_clocks] {
 # -----------------------------------------------------------------------------
 # Resolved copy
 # -----------------------------------------------------------------------------
+set numbers [interp create -safe]
 set lines {}
 set outside ""
 set propagated 0
@@ -85,10 +89,10 @@ foreach line [split [string trimright $text "\n"] "\n"] {
   if {[regexp {^\s*source\s} $line]} {
     continue
   }
-  # A budget derived from the period is written as the value it took here
-  if {[regexp {^set (\w+) \S} $line -> name] && [info exists ::$name]
-      && [string is double -strict [set ::$name]]} {
-    set line "set $name [set ::$name]"
+  # A bound derived from the period is written as the number it comes to
+  if {[regexp {^set (\w+)\s+\S} $line -> name] && ![regexp {get_|all_} $line]
+      && ![catch {$numbers eval $line} value] && [string is double -strict $value]} {
+    set line "set $name $value"
   }
   if {[regexp {^\s*if \{\[info exists ::clock_tree_built\]} $line]} {
     set propagated 1
