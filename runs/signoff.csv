@@ -1,32 +1,32 @@
 name,figure,value
 dpm,bench_dwell_cycles,16396
-dpm,cell_area_um2,505629
+dpm,cell_area_um2,509589
 dpm,core_area_um2,7.02957e+06
 dpm,die_area_um2,7.08494e+06
-dpm,excepted_endpoints,20300
+dpm,excepted_endpoints,20307
 dpm,exceptions,16
-dpm,hold_slack_ns,0.117448
+dpm,hold_slack_ns,0.113489
 dpm,max_delays_ns,19.2
 dpm,period_ns,12.8
-dpm,power_mw,89.385
-dpm,setup_slack_ns,0.609504
-dpm,synth_cells,38912
-dpm,timed_endpoints,49194
-dpm,wire_length_um,2.62208e+06
+dpm,power_mw,89.2692
+dpm,setup_slack_ns,0.790875
+dpm,synth_cells,38884
+dpm,timed_endpoints,49010
+dpm,wire_length_um,2.66875e+06
 dpm8,bench_dwell_cycles,8206
-dpm8,cell_area_um2,584245
+dpm8,cell_area_um2,580021
 dpm8,core_area_um2,7.02957e+06
 dpm8,die_area_um2,7.08494e+06
-dpm8,excepted_endpoints,21077
+dpm8,excepted_endpoints,21078
 dpm8,exceptions,16
-dpm8,hold_slack_ns,0.113077
+dpm8,hold_slack_ns,0.119572
 dpm8,max_delays_ns,19.2
 dpm8,period_ns,12.8
-dpm8,power_mw,105.13
-dpm8,setup_slack_ns,0.405171
-dpm8,synth_cells,45514
-dpm8,timed_endpoints,51400
-dpm8,wire_length_um,2.97507e+06
+dpm8,power_mw,104.559
+dpm8,setup_slack_ns,0.633739
+dpm8,synth_cells,45297
+dpm8,timed_endpoints,51213
+dpm8,wire_length_um,2.96299e+06
 dpm8_eco,bench_dwell_cycles,8206
 dpm8_eco,cell_area_um2,575207
 dpm8_eco,core_area_um2,7.02957e+06
@@ -55,6 +55,20 @@ dpm8_meco,setup_slack_ns,0.404758
 dpm8_meco,synth_cells,45774
 dpm8_meco,timed_endpoints,51400
 dpm8_meco,wire_length_um,2.97613e+06
+dpm_89mhz,bench_dwell_cycles,16396
+dpm_89mhz,cell_area_um2,518216
+dpm_89mhz,core_area_um2,7.02957e+06
+dpm_89mhz,die_area_um2,7.08494e+06
+dpm_89mhz,excepted_endpoints,20302
+dpm_89mhz,exceptions,16
+dpm_89mhz,hold_slack_ns,0.112406
+dpm_89mhz,max_delays_ns,23.2
+dpm_89mhz,period_ns,11.2
+dpm_89mhz,power_mw,102.791
+dpm_89mhz,setup_slack_ns,0.45143
+dpm_89mhz,synth_cells,41020
+dpm_89mhz,timed_endpoints,49007
+dpm_89mhz,wire_length_um,2.72876e+06
 dpm_eco,bench_dwell_cycles,16396
 dpm_eco,cell_area_um2,500163
 dpm_eco,core_area_um2,7.02957e+06
