@@ -535,8 +535,9 @@ come from ``make handoff`` and ``make handoff-dpm8`` at the release commit.
 Release 2.1 reads a descriptor's pass_count of 0 as one pass (plan, sections
 4.2 and 11). It is a metal-only change of release 2.0's layouts, made on
 their spare cells: ``dpm_meco`` is the 4-lane block and ``dpm8_meco`` the
-8-lane one, each built by ``make handoff-dpm-meco`` and ``make
-handoff-dpm8-meco`` with the same view names as before (``dpm.gds``,
+8-lane one, each built at release 2.1's commit ``01b4704`` by ``make
+handoff-dpm-meco`` and ``make handoff-dpm8-meco`` (since release 3.0, through
+``make release21`` at the head) with the same view names as before (``dpm.gds``,
 ``dpm.lef``, ``dpm.v`` and the rest).
 
 15.1 What the chip redoes

@@ -1097,9 +1097,12 @@ dwell with a pass_count of 1 to 6.
 11.2 Method
 -----------
 
-The head keeps release 2.0's RTL, model, bench and scripts, so that ``make
-signoff`` and ``make signoff-dpm8`` still build and judge release 2.0, and
-the locked files stay release 2.0's. The changes are the patches
+This section describes release 2.1's commit ``01b4704``, whose files
+``make release21`` runs (12.4); the files named here left the head with
+release 3.0, whose sources hold the change. At ``01b4704`` the head kept
+release 2.0's RTL, model, bench and scripts, so that ``make signoff`` and
+``make signoff-dpm8`` still built and judged release 2.0, and the locked
+files stayed release 2.0's. The changes are the patches
 ``eco/pass_zero/rtl.patch``, ``model.patch`` and ``tb.patch``, which ``make
 eco-src`` applies to a copy in ``build/eco/src``; the design descriptions
 ``designs/dpm_meco.json`` and ``designs/dpm8_meco.json`` name the copy.
@@ -1250,3 +1253,61 @@ clk_core edge of each other, so it follows the clk_core period. The SRAM
 gives read data after the falling edge, so its capture keeps half a period
 without a constraint of its own. Setup at ss uses the same SRAM view and
 10% derate as the base grade.
+
+12.2 Where the time goes
+------------------------
+
+The first synthesis and placement at 11.2 ns (run r22), with scan flops,
+clock gates, OCV and uncertainty in, left no unit with negative slack at ss:
+the worst placed endpoints were the moment arithmetic (+0.919 ns), the lane
+multipliers (+0.944 ns) and the range FIR's products (+0.995 ns). Synthesis
+at the shorter period builds faster arithmetic, with about 6% more cells
+than at 12.8 ns, so no datapath took a register stage. Two changes were
+made, each kept for its placed gain (run r23):
+
+- The output unit drives m_data, m_last and m_valid from a head register with
+  no logic between it and the pins, fed from the oldest of seven entries or
+  from the merge when none is stored. The unit still holds eight words, and
+  the stream's timing is unchanged cycle for cycle. Placement moves these
+  130 registers to the east edge beside their pins. The output ports went
+  from +1.470 to +3.680 ns placed, and after routing from the worst
+  endpoints of the block to +2.5 ns.
+- The tracker's loop is shortened within its two cycles (12.3).
+
+The RTL was frozen at run r23, with placed timing at ss meeting 11.2 ns with
+no negative slack (worst +1.000 ns). The tree and routing took the rest:
+the tree is built as the base grade's, with its root at the clk_core pin and
+the clock tree stop of release 2.0, and no lane multiplier path loses more
+than 0.06 ns to skew between its launch and capture registers, where release
+2.0's 4-lane tree lost 0.42 ns on one.
+
+12.3 The tracker's loop
+-----------------------
+
+The tracker's state update cannot take a register stage, because each gate
+needs the previous gate's state, and the pace is one gate every two cycles at
+both lane counts. A ray's passes run between the end of its last pulse and
+the start of the next dwell's last pulse, that is 7 of 8 pulses of the
+shortest dwell: 14,336 cycles at 4 lanes and 7,168 at 8, against 6,144 for
+6 passes of 512 gates. The loop is therefore shortened within its two
+cycles. Stage 1 forms the innovation in one adder from the measurement, the
+complemented phase and the signed step, so the outlier compare waits on one
+carry chain in place of two. The stage 1 registers that only stage 2 reads
+load in every cycle without an enable, and phase and slope take their clock
+from a gate of their own in stage 2 cycles, which takes the enable out of
+their input multiplexers. Stage 2's products stay where they were, since the
+KDP scene of 10.1 patches that stage's text. The pace does not change at
+either lane count: the stream and status ports of every bench run are equal,
+cycle for cycle, to those of the RTL before.
+
+12.4 One RTL, three blocks
+--------------------------
+
+The RTL, model and bench took release 2.1's function from its patches in the
+first commit of the release, and the model and bench are locked from then on,
+so that no test can be weakened to close timing. Every timing change enters
+the one RTL, so ``dpm`` and ``dpm8`` are rebuilt from it at 12.8 ns and
+signed off again, each holding every release 2.0 target and its LEF equal pin
+for pin to release 2.0's. Releases 2.0 and 2.1 are rebuilt from their
+release commit ``01b4704`` by ``make release21``, which clones that commit
+and runs its own make files (section 11).

@@ -48,6 +48,10 @@ r20    fa27ba1  8      12.8   ECO        +0.405      0.000     +0.113     0    .
 r21    01b4704  4      12.8   ECO        +0.610      0.000     +0.117     0    .          45,721  505,629
 r21    01b4704  8      12.8   ECO        +0.405      0.000     +0.113     0    .          53,609  584,248
 r22    3d02d2a  4      11.2   sign-off   +0.486      0.000     +0.114     0    5 tracks   47,886  521,174
+r23    87805c2  4      11.2   placement  +1.000      0.000     +0.164     .    .          44,438  .
+r24    9b9b9d1  4      11.2   sign-off   +0.451      0.000     +0.112     0    0 tracks   47,770  518,216
+r24    9b9b9d1  4      12.8   sign-off   +0.791      0.000     +0.113     0    1 track    45,747  509,589
+r24    9b9b9d1  8      12.8   sign-off   +0.634      0.000     +0.120     0    2 tracks   52,904  580,021
 =====  =======  =====  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
 
 Area is given where the run recorded it; the records of r01, r02 and r04 do
@@ -182,3 +186,15 @@ ns) on release 2.1's RTL with no timing change: synthesis and placement at
 mutants draw (25 of 30, the survivors of release 2.0's 4-lane draw) and the
 record item, for which it wrote no row. Its record is
 ``r22_fast_grade_trial.rst``.
+
+Run r23 declared release 3.0's RTL frozen at ``87805c2``: the output unit
+drives m_data, m_last and m_valid from registers at the pins, placed at the
+east edge, and the tracker's loop is shorter within its two cycles, each
+kept for its placed gain; the faster grade's placed slack at ss was +1.000 ns
+with no unit negative. Its record is ``r23_rtl_freeze.rst``.
+
+Run r24 was release 3.0's closure run with ``--record`` on all three blocks:
+``dpm_89mhz`` and ``dpm8`` gave SIGNOFF PASS, and ``dpm`` failed only on the
+pending row of release 2.0's mutants draw, which the new draw (27 of 30)
+left without a miss and which was then taken out. Its record is
+``r24_release_3_0_closure.rst``.
