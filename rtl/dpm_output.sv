@@ -48,7 +48,7 @@ module dpm_output
   logic [128:0]         moment_entry;
   logic [128:0]         write_entry;
   logic [128:0]         head_entry;
-  logic [Entries-1:0][128:0] entries;
+  logic [(1 << AddrBits)-1:0][128:0] entries;
   logic                 m_valid_q;
   logic                 m_last_q;
   logic [127:0]         m_data_q;
@@ -150,6 +150,9 @@ module dpm_output
 
     assign entries[entry] = word;
   end
+
+  // The read pointer's unused code reads zeros, not past the last entry
+  assign entries[(1 << AddrBits)-1:Entries] = '0;
 
   // ---------------------------------------------------------------------------
   // Output registers
