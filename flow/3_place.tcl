@@ -46,6 +46,10 @@ proc net_driver_inst {net} {
 set core_box [$block getCoreArea]
 set edge_x [expr {[$core_box xMax] - 4 * [$block micronsToDbu 2.76]}]
 set edge_moved 0
+# The pins stand about 2 um apart, so the registers take four columns 20 um
+# apart, which keeps the edge's gcells below their routing capacity.
+set edge_columns 4
+set edge_column_pitch [$block micronsToDbu 20.0]
 foreach port [get_ports {m_valid m_last m_data[*]}] {
   set bterm [$block findBTerm [get_full_name $port]]
   set driver [net_driver_inst [$bterm getNet]]
@@ -59,8 +63,9 @@ foreach port [get_ports {m_valid m_last m_data[*]}] {
   }
   set pin_box [$bterm getBBox]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set column_x [expr {$edge_x - ($edge_moved % $edge_columns) * $edge_column_pitch}]
   foreach inst [linsert $chain end $driver] {
-    $inst setLocation [expr {$edge_x - [[$inst getMaster] getWidth]}] $pin_y
+    $inst setLocation [expr {$column_x - [[$inst getMaster] getWidth]}] $pin_y
   }
   incr edge_moved
 }

@@ -15,12 +15,13 @@ log_step "open"
 # -----------------------------------------------------------------------------
 # Lower layers lose most capacity to pin access and the met1 rails. met4 also
 # carries the power straps, which the router sees as obstructions already.
-# With 0.45 on met1 and 0.15 on met3, the faster grade's moment and range
-# logic left 5 horizontal gcell edges one track over the adjusted capacity,
-# each with free tracks; 0.40 and 0.10 route it with no overflow.
+# With 0.45 on met1, 0.35 on met2 and 0.15 on met3, the faster grade's
+# moment and range logic left up to 5 gcell edges one track over the adjusted
+# capacity, each with free tracks, on met2 beside a met4 strap's vias among
+# them; 0.40, 0.30 and 0.10 route it with no overflow.
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 set_global_routing_layer_adjustment met1 0.40
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
