@@ -1,18 +1,18 @@
 name,figure,value
 dpm,bench_dwell_cycles,16396
-dpm,cell_area_um2,509589
+dpm,cell_area_um2,509301
 dpm,core_area_um2,7.02957e+06
 dpm,die_area_um2,7.08494e+06
-dpm,excepted_endpoints,20307
+dpm,excepted_endpoints,20306
 dpm,exceptions,16
-dpm,hold_slack_ns,0.113489
+dpm,hold_slack_ns,0.122013
 dpm,max_delays_ns,19.2
 dpm,period_ns,12.8
-dpm,power_mw,89.2692
-dpm,setup_slack_ns,0.790875
-dpm,synth_cells,38884
-dpm,timed_endpoints,49010
-dpm,wire_length_um,2.66875e+06
+dpm,power_mw,89.763
+dpm,setup_slack_ns,0.784868
+dpm,synth_cells,38749
+dpm,timed_endpoints,49011
+dpm,wire_length_um,2.6189e+06
 dpm8,bench_dwell_cycles,8206
 dpm8,cell_area_um2,580021
 dpm8,core_area_um2,7.02957e+06
@@ -56,19 +56,19 @@ dpm8_meco,synth_cells,45774
 dpm8_meco,timed_endpoints,51400
 dpm8_meco,wire_length_um,2.97613e+06
 dpm_89mhz,bench_dwell_cycles,16396
-dpm_89mhz,cell_area_um2,518216
+dpm_89mhz,cell_area_um2,519815
 dpm_89mhz,core_area_um2,7.02957e+06
 dpm_89mhz,die_area_um2,7.08494e+06
 dpm_89mhz,excepted_endpoints,20302
 dpm_89mhz,exceptions,16
-dpm_89mhz,hold_slack_ns,0.112406
+dpm_89mhz,hold_slack_ns,0.128452
 dpm_89mhz,max_delays_ns,23.2
 dpm_89mhz,period_ns,11.2
-dpm_89mhz,power_mw,102.791
-dpm_89mhz,setup_slack_ns,0.45143
-dpm_89mhz,synth_cells,41020
+dpm_89mhz,power_mw,102.996
+dpm_89mhz,setup_slack_ns,0.072108
+dpm_89mhz,synth_cells,41247
 dpm_89mhz,timed_endpoints,49007
-dpm_89mhz,wire_length_um,2.72876e+06
+dpm_89mhz,wire_length_um,2.71191e+06
 dpm_eco,bench_dwell_cycles,16396
 dpm_eco,cell_area_um2,500163
 dpm_eco,core_area_um2,7.02957e+06
