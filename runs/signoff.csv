@@ -14,19 +14,19 @@ dpm,synth_cells,38749
 dpm,timed_endpoints,49011
 dpm,wire_length_um,2.6189e+06
 dpm8,bench_dwell_cycles,8206
-dpm8,cell_area_um2,580021
+dpm8,cell_area_um2,575351
 dpm8,core_area_um2,7.02957e+06
 dpm8,die_area_um2,7.08494e+06
-dpm8,excepted_endpoints,21078
+dpm8,excepted_endpoints,21082
 dpm8,exceptions,16
-dpm8,hold_slack_ns,0.119572
+dpm8,hold_slack_ns,0.111718
 dpm8,max_delays_ns,19.2
 dpm8,period_ns,12.8
-dpm8,power_mw,104.559
-dpm8,setup_slack_ns,0.633739
-dpm8,synth_cells,45297
-dpm8,timed_endpoints,51213
-dpm8,wire_length_um,2.96299e+06
+dpm8,power_mw,105.111
+dpm8,setup_slack_ns,0.788903
+dpm8,synth_cells,45998
+dpm8,timed_endpoints,51215
+dpm8,wire_length_um,2.93749e+06
 dpm8_eco,bench_dwell_cycles,8206
 dpm8_eco,cell_area_um2,575207
 dpm8_eco,core_area_um2,7.02957e+06
