@@ -229,8 +229,12 @@ Two kinds of hidden geometry are not searched. The kit's LEF also omits the
 contacts under met1 obstructions (in the flip-flops, for example), and they
 are left out. The router keeps its met1 0.14 um from an obstruction, and
 met1 encloses every contact by at least 0.03 um, so its own contacts stay at
-least 0.20 um from those hidden ones. This rests on the rules and has not been
-checked by a run. The pins of probe_p_8 and probec_p_8 are drawn on met2 to
+least 0.20 um from those hidden ones. This rests on the rules. Sign-off's DRC
+reads the kit's own cell layouts merged with the routed wires, so a wire too
+close to a hidden contact fails there, as xor2_2's did in run r18, whether the
+contact lies under a pin or an obstruction. The router works from the LEF
+view alone, so such a fault is found only at sign-off, on each layout built;
+the three blocks of release 3.0 passed it in run r24. The pins of probe_p_8 and probec_p_8 are drawn on met2 to
 met5, and the vias under them are not compared with the GDS. A pin is
 different, because a wire of the same net may touch its met1, and only the
 contact spacing then keeps the router's contact clear of a hidden one.

@@ -451,8 +451,8 @@ Release 3.0 adds the 4-lane block's faster speed grade, ``dpm_89mhz``, with
 clk_core at 11.2 ns, and rebuilds both base grades from the same RTL (plan,
 section 12). The review of its plan kept five findings (37 to 41), each with
 a failing case. Three changed the plan and two stand as written, for the
-reasons given. Runs r22 (trial), r23 (RTL freeze), r24 (closure) and r25
-(release 3.0) are those of the table of runs.
+reasons given. Runs r22 (trial), r23 (RTL freeze), r24 and r25 (closure)
+and r26 (release 3.0) are those of the table of runs.
 
 +------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
 | No.  | Failing case                             | Severity | Fix or reason for none               | Covering test or run                   |
@@ -460,7 +460,7 @@ reasons given. Runs r22 (trial), r23 (RTL freeze), r24 (closure) and r25
 | 37   | Sign-off reads a limits file's cells     | medium   | None in the limits. Every level's    | the placed cell count of each run      |
 |      | entry as the planned size and allows     |          | cells entry is twice its own         | record and the README's size row,      |
 |      | synthesized logic at 1.5 times it. With  |          | estimate (80,000 at 4 lanes, 96,000  | against 40,000 and 48,000; sign-off's  |
-|      | 96,000 the bar is 144,000 logic cells,   |          | at 8 lanes and for the fast grade),  | size item (r22 to r25)                 |
+|      | 96,000 the bar is 144,000 logic cells,   |          | at 8 lanes and for the fast grade),  | size item (r22 to r26)                 |
 |      | three times the fast grade's estimate of |          | because synthesis settings alone     |                                        |
 |      | 48,000, so a synthesis of 120,000 would  |          | move the count by half. The size     |                                        |
 |      | pass.                                    |          | target is the placed instance count  |                                        |
@@ -505,4 +505,35 @@ the shortest update interval of either Gray pointer; 6 mW scaled by 12.8 /
 move with the period; hold at ff and the register mean target do not depend
 on the period. It did not judge the RTL's pipeline schedules, the gate
 bank's read-modify-write spacing with an added stage, congestion or the
-tree's skew at the new period; runs r22 to r25 give those that apply.
+tree's skew at the new period; runs r22 to r26 give those that apply.
+
+Four findings came from reading release 2.1 as built, each handled in
+release 3.0:
+
+- ``make signoff-dpm-meco`` and ``make signoff-dpm8-meco`` with both
+  hand-offs, from clean clones of ``01b4704`` with empty build folders and no
+  ``HOME``, gave every item as the README stated except the lock, which
+  failed because the lock had already taken release 3.0's files (release
+  2.1's patched model and bench top file, and the faster grade's limits).
+  ``make release21`` now rebuilds releases 2.0 and 2.1 from that commit, and
+  run r26 judged them again; the README says that the lock item fails there
+  on those three files alone.
+- The README said that no run had checked the contacts under met1
+  obstructions. Sign-off's DRC reads the kit's cell layouts merged with the
+  routes, so a wire too close to such a contact fails there, as xor2_2's did
+  in run r18. The Cell List document and the README now say what the DRC
+  covers and that, since the router works from the LEF view, such a fault is
+  found only at sign-off.
+- The pictures of release 2.1's used spares drew the rewired nets over a
+  grey texture of cell outlines, with the used spares unmarked. ``make
+  release21-pictures`` now draws, from the layouts that ``make release21``
+  rebuilds, the used spares' outlines with their names, kinds and rewired
+  pins, and the rewired nets, over a plain background.
+- Release 2.0's 4-lane setup margin was lost to skew between a lane
+  multiplier's launch and capture registers (0.42 ns by sign-off's
+  extraction; the flow's extraction clocked the capture register of its worst
+  lane path 0.084 ns before the launch register, with +0.373 ns of slack).
+  On the faster grade's final layout of run r24 the worst lane path holds
+  +0.533 ns by the flow's extraction, with its capture register clocked
+  0.054 ns after the launch register (``make unit-paths UNIT_STAGE=6_final``;
+  runs r22 and r23 gave +0.003 and +0.054 ns).

@@ -574,7 +574,7 @@ other clusters         49 of 51 untouched, 16 each      49 of 51 untouched, 16 e
 Every other spare input still reaches its tie net on met1 or above, which the
 floorplan check confirms with the list of used spares
 (``spares_used.txt`` beside each final database; ``make
-check-floorplan-used``). ``doc/images/dpm_meco_spares.png`` and
+check-floorplan-used`` at ``01b4704``). ``doc/images/dpm_meco_spares.png`` and
 ``dpm8_meco_spares.png`` show the used spares and the new wires.
 
 15.3 The next change
@@ -584,7 +584,67 @@ A later metal-only change starts from release 2.1's final database in the
 same way: it takes free spares by their names (``spare_<n>_<kind>``, free
 while the output is open) and places, lifts dont_touch from those and from
 the tie nets it changes only, cuts their inputs from the tie net, wires them,
-and routes the changed nets alone; ``eco/pass_zero/pass_zero.tcl`` is the
-pattern. It must keep the tie-off wires of release 2.1 (spare_tie_16_low to
+and routes the changed nets alone; ``eco/pass_zero/pass_zero.tcl`` at
+``01b4704`` is the pattern. It must keep the tie-off wires of release 2.1 (spare_tie_16_low to
 u_seq/_1341_/A at 4 lanes, spare_tie_23_high to u_seq/_2170_/D at 8) and
 add its own spares to the list that the floorplan check reads.
+
+16 Release 3.0
+==============
+
+Release 3.0 adds ``dpm_89mhz``, the 4-lane block with clk_core at 11.2 ns
+(89.286 MHz), and rebuilds ``dpm`` and ``dpm8`` at 12.8 ns from the same RTL,
+which holds release 2.1's function (plan, section 12). All three are new
+layouts in the 4-lane slot: outline, pins (each LEF equal pin for pin to
+release 2.0's 4-lane LEF), SRAM places and orientations, power grid, ports,
+clocks, modes and port budgets of their grade. clk_in stays at 62.5 MHz and
+the scan clock at 25 MHz.
+
+16.1 The faster grade
+---------------------
+
+The faster grade's port budgets follow its period: m_* and st_* carry
+4.48 ns (40% of 11.2 ns), s_* keep 7.2 ns on clk_in, scan_* keep 16 ns in
+shift, and the crossings and reset ports are bounded at 5.6 ns. The output
+stream's timing in cycles is that of release 2.1 at both lane counts, since
+m_data, m_last and m_valid now leave registers at the pins with no cycle
+added; a dwell of 512 gates and 8 pulses still takes 16,396 cycles, 183.6 us
+at 11.2 ns. The table below gives its clocks and power from the hand-off
+SDC's header, the clock check (``make check-layout``) and sign-off, all from
+the release run r26.
+
+=================================  ===========================================
+Item                               dpm_89mhz
+=================================  ===========================================
+clk_core reference register        u_seq/g_tap[5].value[15]
+clk_core latency, ss / tt / ff     3.658 / 2.008 / 1.327 ns
+clk_core insertion, ss             3.196 to 4.063 ns
+clk_core insertion, tt             1.765 to 2.227 ns
+clk_core insertion, ff             1.168 to 1.463 ns
+clk_in reference register          u_fifo/g_entry[11].word[0]
+clk_in latency, ss / tt / ff       2.154 / 1.185 / 0.789 ns
+clk_in insertion, ss               1.962 to 2.325 ns
+SRAM read capture margin           0.927 ns
+power, workload run                103.0 mW (at most 115 mW)
+power, sustained part              104.7 mW, 58.2 mA at 1.80 V
+static drop, sustained, VDD / VSS  0.34% / 0.35%, each SRAM at 6.9 mW
+=================================  ===========================================
+
+Its timing views (``dpm_slow.lib``, ``dpm_typical.lib``, ``dpm_fast.lib``)
+are written at 11.2 ns, one corner a session, and its hand-off SDC carries
+the 11.2 ns clock and the budgets above as numbers. ``make handoff-dpm-89mhz``
+builds the views into ``build/dpm_89mhz/handoff`` and holds its LEF pin for
+pin to release 2.0's 4-lane LEF, rebuilt at ``01b4704``.
+
+16.2 What the chip redoes
+-------------------------
+
+A chip that holds release 2.1 keeps its floorplan, pins and power grid with
+any release 3.0 block. Each release 3.0 block is a new layout, so the chip
+must read its GDS, netlists, SPEF and timing views again, close its timing
+with the new reference latencies, and run DRC and LVS on the new GDS; a mask
+set made for release 2.1 does not serve. A chip that takes ``dpm_89mhz``
+must also drive clk_core at 11.2 ns and meet the 4.48 ns budgets on the
+m_* and st_* ports. Release 2.1's spares and its metal-only change do not
+carry over: release 3.0's blocks hold the change in their logic and have
+their own 51 spare clusters, placed as release 2.0's.

@@ -1275,7 +1275,11 @@ made, each kept for its placed gain (run r23):
 - The tracker's loop is shortened within its two cycles (12.3).
 
 The RTL was frozen at run r23, with placed timing at ss meeting 11.2 ns with
-no negative slack (worst +1.000 ns). The tree and routing took the rest:
+no negative slack (worst +1.000 ns). After the freeze the output unit's read
+pointer was given zeros for its unused code (a synthesis warning and an
+undecided equivalence check gave the reason), and the output registers were
+spread over four columns at the east edge to clear the route's overflow
+there (run r25). The tree and routing took the rest:
 the tree is built as the base grade's, with its root at the clk_core pin and
 the clock tree stop of release 2.0, and no lane multiplier path loses more
 than 0.06 ns to skew between its launch and capture registers, where release

@@ -52,6 +52,11 @@ r23    87805c2  4      11.2   placement  +1.000      0.000     +0.164     .    .
 r24    9b9b9d1  4      11.2   sign-off   +0.451      0.000     +0.112     0    0 tracks   47,770  518,216
 r24    9b9b9d1  4      12.8   sign-off   +0.791      0.000     +0.113     0    1 track    45,747  509,589
 r24    9b9b9d1  8      12.8   sign-off   +0.634      0.000     +0.120     0    2 tracks   52,904  580,021
+r25    e374bab  4      11.2   sign-off   +0.072      0.000     +0.129     0    0 tracks   48,138  519,815
+r25    e374bab  4      12.8   sign-off   +0.785      0.000     +0.122     0    1 track    45,888  509,301
+r25    e374bab  8      12.8   sign-off   +0.789      0.000     +0.112     0    4 tracks   53,106  575,351
+r26    0696a6b  4      11.2   sign-off   +0.072      0.000     +0.129     0    0 tracks   48,138  519,815
+r26    0696a6b  4      12.8   sign-off   +0.785      0.000     +0.122     0    1 track    45,888  509,301
 =====  =======  =====  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
 
 Area is given where the run recorded it; the records of r01, r02 and r04 do
@@ -198,3 +203,15 @@ Run r24 was release 3.0's closure run with ``--record`` on all three blocks:
 pending row of release 2.0's mutants draw, which the new draw (27 of 30)
 left without a miss and which was then taken out. Its record is
 ``r24_release_3_0_closure.rst``.
+
+Run r25 was release 3.0's second closure run, after a first release attempt
+at ``152843e`` stopped in the own equivalence check (undecided): the output
+unit's unused pointer code now reads zeros, and the output registers stand
+in four columns. All three blocks gave SIGNOFF PASS with ``--record``. Its
+record is ``r25_second_closure.rst``.
+
+Run r26 was the release run of release 3.0 from clean clones without
+``HOME``: ``dpm`` and ``dpm_89mhz`` SIGNOFF PASS with 31 checks and their
+hand-offs built, and releases 2.0 and 2.1 rebuilt from ``01b4704`` with the
+lock item failing on release 3.0's files alone. Its record is
+``r26_release_3_0.rst``.

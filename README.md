@@ -1,4 +1,4 @@
-# Kiltimagh-DPM moment processor (dpm, dpm8)
+# Kiltimagh-DPM moment processor (dpm, dpm8, dpm_89mhz)
 
 The dual-polarization moment processor of a weather-radar signal processor,
 as one hardened sky130 block. It takes one dwell at a time from the
@@ -7,86 +7,178 @@ lag-0, lag-1 and cross-correlation sums per gate in a bank of eight SRAMs,
 derives reflectivity, ZDR, velocity, spectrum width, rhoHV and PhiDP with a
 shared vectoring CORDIC, filters PhiDP along range, tracks KDP over up to six
 passes per ray, and returns the results on a 128-bit stream (`clk_core`,
-78.125 MHz). It uses sky130_fd_sc_hd on a restricted cell list and ten
-sky130_sram_2kbyte_1rw1r_32x512_8 macros.
+78.125 MHz, or 89.286 MHz in the faster grade). It uses sky130_fd_sc_hd on a
+restricted cell list and ten sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-Two grades are built from the same RTL and the same constraints:
+Three blocks are built from the same RTL, each a drop-in for the others in
+the same outline, with the same pins at the same places, SRAM positions,
+power grid, ports, clocks and modes:
 
-- `dpm`, 4 multiplier lanes (4 cycles a sample), the block of release 1.0;
-- `dpm8`, 8 lanes (2 cycles a sample) at twice the dwell rate, a drop-in
-  replacement in the same outline, with the same pins at the same places,
-  the same SRAM positions, power grid, ports, clocks, modes and timing
-  targets (`designs/dpm8.json` defines `DPM_LANES=8`).
+- `dpm`, 4 multiplier lanes (4 cycles a sample), clk_core at 12.8 ns, the
+  block of release 1.0;
+- `dpm8`, 8 lanes (2 cycles a sample) at twice the dwell rate
+  (`designs/dpm8.json` defines `DPM_LANES=8`);
+- `dpm_89mhz`, the 4-lane block at the faster speed grade, clk_core at
+  11.2 ns, so that a 512-gate, 8-pulse dwell takes 184 us in place of 210 us
+  (`designs/dpm_89mhz.json`, constraints `constraints/dpm_89mhz_func.sdc`).
 
-The head of the repository builds release 2.0 of both grades (new layouts
-from RTL with the KDP slope fix, spare cells and the clk_core root at its
-pin) and release 2.1 of both, `dpm_meco` and `dpm8_meco`: a metal-only
-change of release 2.0's layouts on their spare cells that reads a
-pass_count of 0 as one pass (section Release 2.1). Releases 1.2 and 1.3 are
-rebuilt from their release commits (section Releases 1.2 and 1.3, under
-Release 2.0).
+The head of the repository builds release 3.0 of all three (section Release
+3.0): new layouts from one RTL that holds release 2.1's function (a
+pass_count of 0 read as one pass), with output registers at the m_* pins and
+a shorter KDP tracker loop. Releases 2.0 and 2.1 are rebuilt from release
+2.1's commit `01b4704` by `make release21` (section Releases 2.0 and 2.1,
+under Release 3.0), and releases 1.2 and 1.3 from their own commits (section
+Releases 1.2 and 1.3, under Release 2.0).
+
+![Routed layout of dpm_89mhz](doc/images/dpm_89mhz_layout.png)
+
+The routed layout of release 3.0's faster grade, `dpm_89mhz`, from the
+closure run r24, which the release run r25 rebuilt (north and south rows:
+gate bank G0 to G7; east: ray SRAMs R0 and R1; signal wires on met2 to met4
+shown), drawn by `make picture BLOCK=dpm_89mhz DPM_PICTURE_STAGE=6_final
+DPM_PICTURE_WIRES=1 DPM_PICTURE_WIDTH=800`.
 
 ![Routed layout of dpm](doc/images/dpm_layout.png)
 ![Routed layout of dpm8](doc/images/dpm8_layout.png)
 
 The routed layouts of release 2.0, the 4-lane block (top) and the 8-lane
-block (below), built at `1529143` as the release run r19 rebuilt them
-(north and south rows: gate bank G0 to G7; east: ray SRAMs R0 and R1; signal
-wires on met2 to met4 shown). They are drawn by `flow/picture.tcl`: `make
-picture DPM_PICTURE_STAGE=6_final DPM_PICTURE_WIRES=1 DPM_PICTURE_WIDTH=800`,
-with `BLOCK=dpm8` for the 8-lane block.
+block (below), built at `1529143` as the release run r19 rebuilt them, by
+`flow/picture.tcl` as above; release 3.0's base grades have the same
+floorplan.
 
 ![Spare clusters of dpm](doc/images/dpm_spares.png)
 
 The spare clusters of the 4-lane block (green) over its placed cells (`make
 spares-picture`); `doc/images/dpm8_spares.png` shows the 8-lane block's, on
-the same grid.
+the same grid, which every release 3.0 block keeps.
 
 ![Used spares and new wires of dpm_meco](doc/images/dpm_meco_spares.png)
 
-Release 2.1's change in the 4-lane block (`make eco-picture BLOCK=dpm_meco`,
-run r20): the nets that the ECO routed again (yellow) between the used NOR2
-and OR2 of cluster 25 with the pass_count registers and the ray descriptors'
-gate (right), and the tie-off from cluster 16's tie cell to the range check
-(left); `doc/images/dpm8_meco_spares.png` shows the 8-lane block's.
+Release 2.1's change in the 4-lane block (`make release21-pictures`, on the
+layouts that `make release21` rebuilds): an overview of the nets that the
+ECO routed again (yellow), above a close view of each group of used spares,
+each spare in its own colour with its name, kind and rewired pins;
+`doc/images/dpm8_meco_spares.png` shows the 8-lane block's.
 
 ## Targets
 
-The release 2.1 columns come from the closure run r20 and the release run
-r21 (`make signoff-dpm-meco` and `make signoff-dpm8-meco` from two clean
-checkouts of `01b4704`), the release 2.0 columns from runs r18 and r19 and,
-for the head's rebuild, r21. Release 1.3's figures stand in its section.
-Figures that rest on the typical-only SRAM view are estimates.
+The release 3.0 columns come from the closure run r25 and the release run
+r26 (clean clones, no `HOME`); the release 2.1 column gives the ECO blocks
+of runs r20 and r21, which run r26 rebuilt from `01b4704`. Figures that rest
+on the typical-only SRAM view are estimates.
 
-| Target | Specification | dpm_meco (2.1) | dpm8_meco (2.1) | dpm (2.0) | dpm8 (2.0) | State |
+| Target | Specification | dpm_89mhz (3.0) | dpm (3.0) | dpm8 (3.0) | dpm_meco / dpm8_meco (2.1) | State |
 |---|---|---|---|---|---|---|
-| clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | 12.8 ns | +0.610 ns | +0.405 ns | +0.610 ns | +0.405 ns | met, all |
-| Hold at ff_n40C_1v95 | met | +0.117 ns (both modes) | +0.113 ns (both modes) | +0.117 ns | +0.113 ns | met, all |
-| clk_in to clk_core crossing | 6.4 ns bound | range check paths +1.114 ns (2.0: +1.114) | +1.209 ns (2.0: +1.180) | crossings listed and bounded | crossings listed and bounded | met, all |
-| Modes | func, shift at 25 MHz | both timed at three corners | both timed at three corners | the same | the same | met, all |
-| Scan | 8 balanced chains, clock gating | 7 x 1,114 and 1 x 1,113 flops, as 2.0 | 6 x 1,162 and 2 x 1,163 flops, as 2.0 | 7 x 1,114 and 1 x 1,113 | 6 x 1,162 and 2 x 1,163 | met, all |
-| Input / output delay | 7.2 ns on clk_in / 5.1 ns on clk_core | from the mean clock arrival, latencies as 2.0 | the same | from the mean clock arrival | the same | met, all |
-| Outline and die area | 1.5:1, at most 7.085 mm2 | 3260.02 x 2173.28 um, 7.085 mm2 | the same | the same | the same | met, all |
-| Pins and SRAM positions | those of release 1.2 | LEF equal pin for pin to release 2.0's | LEF equal pin for pin to release 2.0's | LEF equal to release 1.2's (r19) | LEF equal to the 4-lane block's | met, all |
-| Layers | signals met1-met4, power met4-met5 | routing check passes | routing check passes | routing check passes | routing check passes | met, all |
-| Metal-only change (release 2.1) | spares only, no base layer | 0 cells added, removed, resized or moved; 8 nets routed again; GDS differs on mcon, met1-met4 and via-via3 only | the same | . | . | met, release 2.1 |
-| Frozen against release 2.0 | ports, pins, pin order, outline, clock tree, placement, base layers | 7 of 7 items, 0 changes | 7 of 7 items, 0 changes | . | . | met, release 2.1 |
-| Spares used | by name, kind and place | spare_25_nor_0, spare_25_or, spare_tie_16 (LO) | spare_18_nor_0, spare_18_or, spare_tie_23 (HI) | none | none | release 2.1 |
-| Static IR drop | within 2% per rail, SRAM at 6 mW | 0.29% VDD, 0.30% VSS | 0.33% VDD, 0.33% VSS | 0.30% | 0.33% | met, all |
-| Hold buffers | under 8% of cell area | 1.52% | 1.90% | 1.52% | 1.90% | met, all |
-| Cell list | no instance outside the list | audit passes on every netlist | audit passes on every netlist | the same | the same | met, all |
-| Size | about 40,000 placed cells | 45,721 final, as 2.0 | 53,609 final, as 2.0 | 45,721 final, 816 spares and 51 ties among them | 53,609 final | dpm met; dpm8 about 20% over 40,000, as planned for 8 lanes |
-| Throughput, 512 gates x 8 pulses | at most 16,500 cycles at 4 lanes, 8,300 at 8 | 16,396 | 8,206 | 16,396 | 8,206 | met, all |
-| Power, workload run (typical) | goals of release 1.2: at most 100 mW (dpm), 115 mW (dpm8) | 89.4 mW | 105.1 mW | 89.4 mW | 105.1 mW | met, all (estimates) |
-| Power, sustained part (typical) | . | 90.8 mW, drop 0.29% / 0.30% | 110.7 mW, drop 0.34% / 0.35% | 90.8 mW, 50.5 mA (r19) | 110.7 mW, 61.5 mA (r19) | estimate |
-| clk_core register mean at ss after routing | at most 4.0 ns (release 2.0) | 3.459 ns, tree unchanged | 3.935 ns, tree unchanged | 3.459 ns | 3.935 ns | met, all |
-| Spare cells | about 2%, no row site over 250 um from a cluster | 49 clusters untouched, every unused input on its tie net | the same | 51 clusters, 1.78%, 227.6 um | 51 clusters, 1.52%, 227.6 um | met, all |
-| KDP accuracy over six passes | the rain rule of 6.5 | as 2.0 (bench) | as 2.0 (bench) | 600 of 600 runs (r18) | 600 of 600 runs (r19) | met, all |
-| pass_count 0 | one pass (release 2.1) | passes the dwell; release 2.0's RTL fails it | the same | sets st_error (2.0 rule) | the same | met, release 2.1 |
+| Sign-off | SIGNOFF PASS | PASS, 31 checks (r26) | PASS, 31 checks (r26) | PASS in r25; r26 see Release 3.0 | OPEN (mutants) / PASS (r21) | met, release 3.0 |
+| clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | 11.2 ns (fast grade), 12.8 ns | +0.072 ns | +0.785 ns | +0.789 ns | +0.610 / +0.405 ns | met, all |
+| Hold at ff_n40C_1v95 | met, both modes | +0.129 ns | +0.122 ns | +0.112 ns | +0.117 / +0.113 ns | met, all |
+| Crossings and reset ports | half a clk_core period, listed | 5.6 ns bound | 6.4 ns | 6.4 ns | 6.4 ns | met, all |
+| Port budgets | m_*, st_* 40% of the period; s_* 7.2 ns; scan_* 16 ns in shift | 4.48 ns | 5.1 ns | 5.1 ns | 5.1 ns | met, all |
+| Scan | 8 balanced chains, clock gating, spare flops in the chains | 7 x 1,114 + 1,113 | 7 x 1,114 + 1,113 | 6 x 1,162 + 2 x 1,163 | as 2.0 | met, all |
+| Static IR drop | at most 2% per rail; SRAM at 6.9 mW (fast grade) or 6 mW | 0.34% | 0.30% | 0.33% | 0.29% / 0.33% | met, all |
+| Hold buffers | under 8% of cell area | 1.46% | 1.44% | 1.40% | 1.52% / 1.90% | met, all |
+| Cell list | no instance outside it | audit passes on every netlist | the same | the same | the same | met, all |
+| Dwell of 512 gates, 8 pulses | at most 16,500 cycles (4 lanes), 8,300 (8) | 16,396 (183.6 us) | 16,396 | 8,206 | 16,396 / 8,206 | met, all |
+| Workload power, typical | at most 115 mW (fast grade, goal), 100 mW (dpm), 115 mW (dpm8) | 103.0 mW | 89.8 mW | 105.1 mW | 89.4 / 105.1 mW | met, all (estimates) |
+| Sustained-part power, typical | reported | 104.7 mW, 0.34% / 0.35% | 91.2 mW, 0.29% / 0.30% | not run in r26 | 90.8 / 110.7 mW | reported |
+| clk_core register mean at ss after routing | at most 4.0 ns | 3.658 ns | 3.538 ns | 3.835 ns (sign-off mean) | 3.459 / 3.935 ns | met, all |
+| Spares | about 2%, no row site over 250 um from a cluster | 51 clusters, 1.71%, 227.6 um | 51 clusters | 51 clusters | 49 of 51 untouched | met, all |
+| Outline and pins | 3260.02 x 2173.28 um; LEF equal to release 2.0's 4-lane LEF | equal pin for pin (r26) | equal pin for pin (r26) | equal to the 4-lane LEF (r25 build) | equal to 2.0's | met |
+| Global route overflow | none (fast grade) | 0 gcell edges | 1 edge, one track | 4 edges, one track each | . | met for dpm_89mhz |
+| Size | placed instances against 40,000 (plan estimate 48,000 for the fast grade) | 48,138 | 45,888 | 53,106 | 45,721 / 53,609 | dpm_89mhz and dpm about 15-20% over 40,000; dpm8 about 33% over |
+| KDP accuracy | make kdp-sweep, 600 of 600 | 600 of 600 at `87805c2` (r23); `d3c531e` changes only the output unit | the same RTL | 600 of 600 (r23) | as 2.0 | met |
+| Mutants | the grade's own draw, at least 26 of 30 | 27 of 30 | 27 of 30 | 28 of 30 | 25 of 30 / 27 of 30 | met, release 3.0 |
+
+## Release 3.0
+
+Release 3.0 is commit `a50a65a`. It adds the faster speed grade
+`dpm_89mhz` (clk_core at 11.2 ns) and rebuilds `dpm` and `dpm8` from the
+same RTL, which holds release 2.1's function from the release's first
+commit (`a1e5b88`, which applied release 2.1's three patches to `rtl/`,
+`model/` and `tb/`). The model and bench are locked for this release; no
+test was changed.
+
+What changed:
+
+- Constraints: `constraints/dpm_func.sdc` (12.8 ns) and
+  `constraints/dpm_89mhz_func.sdc` (11.2 ns) set the period and the m_* and
+  st_* budget and read the common body, which derives the crossing and reset
+  bound (half a period) and the scan bounds (one period). The hand-off SDC
+  writes them as numbers (plan, section 12.1).
+- RTL: m_data, m_last and m_valid leave registers at the pins, placed at the
+  east edge in four columns; the KDP tracker's loop is shorter within its two
+  cycles, at the same pace; the output unit's unused pointer code reads
+  zeros. The stream's cycle timing is unchanged (plan, sections 12.2, 12.3).
+- Flow: antenna repair splits a net that needs more than 20 diodes with a
+  buffer; global routing keeps a smaller reserve on met1 to met3, so the
+  faster grade routes with no overflow.
+- Release 2.1's ECO machinery left the head; `make release21` rebuilds
+  releases 2.0 and 2.1 from `01b4704`, and `make release21-pictures` redraws
+  the used spares on a plain background.
+
+The way to it, each run with its record in `runs/`: r22 (trial at 11.2 ns:
+no unit with negative placed slack, sign-off passing all but the mutants
+and record items), r23 (RTL freeze, placed slack +1.000 ns), r24 (first
+closure), r25 (second closure after the equivalence fix, all three SIGNOFF
+PASS) and r26 (the release run).
+
+**`dpm_89mhz` and `dpm` are signed off: SIGNOFF PASS** in run r26, from
+clean clones of `0696a6b` (which differs from `a50a65a` only by dpm8's
+record rows), with both hand-offs built and their LEFs held pin for pin to
+release 2.0's 4-lane LEF. `dpm8` gave SIGNOFF PASS in the closure run r25;
+its release-run result is given in runs/r26_release_3_0.rst. The last lines
+of run r26's reports:
+
+```
+SIGNOFF PASS dpm: 31 passed; not applicable: frozen, levels, faults
+SIGNOFF PASS dpm_89mhz: 31 passed; not applicable: frozen, levels, faults
+SIGNOFF FAIL dpm_meco (not signed off): 30 passed; failed: lock; open: mutants; not applicable: levels, faults
+```
+
+CI from a clean clone of `a50a65a` without `HOME` passed 33 of 33 steps in
+725 s, the faster grade through placement with its own constraints among
+them.
+
+### Releases 2.0 and 2.1
+
+Releases 2.0 and 2.1 are rebuilt from release 2.1's commit `01b4704`, which
+holds release 2.0's sources and scripts with the metal-only ECO beside them.
+`make release21` clones that commit into `RELEASE21_DIR` (`build/release21`
+by default, or any empty folder) and runs `RELEASE21_GOALS` there with the
+commit's own make files; the default goals are `signoff-dpm-meco
+signoff-dpm8-meco handoff-dpm-meco handoff-dpm8-meco`, and `DPM_THREADS`
+and `SIGNOFF_JOBS` pass through. Sign-off's lock item compares a project
+with a `shared/lock` folder beside it: under `build/` there is none and the
+item is not applicable, and a clone beside the specification's lock fails
+it on `model/dpm_model.sv`, `tb/dpm_tb.sv` and
+`signoff/dpm_89mhz.limits.toml`, since the lock holds release 3.0's files.
+Every other verdict stands: in run r26 `dpm_meco` gave 30 passed, its
+mutants row open and the lock failed, with the record check 16 of 16, and
+both ECO hand-offs built with 30 checks passed. A failed sign-off stops
+make, so the hand-off goal was run by a second call.
+
+Open in release 3.0:
+
+- The faster grade's setup margin is +0.072 ns at ss (run r25), against
+  +0.451 ns on the layout of run r24 before the output unit's read guard and
+  the new route reserve; it is met but thin, and no ECO stage was run on it.
+- Size: 48,138 placed cells for the faster grade (plan estimate 48,000) and
+  45,888 for `dpm`, both over the requirements' 40,000; `dpm8` 53,106.
+- The base grades' global routes keep 1 and 4 gcell edges one track over the
+  adjusted capacity, each with free tracks; they routed with 0 violations.
+- Mutant survivors 13 (rtl/dpm_range.sv:202), 16 (rtl/dpm_lag_lanes.sv:83)
+  and 26 (rtl/dpm_lag_array.sv:123) recur from release 2.0's draws; the new
+  draws meet the bar, so they stand listed here, not as pending rows.
+- The tracker change's placed gain (+0.154 ns over run r22's RTL) did not
+  survive routing on the tracker's worst path (run r23).
+- `dpm_meco`'s mutants (25 of 30) stay open at `01b4704`.
+- `make check-tree-case` and `make handoff-twin-release12` need the
+  repository's history and are not in CI.
 
 ## Release 2.1
 
-Release 2.1 is commit `01b4704`. It reads a descriptor's pass_count of 0 as
+Release 2.1 is commit `01b4704`; since release 3.0 it is rebuilt by `make
+release21` (section Release 3.0). It reads a descriptor's pass_count of 0 as
 one pass, in both blocks, by a metal-only change of release 2.0's routed
 layouts that uses spare cells alone (plan, sections 4.2 and 11). Under
 release 2.0 such a descriptor set `st_error` and stayed invalid, and the data
@@ -186,9 +278,11 @@ Open in release 2.1:
 - Setup margins stay those of release 2.0, limited by the tree as above.
 - `dpm8_meco` stays about 20% over the requirements' 40,000 placed cells.
 - The cell views' search compares contacts under met1 signal pins; contacts
-  under met1 obstructions (321 in 53 cells, the flip-flops among them) are
-  left out on the argument that the router keeps met1 0.14 um from an
-  obstruction, which no run has checked.
+  under met1 obstructions (321 in 53 cells) are left out. Sign-off's DRC
+  reads the kit's cell layouts merged with the routes, so a wire too close
+  to such a contact fails there, as xor2_2's did in run r18; the router
+  works from the LEF view, so such a fault is found only at sign-off. Every
+  layout signed off since has passed it.
 - `make congestion-map` left the build: the open viewer drew no heat map
   without its window. Congestion is read from the flow's global route; the
   ECO's incremental global route left 3 gcell edges over at 4 lanes and 1
@@ -596,7 +690,8 @@ synthesis, place-and-route, simulation and equivalence tools, their versions
 and which one runs each step), the sky130A kit in `$PDK_ROOT`, Verilator,
 OpenROAD and KLayout, and the sign-off command `signoff`. Everything is
 rebuilt from the committed files into `build/` (`build/dpm8` for the 8-lane
-block). Every target takes `BLOCK=dpm8` for the 8-lane block.
+block, `build/dpm_89mhz` for the faster grade). Every target takes
+`BLOCK=dpm8` or `BLOCK=dpm_89mhz`.
 
 | Command | Result |
 |---|---|
@@ -607,12 +702,11 @@ block). Every target takes `BLOCK=dpm8` for the 8-lane block.
 | `make handoff` | the 4-lane hand-off views in `build/handoff`, their manifest and their consistency check |
 | `make handoff-dpm8` | the 8-lane views in `build/dpm8/handoff`, with the check that holds their LEF to the 4-lane block's |
 | `make handoff-twin-release12` | after `make handoff`: the 4-lane LEF held pin for pin to release 1.2's, rebuilt from its release commit (needs the repository's history) |
-| `make signoff-dpm-meco`, `make signoff-dpm8-meco` | release 2.1: release 2.0's layout, the ECO on its spares, the ECO block's own checks and its whole `signoff` run (`signoff/dpm_meco.toml`, `signoff/dpm8_meco.toml`) |
-| `make handoff-dpm-meco`, `make handoff-dpm8-meco` | release 2.1's hand-off views in `build/meco/dpm/handoff` and `build/meco/dpm8/handoff`, with the LEF held pin for pin to release 2.0's |
-| `make pass-zero-scene BLOCK=dpm_meco` | the errors run of the patched bench on release 2.0's RTL (must fail on the pass_count 0 dwell) and on the patched RTL (must pass) |
-| `make gds-layers BLOCK=dpm_meco`, `gds-layers-case` | release 2.0's and 2.1's GDS compared layer by layer; only mcon, met1 to met4 and via to via3 may differ |
-| `make check-floorplan-used BLOCK=dpm_meco`, `check-floorplan-used-case` | the spare items on the ECO layout, given the list of used spares |
-| `make eco-clock-wires BLOCK=dpm_meco`, `eco-picture` | clock nets whose wiring the ECO's router moved, with the insertion at their sinks; the crop picture of the used spares |
+| `make dpm-89mhz`, `make signoff-dpm-89mhz`, `make handoff-dpm-89mhz` | the faster grade at 11.2 ns: its layout in `build/dpm_89mhz/pnr`, its own checks and whole `signoff` run, its hand-off views in `build/dpm_89mhz/handoff` with the LEF held pin for pin to release 2.0's 4-lane LEF (every target also takes `BLOCK=dpm_89mhz`) |
+| `make handoff-twin-release20` | after `make handoff` (any `BLOCK`): the hand-off LEF held pin for pin to release 2.0's 4-lane LEF, rebuilt at `01b4704` by `make release21` |
+| `make release21` | releases 2.0 and 2.1 rebuilt and judged with the make files of `01b4704`, in `RELEASE21_DIR` (default `build/release21`); `RELEASE21_GOALS` names the goals (default: sign-off and hand-off of both ECO blocks) |
+| `make release21-pictures` | the used spares and rewired nets of both release 2.1 layouts, into `doc/images/dpm_meco_spares.png` and `dpm8_meco_spares.png` |
+| `make unit-paths` | setup slack at ss by unit on one stage's database (`UNIT_STAGE`, default `3_place`), with the clock skew on each unit's worst path |
 | `make cell-views-case` | the cell views' search for hidden contacts, on its bad case |
 | `make kdp-scene` | rain and rain_gaps under release 1.3's slope update (must fail the accuracy rule) and release 2.0's (must pass), and a tracker that reads the live direction (must fail the words) |
 | `make kdp-sweep` | outside CI: 300 seeds each of six-pass rain and rain_gaps on the RTL; lists every failure |
@@ -623,7 +717,7 @@ block). Every target takes `BLOCK=dpm8` for the 8-lane block.
 | `make throughput` | where the sample stream waits in the workload run, and the KDP tracker's pace |
 | `make sram-clocks` | the gated SRAM clocks of the final layout at ss and ff: clk0 against the read-capture registers, gate enable setup slack, hold at the SRAM inputs |
 | `make power-split` | sign-off's workload power split into SRAM Liberty power, SRAM allowance, clock tree, registers and other logic (after a sign-off run) |
-| `make ci` | the checks run on every landing (what `.ci/run` calls), both blocks through placement, the KDP scenes and release 2.1's patched bench, pass_count 0 scene and bad cases: 35 steps, all passed in 527 s of steps from a clean clone of `cfc2389` with no `HOME`; the later commits change only documents and run records |
+| `make ci` | the checks run on every landing (what `.ci/run` calls), all three blocks through placement, the KDP scenes and bad cases: 33 steps, all passed in 725 s from a clean clone of `a50a65a` with no `HOME` |
 | `make bench` | the twelve testbench runs on the RTL, in four states |
 | `make own-checks` | bench, cell list, equivalence of the synthesized and final netlists, floorplan and spares, clock tree stop, layout, audit, KDP scenes, scan and reset checks |
 | `signoff run signoff/dpm.toml` | the sign-off alone (`signoff/dpm8.toml` for the 8-lane block); only SIGNOFF PASS signs a block off |
@@ -634,9 +728,9 @@ Each stage runs again only when the content of one of its inputs changes.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with formats, arithmetic, floorplan (both blocks), clocking, release 2.0 (section 10) and release 2.1 (section 11)
+- `doc/plan.rst`: the specification, with formats, arithmetic, floorplan (both lane counts), clocking, release 2.0 (section 10), release 2.1 (section 11) and release 3.0 with the faster grade's budgets (section 12)
 - `doc/interface.rst`: ports, protocols and the outcome where requests meet
-- `doc/integration.rst`: notes for chip integration, with the 8-lane block in section 12, release 2.0 in section 14 and release 2.1 in section 15
+- `doc/integration.rst`: notes for chip integration, with the 8-lane block in section 12, release 2.0 in section 14, release 2.1 in section 15 and release 3.0 with the faster grade in section 16
 - `doc/design_review.rst`: the review findings and their tests
 - `doc/cell_list.rst`: the restricted cell list and its reasons
 - `runs/`: the table of runs and their records
