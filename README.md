@@ -33,7 +33,7 @@ Releases 1.2 and 1.3, under Release 2.0).
 ![Routed layout of dpm_89mhz](doc/images/dpm_89mhz_layout.png)
 
 The routed layout of release 3.0's faster grade, `dpm_89mhz`, from the
-closure run r24, which the release run r25 rebuilt (north and south rows:
+closure run r25, which the release run r26 rebuilt (north and south rows:
 gate bank G0 to G7; east: ray SRAMs R0 and R1; signal wires on met2 to met4
 shown), drawn by `make picture BLOCK=dpm_89mhz DPM_PICTURE_STAGE=6_final
 DPM_PICTURE_WIRES=1 DPM_PICTURE_WIDTH=800`.
