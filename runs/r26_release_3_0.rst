@@ -42,7 +42,14 @@ at 4.48 ns and the crossing bound at 5.6 ns, and its timing views are written
 at 11.2 ns. Sustained-part power: 104.7 mW with 0.34% / 0.35% drop at 11.2
 ns, and 91.2 mW with 0.29% / 0.30% for ``dpm``.
 
-The 8-lane block's clone is recorded in section 3.
+The 8-lane block, from the clone of ``a50a65a``, gave the same:
+
+.. code-block:: text
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpm8: 31 passed; not applicable: frozen, levels, faults
+
+with setup +0.7889 ns, hold +0.1117 ns and 105.11 mW as in run r25.
 
 2 Releases 2.0 and 2.1 rebuilt from 01b4704
 ===========================================

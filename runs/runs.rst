@@ -57,6 +57,7 @@ r25    e374bab  4      12.8   sign-off   +0.785      0.000     +0.122     0    1
 r25    e374bab  8      12.8   sign-off   +0.789      0.000     +0.112     0    4 tracks   53,106  575,351
 r26    0696a6b  4      11.2   sign-off   +0.072      0.000     +0.129     0    0 tracks   48,138  519,815
 r26    0696a6b  4      12.8   sign-off   +0.785      0.000     +0.122     0    1 track    45,888  509,301
+r26    a50a65a  8      12.8   sign-off   +0.789      0.000     +0.112     0    4 tracks   53,106  575,351
 =====  =======  =====  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
 
 Area is given where the run recorded it; the records of r01, r02 and r04 do
@@ -211,7 +212,7 @@ in four columns. All three blocks gave SIGNOFF PASS with ``--record``. Its
 record is ``r25_second_closure.rst``.
 
 Run r26 was the release run of release 3.0 from clean clones without
-``HOME``: ``dpm`` and ``dpm_89mhz`` SIGNOFF PASS with 31 checks and their
-hand-offs built, and releases 2.0 and 2.1 rebuilt from ``01b4704`` with the
+``HOME``: ``dpm``, ``dpm_89mhz`` and ``dpm8`` SIGNOFF PASS with 31 checks and
+their hand-offs built, and releases 2.0 and 2.1 rebuilt from ``01b4704`` with the
 lock item failing on release 3.0's files alone. Its record is
 ``r26_release_3_0.rst``.

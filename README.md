@@ -69,7 +69,7 @@ on the typical-only SRAM view are estimates.
 
 | Target | Specification | dpm_89mhz (3.0) | dpm (3.0) | dpm8 (3.0) | dpm_meco / dpm8_meco (2.1) | State |
 |---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 31 checks (r26) | PASS, 31 checks (r26) | PASS in r25; r26 see Release 3.0 | OPEN (mutants) / PASS (r21) | met, release 3.0 |
+| Sign-off | SIGNOFF PASS | PASS, 31 checks (r26) | PASS, 31 checks (r26) | PASS, 31 checks (r26) | OPEN (mutants) / PASS (r21) | met, release 3.0 |
 | clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | 11.2 ns (fast grade), 12.8 ns | +0.072 ns | +0.785 ns | +0.789 ns | +0.610 / +0.405 ns | met, all |
 | Hold at ff_n40C_1v95 | met, both modes | +0.129 ns | +0.122 ns | +0.112 ns | +0.117 / +0.113 ns | met, all |
 | Crossings and reset ports | half a clk_core period, listed | 5.6 ns bound | 6.4 ns | 6.4 ns | 6.4 ns | met, all |
@@ -125,13 +125,14 @@ PASS) and r26 (the release run).
 **`dpm_89mhz` and `dpm` are signed off: SIGNOFF PASS** in run r26, from
 clean clones of `0696a6b` (which differs from `a50a65a` only by dpm8's
 record rows), with both hand-offs built and their LEFs held pin for pin to
-release 2.0's 4-lane LEF. `dpm8` gave SIGNOFF PASS in the closure run r25;
-its release-run result is given in runs/r26_release_3_0.rst. The last lines
-of run r26's reports:
+release 2.0's 4-lane LEF. **`dpm8` is signed off: SIGNOFF PASS** in run r26,
+from a clean clone of the release commit `a50a65a`. The last lines of run
+r26's reports:
 
 ```
 SIGNOFF PASS dpm: 31 passed; not applicable: frozen, levels, faults
 SIGNOFF PASS dpm_89mhz: 31 passed; not applicable: frozen, levels, faults
+SIGNOFF PASS dpm8: 31 passed; not applicable: frozen, levels, faults
 SIGNOFF FAIL dpm_meco (not signed off): 30 passed; failed: lock; open: mutants; not applicable: levels, faults
 ```
 
