@@ -50,6 +50,8 @@ The 8-lane block, from the clone of ``a50a65a``, gave the same:
     SIGNOFF PASS dpm8: 31 passed; not applicable: frozen, levels, faults
 
 with setup +0.7889 ns, hold +0.1117 ns and 105.11 mW as in run r25.
+``make handoff-dpm8`` and ``make handoff-twin-release20 BLOCK=dpm8`` built
+its views and held its LEF to the 4-lane block's and to release 2.0's.
 
 2 Releases 2.0 and 2.1 rebuilt from 01b4704
 ===========================================
@@ -70,4 +72,7 @@ every other verdict was that of run r21, with the record check passing 16 of
 16. Since the sign-off ended with an error, make stopped before the
 hand-off, which a second call (``RELEASE21_GOALS=handoff-dpm-meco``) built
 with its 30 checks passed. ``handoff-dpm8-meco`` built the same way with 30
-checks passed. The 8-lane ECO block's sign-off is recorded in section 3.
+checks passed. The 8-lane ECO block's sign-off was stopped by the machine's
+out-of-memory killer 525 s in, while four sign-offs ran at once; it was run
+again in the same folder, whose layouts it had built, and had not ended when
+this record was written, so no verdict of it is claimed here.
