@@ -155,7 +155,9 @@ it on `model/dpm_model.sv`, `tb/dpm_tb.sv` and
 `signoff/dpm_89mhz.limits.toml`, since the lock holds release 3.0's files.
 Every other verdict stands: in run r26 `dpm_meco` gave 30 passed, its
 mutants row open and the lock failed, with the record check 16 of 16, and
-both ECO hand-offs built with 30 checks passed. A failed sign-off stops
+both ECO hand-offs built with 30 checks passed. `dpm8_meco`'s sign-off was
+killed for memory while four sign-offs ran at once, and its rerun had not
+ended at landing, so no verdict of it is claimed. A failed sign-off stops
 make, so the hand-off goal was run by a second call.
 
 Open in release 3.0:
