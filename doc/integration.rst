@@ -498,7 +498,16 @@ sky130_fd_sc_hd__conb_1 tie cell. 48 clusters stand near the points of a
 10 x 7 grid of about 325 x 309 um that fall on rows outside the macro rings,
 and three in the middle streets, so that every row site lies within
 227.6 um of a cluster.
-``doc/images/dpm_spares.png`` shows where.
+
+.. image:: images/dpm_spares.png
+   :width: 70%
+
+The picture above shows the 4-lane block's spare clusters (green) over its
+placed cells, and ``doc/images/dpm8_spares.png`` shows the 8-lane block's on
+the same grid. Both were drawn from release 2.0's placed layouts by ``make
+spares-picture`` and committed in ``1d24f6b``. That target is still in the
+build and writes ``doc/images/<block>_spares.png`` from the placed layout of
+the checkout it runs in. Release 3.0's blocks keep the same grid.
 
 =====================  ==============================  =====
 Kind                   Cell                            Count

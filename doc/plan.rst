@@ -786,8 +786,10 @@ the macros fill 14.3% of the free core against 12.5%.
 .. image:: images/dpm8_congestion.png
    :width: 49%
 
-The maps above (drawn for release 1.2 by ``make congestion-map``, a target
-that has since left the build; 4 lanes left, 8 lanes right) colour
+The maps above (4 lanes left, 8 lanes right) were drawn from release 1.1's
+placed layouts by ``make congestion-map`` and committed in ``6a80270``. That
+target left the build in release 2.1's work (``5067400``), because the open
+layout viewer drew no map without its window. The maps colour
 each gcell of the placed layout by the share of its met1 to met4 tracks that
 the open layout viewer's global router uses, from blue (free) to red (full);
 the SRAMs show full. That router is not the flow's, so the maps show where the
@@ -1315,3 +1317,89 @@ signed off again, each holding every release 2.0 target and its LEF equal pin
 for pin to release 2.0's. Releases 2.0 and 2.1 are rebuilt from their
 release commit ``01b4704`` by ``make release21``, which clones that commit
 and runs its own make files (section 11).
+
+14 Building
+===========
+
+Every block is rebuilt from the committed files and the installed tools
+alone. The flow needs the machine's synthesis, place-and-route, simulation
+and equivalence tools (``tools/README.rst`` gives their versions and which
+one runs each step), the sky130A PDK in ``$PDK_ROOT``, Verilator, OpenROAD
+and KLayout, and the sign-off command ``signoff``. Results go to ``build/``
+(``build/pnr`` for ``dpm``, ``build/dpm8`` and ``build/dpm_89mhz`` for the
+others), and every target takes ``BLOCK=dpm8`` or ``BLOCK=dpm_89mhz``. A
+stage runs again only when the content of one of its inputs changes, not
+its time stamp.
+
+14.1 Targets
+------------
+
+The make targets are listed below. In run r09 the 4-lane layout took about
+6 minutes and ``make signoff`` 57 minutes in all.
+
+==============================================  ===========================================================================
+Target                                          Result
+==============================================  ===========================================================================
+``make``, ``make dpm8``, ``make dpm-89mhz``     synthesis and every layout stage to the final GDS of the block
+``make signoff``, ``make signoff-dpm8``,        the block's own checks with their bad cases, then its whole ``signoff`` run
+``make signoff-dpm-89mhz``
+``make handoff``, ``make handoff-dpm8``,        the hand-off views in the block's ``handoff`` folder with their manifest
+``make handoff-dpm-89mhz``                      and check, which holds the 8-lane LEF to the 4-lane block's and the faster
+                                                grade's to release 2.0's 4-lane LEF, pin for pin
+``make own-checks``                             bench, cell list, equivalence of the synthesized and final netlists,
+                                                floorplan and spares, clock tree stop, layout, audit, KDP scenes, scan and
+                                                reset checks
+``make bench``                                  the twelve testbench runs on the RTL, in four states
+``make ci``                                     the checks of every landing, which ``.ci/run`` calls: all three blocks
+                                                through placement, the KDP scenes and the bad cases
+``make handoff-twin-release20``                 after a hand-off (any ``BLOCK``): its LEF held pin for pin to release 2.0's
+                                                4-lane LEF, rebuilt at ``01b4704`` by ``make release21``
+``make handoff-twin-release12``                 after ``make handoff``: the 4-lane LEF held pin for pin to release 1.2's,
+                                                rebuilt from its release commit (needs the repository's history)
+``make release21``                              releases 2.0 and 2.1 rebuilt and judged with the make files of ``01b4704``
+                                                in ``RELEASE21_DIR`` (default ``build/release21``), for the goals in
+                                                ``RELEASE21_GOALS`` (default: sign-off and hand-off of both ECO blocks)
+``make release21-pictures``                     the used spares and rewired nets of both release 2.1 layouts, into
+                                                ``doc/images/dpm_meco_spares.png`` and ``dpm8_meco_spares.png``
+``make picture``                                a PNG of one layout stage (``DPM_PICTURE_STAGE``, default ``3_place``) in
+                                                the build folder
+``make spares-picture``                         the spare clusters over the placed layout, into
+                                                ``doc/images/<block>_spares.png``
+``make unit-paths``                             setup slack at ss by unit on one stage's database (``UNIT_STAGE``,
+                                                default ``3_place``), with the clock skew on each unit's worst path
+``make tracker-loop``                           the worst setup path at ss into each register group of the tracker's loop
+``make check-tree``, ``make check-tree-case``   the clock tree stage's 3.87 ns stop on the block's tree, and on release
+                                                1.2's 4-lane tree rebuilt from its commit, where it must fail
+``make cell-views-case``                        the cell views' search for hidden contacts, on its bad case
+``make kdp-scene``                              rain and rain_gaps under release 1.3's slope update (must fail the
+                                                accuracy rule) and release 2.0's (must pass), and a tracker that reads the
+                                                live direction (must fail the words)
+``make kdp-sweep``                              outside CI: 300 seeds each of six-pass rain and rain_gaps on the RTL,
+                                                listing every failure
+``make power-sustained``                        power and static drop over the sustained part of the workload run
+``make throughput``                             where the sample stream waits in the workload run, and the tracker's pace
+``make sram-clocks``                            the gated SRAM clocks of the final layout at ss and ff: clk0 against the
+                                                read-capture registers, gate enable setup slack, hold at the SRAM inputs
+``make power-split``                            after a sign-off: its workload power split into SRAM Liberty power, SRAM
+                                                allowance, clock tree, registers and other logic
+``signoff run signoff/dpm.toml``                the sign-off alone (``signoff/dpm8.toml``, ``signoff/dpm_89mhz.toml``);
+                                                only SIGNOFF PASS signs a block off
+==============================================  ===========================================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` also writes the block's figures to
+``runs/signoff.csv``, whose rows the record check of later runs compares.
+A sign-off run with ``--only`` must be given its own ``--out`` folder,
+because a run empties its folder first.
+
+14.2 Memory
+-----------
+
+One sign-off takes about 7 GB for its own process and about 2.5 GB for each
+timing job at ``-j N`` (``SIGNOFF_JOBS``, default 10), so it needs about
+20 GB at ``-j 5`` and about 32 GB at the default. Three sign-offs at
+``-j 5`` side by side need about 58 GB and ran out of memory on this 47 GB
+machine, which other jobs share. Run r26 lost the rebuilt ``dpm8_meco``
+sign-off to the out-of-memory killer while four sign-offs ran at once, and
+the check of release 3.0's clean checkout found one sign-off killed for
+memory in the same way. At most two sign-offs are therefore run side by
+side, each at ``-j 4`` or ``-j 5``.
