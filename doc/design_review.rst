@@ -537,3 +537,89 @@ release 3.0:
   +0.533 ns by the flow's extraction, with its capture register clocked
   0.054 ns after the launch register (``make unit-paths UNIT_STAGE=6_final``;
   runs r22 and r23 gave +0.003 and +0.054 ns).
+
+8 Release 3.1
+=============
+
+Release 3.1 changes the flow, and the RTL only where a report gives the
+reason, to raise the setup slack at ss of the faster grade from its release
+3.0 figure of +0.072 ns (run r25) to a goal of at least +0.40 ns (plan,
+section 13). The review of that section kept five findings (42 to 46), each
+with a failing case, and the plan was changed as each fix says. Runs r27
+(closure) and r28 (release) are in work, so the covering column names the
+run or check that will cover each finding, and none of them has run yet.
+
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| No.  | Failing case                             | Severity | Fix or reason for none               | Covering test or run                   |
++======+==========================================+==========+======================================+========================================+
+| 42   | A repair margin set to the difference    | high     | Each stage's setup margin is the     | the derivation in the plan, section    |
+|      | between the flow's extraction and        |          | goal plus that stage's own loss to   | 13; run r27's flow and sign-off        |
+|      | sign-off's cannot reach the goal. On the |          | sign-off on the same endpoints of    | figures on the worst paths             |
+|      | one layout timed both ways, the faster   |          | release 3.0's layouts, a negative    |                                        |
+|      | grade's trial (run r22), the flow gave   |          | loss counted as zero. The ECO        |                                        |
+|      | +0.393 ns and sign-off +0.486 ns, so the |          | stage's margin is derived in the     |                                        |
+|      | difference is negative and the margin    |          | same way (plan, section 13).         |                                        |
+|      | stays at 0.0 ns. Placement, the tree and |          |                                      |                                        |
+|      | routing also time estimated wires, and   |          |                                      |                                        |
+|      | only the ECO stage extracted ones, so    |          |                                      |                                        |
+|      | one figure cannot serve every stage.     |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 43   | A skew bound taken at the late arrivals  | high     | The bound holds what the tree takes  | run r27's table of the worst ten paths |
+|      | passes the layout that it should reject. |          | from each path as sign-off times it  | before and after, from sign-off's      |
+|      | In the faster grade's sign-off report of |          | (late launch less early capture less | timing (make worst-paths)              |
+|      | release 3.0, the worst path's launch     |          | the credit) to at most 0.20 ns on    |                                        |
+|      | register is clocked at 4.017 ns (late)   |          | the worst ten paths, and the         |                                        |
+|      | and its capture register at 3.516 ns     |          | registers of those paths share more  |                                        |
+|      | (early), and the two share only the      |          | of their tree (plan, section 13).    |                                        |
+|      | root, so the tree takes 0.449 ns from    |          |                                      |                                        |
+|      | the path after the 0.052 ns              |          |                                      |                                        |
+|      | reconvergence credit. At the late        |          |                                      |                                        |
+|      | arrivals the two are only 0.13 ns apart, |          |                                      |                                        |
+|      | inside the 0.20 ns that the tree stage   |          |                                      |                                        |
+|      | already builds to. The rest is the 5%    |          |                                      |                                        |
+|      | OCV on about 3.3 ns of unshared tree.    |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 44   | A setup goal of +0.30 ns does not        | medium   | The goal is +0.40 ns, and the plan   | sign-off's setup_slack_ns against the  |
+|      | survive the spread that was given as its |          | names the three changes between the  | goal of +0.40 ns in the grade's own    |
+|      | reason. The faster grade moved by 0.38   |          | two runs (plan, section 13).         | configuration, signoff/dpm_89mhz.toml  |
+|      | ns between runs r24 and r25 (+0.451 to   |          |                                      |                                        |
+|      | +0.072 ns), so a layout at +0.30 ns that |          |                                      |                                        |
+|      | moved the same way would fail. The plan  |          |                                      |                                        |
+|      | also called the two runs the same RTL,   |          |                                      |                                        |
+|      | but run r25 carried the output unit's    |          |                                      |                                        |
+|      | read guard, the output registers'        |          |                                      |                                        |
+|      | columns and the smaller met2 reserve.    |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 45   | The tree choice admitted any build with  | medium   | Only builds within the 3.87 ns stop  | the tree stage's choice line in each   |
+|      | a register mean up to 4.0 ns, a figure   |          | are compared. When the build with    | block's log (TREE ... kept); the clock |
+|      | taken after routing, while the tree      |          | the better slack fails the stop, the | tree stop check (make check-tree)      |
+|      | stage stops above 3.87 ns of late        |          | other is kept (plan, section 13).    |                                        |
+|      | insertion. A build at 3.92 ns with       |          |                                      |                                        |
+|      | better slack would be kept, and the      |          |                                      |                                        |
+|      | stage would then stop with an error      |          |                                      |                                        |
+|      | without trying the other build. The      |          |                                      |                                        |
+|      | 8-lane block, whose register mean was    |          |                                      |                                        |
+|      | 3.835 ns in run r25, is the most likely  |          |                                      |                                        |
+|      | to meet this.                            |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| 46   | Holding the base grades to within 0.05   | low      | The base grades are held to SIGNOFF  | the sign-off of dpm and dpm8 in run    |
+|      | ns of release 3.0's setup slack is       |          | PASS on every release 3.0 target,    | r28, or their final DEFs shown equal   |
+|      | tighter than their own spread. The       |          | with their change in setup slack     | to release 3.0's                       |
+|      | 8-lane block read +0.634 and +0.789 ns   |          | reported. An RTL change rebuilds     |                                        |
+|      | in runs r24 and r25, so a rebuilt block  |          | them (plan, section 13).             |                                        |
+|      | that signs off at +0.70 ns would need    |          |                                      |                                        |
+|      | three attempts and a pending row. An RTL |          |                                      |                                        |
+|      | change also forces the base grades to be |          |                                      |                                        |
+|      | rebuilt, and equal final DEFs cannot be  |          |                                      |                                        |
+|      | shown then.                              |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+
+The same review found these sound: sign-off's setup_slack_ns is set by the
+functional mode at ss, since shift runs at 40 ns and the crossings keep more
+slack; the 5.6 ns crossing bound ignores clock latency, so no tree change
+moves it; the SRAM read captures are already among the paths whose worst
+slack the tree choice compares; power (103.0 of 115 mW), IR drop (0.34% of
+2%), the outline and the pins stay inside their limits under the change
+(run r25's figures). It did not judge hold at ff after a new tree, the cell
+count and hold buffers after a larger repair margin, or the base grades'
+trees; runs r27 and r28 will give those.
