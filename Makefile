@@ -290,6 +290,44 @@ unit-paths: $(PNR_BUILD)/$(UNIT_STAGE).odb
 	    || { tail -n 20 $(PNR_BUILD)/logs/unit_paths_$(UNIT_STAGE).log; exit 1; }
 	grep -E '^(UNIT|SKEW)' $(PNR_BUILD)/logs/unit_paths_$(UNIT_STAGE).log
 
+# Track usage of the signal layers on a routed database (USAGE_INPUT, the
+# final one by default): what power, cells and access take of each layer's
+# tracks, and the densest gcell and 15-row window, for the global-route
+# reserve of plan section 13.3
+USAGE_INPUT      ?= $(PNR_BUILD)/6_final.odb
+USAGE_CASE_INPUT ?= $(PNR_BUILD)/3_place.odb
+.PHONY: route-usage route-usage-case
+route-usage: $(USAGE_INPUT)
+	@mkdir -p $(PNR_BUILD)/logs
+	DPM_CHECK_INPUT=$(abspath $<) $(PNR) $(PNR_FLAGS) scripts/route_usage.tcl > $(PNR_BUILD)/logs/route_usage.log 2>&1 \
+	    || { tail -n 20 $(PNR_BUILD)/logs/route_usage.log; exit 1; }
+	grep -E '^USAGE' $(PNR_BUILD)/logs/route_usage.log
+
+# The report must stop on a database without routed wires
+route-usage-case: $(USAGE_CASE_INPUT)
+	@mkdir -p $(PNR_BUILD)/logs
+	! DPM_CHECK_INPUT=$(abspath $<) $(PNR) $(PNR_FLAGS) scripts/route_usage.tcl > $(PNR_BUILD)/logs/route_usage_case.log 2>&1
+	grep -q 'no routed wire in ' $(PNR_BUILD)/logs/route_usage_case.log
+	@echo "route_usage stops on a database without routed wires as it must"
+
+# Worst setup paths at ss with what the clock tree takes from each: on the
+# layout and slow-corner parasitics that sign-off exported (after a sign-off
+# run), or on a stage's database with PATHS_STAGE. PATHS_ENDPOINTS names a
+# file of endpoints to time in place of the PATHS_COUNT worst.
+PATHS_COUNT ?= 10
+PATHS_SIGNOFF = build/signoff/$(BLOCK)
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(PNR_BUILD)/logs
+	$(if $(PATHS_STAGE),DPM_CHECK_INPUT=$(abspath $(PNR_BUILD)/$(PATHS_STAGE).odb) \
+	  $(if $(filter 6_final 7_eco 5_route,$(PATHS_STAGE)),DPM_PATHS_SPEF=$(abspath $(PNR_BUILD)/$(PATHS_STAGE).slow.spef)),\
+	  DPM_CHECK_INPUT=$(abspath $(PATHS_SIGNOFF)/layout/final.def) \
+	  DPM_PATHS_SPEF=$(abspath $(PATHS_SIGNOFF)/parasitics/ss_100C_1v60.spef)) \
+	  DPM_PATHS_COUNT=$(PATHS_COUNT) $(if $(PATHS_ENDPOINTS),DPM_PATHS_ENDPOINTS=$(abspath $(PATHS_ENDPOINTS))) \
+	  $(PNR) $(PNR_FLAGS) scripts/worst_paths.tcl > $(PNR_BUILD)/logs/worst_paths$(if $(PATHS_STAGE),_$(PATHS_STAGE)).log 2>&1 \
+	    || { tail -n 20 $(PNR_BUILD)/logs/worst_paths$(if $(PATHS_STAGE),_$(PATHS_STAGE)).log; exit 1; }
+	grep -E '^PATH' $(PNR_BUILD)/logs/worst_paths$(if $(PATHS_STAGE),_$(PATHS_STAGE)).log
+
 # Worst setup path into each register group of the KDP tracker's state loop
 # at ss, from the final database
 .PHONY: tracker-loop

@@ -98,7 +98,7 @@ report_corner_timing "repaired"
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin [dict get $setup_margin place]
 log_step "repair setup"
 
 repair_hold $hold_margin

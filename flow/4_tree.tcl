@@ -129,6 +129,8 @@ log_step "tree cleaned"
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
 set figures [report_tree_figures clk_core slow]
+set_propagated_clock [all_clocks]
+dict set figures setup_wns_ns [format "%.3f" [lindex [corner_slack slow] 0]]
 set handle [open $build_dir/4_tree_$tree_regard.figures w]
 dict for {name value} $figures {
   puts $handle "$name $value"

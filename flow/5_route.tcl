@@ -44,7 +44,7 @@ report_stage "5_route global"
 # -----------------------------------------------------------------------------
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin [dict get $setup_margin route]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
 file delete -force $congestion_report

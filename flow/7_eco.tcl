@@ -37,9 +37,9 @@ proc route_details {} {
 # -----------------------------------------------------------------------------
 # Decision
 # -----------------------------------------------------------------------------
-# Slack is judged against small margins here. The wires are extracted, so the
-# margins only cover the difference to the sign-off extraction.
-set eco_setup_margin 0.05
+# The wires are extracted here, so the hold margin only covers the difference
+# to the sign-off extraction. The setup margin is the stage's own.
+set eco_setup_margin [dict get $setup_margin eco]
 set eco_hold_margin  0.03
 set setup_slack [worst_slack -max -corner slow]
 set hold_slack  [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]

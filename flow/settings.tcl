@@ -139,11 +139,30 @@ set spare_pin_clearance  20.0
 # A trial global route overflowed the same five gcell edges at 0.60 and 0.50,
 # and 0.50 left the datapath 0.3 ns more setup slack.
 set place_density    0.50
-set setup_margin     0.0
 set hold_margin      0.15
 set slew_margin      20
 set cap_margin       20
 set scan_chains      8
+
+# Setup repair margin of each stage, in ns. The faster grade repairs to its
+# +0.40 ns goal plus what the stage's own figure lost to sign-off on the worst
+# endpoints of release 3.0's layout. The base grades keep release 3.0's
+# margins, since they sign off with 0.7 ns or more.
+array set setup_margins {
+  dpm       {place 0.00 tree 0.00 route 0.00 eco 0.05}
+  dpm8      {place 0.00 tree 0.00 route 0.00 eco 0.05}
+  dpm_89mhz {place 1.54 tree 1.32 route 1.23 eco 0.46}
+}
+set setup_margin $setup_margins($block_name)
+
+# Worst setup paths at the clock tree stage whose launch register may move
+# onto its capture's branch (0: the tree stays as built)
+array set shared_branch_paths {
+  dpm       0
+  dpm8      0
+  dpm_89mhz 40
+}
+set share_paths $shared_branch_paths($block_name)
 
 # -----------------------------------------------------------------------------
 # Procedures shared by the stages

@@ -361,3 +361,54 @@ proc extract_corners {tag {written_only {}}} {
     read_spef -corner $corner $build_dir/$tag.$corner.spef
   }
 }
+
+# -----------------------------------------------------------------------------
+# Worst path to an endpoint
+# -----------------------------------------------------------------------------
+proc pin_pattern {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# The full clock report gives the arrival at each register's clock pin. The
+# capture arrival counts from the capture edge.
+proc path_figures {end_name} {
+  set pins [get_pins -quiet [pin_pattern $end_name]]
+  if {[llength $pins] != 1} {
+    set pins [get_ports -quiet [pin_pattern $end_name]]
+  }
+  if {[llength $pins] != 1} {
+    error "endpoint $end_name not found"
+  }
+  sta::redirect_string_begin
+  report_checks -path_delay max -corner slow -to $pins -format full_clock_expanded -digits 4
+  set text [sta::redirect_string_end]
+
+  set start ""
+  set edges {}
+  set clock_pins {}
+  set crpr 0.0
+  set slack ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Startpoint: (\S+)} $line -> name]} {
+      set start $name
+    } elseif {[regexp {^\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> delay time]} {
+      lappend edges $time
+    } elseif {[regexp {(-?[0-9.]+) [\^v] (\S+)/(CLK|clk0|clk1|GATE_N|CLK_N) \(} $line -> time inst]} {
+      lappend clock_pins [list $inst $time]
+    } elseif {[regexp {^\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock reconvergence pessimism} $line -> delay time]} {
+      set crpr $delay
+    } elseif {[regexp {^\s+(-?[0-9.]+)\s+slack } $line -> value]} {
+      set slack $value
+    }
+  }
+  if {$slack eq "" || [llength $edges] != 2} {
+    error "no path report for $end_name"
+  }
+  set launch ""
+  set capture ""
+  if {[llength $clock_pins] == 2} {
+    set launch [lindex $clock_pins 0 1]
+    set capture [expr {[lindex $clock_pins 1 1] - [lindex $edges 1]}]
+  }
+  return [list $slack $start $launch $capture $crpr]
+}
