@@ -35,3 +35,11 @@ gds   = "build/dpm_89mhz/pnr/6_final.gds"
 [[goal]]
 figure = "power_mw"
 max    = 115.0
+
+# Setup slack at ss in functional mode. The three small changes between the
+# closure runs of release 3.0 (the output unit's read guard, the output
+# registers' columns and the met2 reserve) took 0.38 ns, so the grade is held
+# to more than that.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.40
