@@ -69,7 +69,7 @@ log_step "open"
 # Tree as built
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
-report_clock_figures
+set built_figures [report_clock_figures]
 report_stage "4_cts tree"
 
 # -----------------------------------------------------------------------------
@@ -77,18 +77,27 @@ report_stage "4_cts tree"
 # -----------------------------------------------------------------------------
 # A path whose two registers share only the root loses the 5% derates on
 # both branches, 0.45 ns at sign-off on the faster grade's worst paths of
-# release 3.0. The launch register of such a path moves onto the lowest net
-# of its capture register's branch that carries the launch register's own
-# clock (free-running or from the same gate), when a pin of the net lies
-# within the reach. Farther away, a leaf buffer of its own is placed
-# at the register and hung on the net one level up, so that the two paths
-# below that net have the same depth. The other bits of the register's bus
-# move with it, so that paths between them keep their skew. A move that does
-# not raise the worst slack through the bus by the gain is undone.
-set share_bound 0.20
+# release 3.0, and more where the launch register is clocked late. The launch
+# register of such a path, with the other bits of its bus, keeps its own
+# clock (free-running or from the same gate) and tries other nets of that
+# clock within the reach of the bus: first the lowest net of the capture
+# register's branch, then the nets whose late arrival lies at most the bound
+# after the capture's early arrival, latest first. The first net that raises
+# the worst slack through the bus by the gain, and lowers the tree's share of
+# the path by as much or to the bound, is kept. The bound is sign-off's
+# 0.20 ns less the 0.17 ns that this stage's estimate fell short of sign-off
+# on release 3.0's worst path (0.28 against 0.45 ns).
+set share_bound 0.03
 set share_reach 250.0
 set share_gain  0.05
-set share_buffer sky130_fd_sc_hd__clkbuf_4
+set share_tries 5
+
+# A move may not put a register net's loads after the tree's late insertion
+# as built, nor slow a higher net's loads by more than the slowdown. All moves
+# together keep the late insertion 0.07 ns inside the stage's stop.
+set share_insertion [dict get $built_figures insertion_max_ns]
+set share_slowdown  0.02
+set share_stop      [expr {$tree_insertion_limit - 0.07}]
 
 proc driver_inst {net} {
   foreach iterm [$net getITerms] {
@@ -99,8 +108,9 @@ proc driver_inst {net} {
   return ""
 }
 
-# The clock nets from a sink's net up to the port's, each with the gate that
-# enables it ("" for the free-running clock)
+# The clock nets from a sink's net up to the port's, each with the clock it
+# carries: the port's name, and the gate that enables it if any. Nets that
+# reach no clock port give none.
 proc clock_path_nets {net} {
   set nets {}
   while {1} {
@@ -128,6 +138,14 @@ proc clock_path_nets {net} {
     set net $input
   }
   set gate ""
+  foreach bterm [[lindex $nets end] getBTerms] {
+    if {[$bterm getName] in $::clock_ports} {
+      set gate [$bterm getName]
+    }
+  }
+  if {$gate eq ""} {
+    return {}
+  }
   set result {}
   foreach net [lreverse $nets] {
     set driver [driver_inst $net]
@@ -139,10 +157,9 @@ proc clock_path_nets {net} {
   return [lreverse $result]
 }
 
-# Distance in um from an instance to the nearest pin of a net
-proc net_distance {inst net} {
+# Distance in um from a point to the nearest pin of a net
+proc net_distance {x y net} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$inst getLocation] x y
   set nearest 1e12
   foreach iterm [$net getITerms] {
     lassign [[$iterm getInst] getLocation] pin_x pin_y
@@ -151,17 +168,49 @@ proc net_distance {inst net} {
   return [expr {$nearest / double($dbu)}]
 }
 
+# Latest arrival at ss at the loads of a net but the instances left out, and
+# whether all of them are registers or macros
+proc net_load_arrival {net {left_out {}}} {
+  set latest 0.0
+  set sinks_only 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] in $left_out} {
+      continue
+    }
+    set latest [expr {max($latest, [lindex [tree_arrival $iterm slow] 1])}]
+    if {[tree_cell_kind [$iterm getInst]] ni {register macro}} {
+      set sinks_only 0
+    }
+  }
+  return [list $latest $sinks_only]
+}
+
+# Moves registers' clock pins to the nets given, one net for each
+proc connect_clocks {insts nets} {
+  foreach inst $insts net $nets {
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+}
+
+# Worst setup slack of the paths from and to some registers, and that path
 proc register_worst_slack {insts} {
   set worst 1e9
+  set worst_path ""
   foreach inst $insts {
     set cell [get_cells [pin_pattern [$inst getName]]]
     foreach side {-from -to} {
       foreach path [find_timing_paths -path_delay max $side $cell -group_path_count 1 -endpoint_path_count 1] {
-        set worst [expr {min($worst, [get_property $path slack])}]
+        if {[get_property $path slack] < $worst} {
+          set worst [get_property $path slack]
+          set worst_path "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+        }
       }
     }
   }
-  return $worst
+  return [list $worst $worst_path]
 }
 
 # Registers by bus name, the bit index and the mapping suffix taken off
@@ -174,21 +223,38 @@ proc bus_name {name} {
 }
 
 if {$share_paths > 0} {
+  set ::clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend ::clock_ports [get_full_name $source]
+    }
+  }
   set block [ord::get_db_block]
-  set buffer_master [[ord::get_db] findMaster $share_buffer]
+  set dbu [$block getDbUnitsPerMicron]
   set ends {}
   foreach path [find_timing_paths -path_delay max -scene slow -sort_by_slack -group_path_count $share_paths \
                   -endpoint_path_count 1] {
     lappend ends [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
+
+  # Registers by bus, and the tree's nets by the gate that enables them
   set buses [dict create]
+  set tree_nets {}
   foreach inst [$block getInsts] {
-    if {[tree_cell_kind $inst] eq "register" && [$inst findITerm CLK] ne "NULL"} {
+    set kind [tree_cell_kind $inst]
+    if {$kind eq "register" && [$inst findITerm CLK] ne "NULL"} {
       dict lappend buses [bus_name [$inst getName]] $inst
+    } elseif {$kind eq "buffer"} {
+      set path [clock_path_nets [tree_cell_output $inst]]
+      if {[llength $path]} {
+        lappend tree_nets [list [tree_cell_output $inst] [lindex $path 0 1] $inst]
+      }
     }
   }
+
   set moved {}
   set tried {}
+  set move_log {}
   foreach item [lrange [lsort -real -index 0 $ends] 0 [expr {$share_paths - 1}]] {
     set end_name [lindex $item 1]
     lassign [path_figures $end_name] slack start launch capture crpr
@@ -206,25 +272,14 @@ if {$share_paths > 0} {
     if {[tree_cell_kind $launch_inst] ne "register" || [tree_cell_kind $capture_inst] ne "register"} {
       continue
     }
-    # The register keeps its own gate, or stays free-running
-    set launch_iterm [$launch_inst findITerm CLK]
-    set old_net [$launch_iterm getNet]
-    set launch_path [clock_path_nets $old_net]
+    set launch_path [clock_path_nets [[$launch_inst findITerm CLK] getNet]]
     set capture_path [clock_path_nets [[$capture_inst findITerm CLK] getNet]]
     if {[llength $launch_path] == 0 || [llength $capture_path] == 0} {
       continue
     }
     set domain [lindex $launch_path 0 1]
-    set same {}
-    foreach item $capture_path {
-      if {[lindex $item 1] eq $domain} {
-        lappend same [lindex $item 0]
-      }
-    }
-    set leaf_net [lindex $same 0]
-    if {$leaf_net eq "" || $leaf_net eq $old_net || [lsearch -exact [lmap item $launch_path {lindex $item 0}] $leaf_net] >= 0} {
-      continue
-    }
+
+    # The bus, at most 16 bits on the launch register's clock
     set members {}
     foreach inst [dict get $buses [bus_name [$launch_inst getName]]] {
       set path [clock_path_nets [[$inst findITerm CLK] getNet]]
@@ -235,76 +290,110 @@ if {$share_paths > 0} {
     if {[llength $members] > 16} {
       set members [list $launch_inst]
     }
-    foreach inst $members {
-      lappend tried [string map {"\\" ""} [$inst getName]]
-    }
-
-    # Onto the capture's leaf net, or a new leaf buffer one level up
-    set buffer ""
-    if {[net_distance $launch_inst $leaf_net] <= $share_reach} {
-      set new_net $leaf_net
-    } else {
-      set parent_net [lindex $same 1]
-      if {$parent_net eq "" || [driver_inst $parent_net] eq ""} {
-        continue
-      }
-      set index [llength $tried]
-      set buffer [odb::dbInst_create $block $buffer_master share_buffer_$index]
-      set new_net [odb::dbNet_create $block share_clock_$index]
-      $new_net setSigType CLOCK
-      set x 0
-      set y 0
-      foreach inst $members {
-        lassign [$inst getLocation] inst_x inst_y
-        incr x $inst_x
-        incr y $inst_y
-      }
-      set x [expr {$x / [llength $members]}]
-      set y [expr {$y / [llength $members]}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      foreach iterm [$buffer getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $parent_net
-        } elseif {[$iterm isOutputSignal]} {
-          $iterm connect $new_net
-        }
-      }
-    }
-
-    set before [register_worst_slack $members]
+    set x 0
+    set y 0
     set old_nets {}
     foreach inst $members {
-      set iterm [$inst findITerm CLK]
-      lappend old_nets [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $new_net
+      lappend tried [string map {"\\" ""} [$inst getName]]
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+      lappend old_nets [[$inst findITerm CLK] getNet]
     }
-    estimate_parasitics -placement
-    set after [register_worst_slack $members]
-    set target [expr {$buffer eq "" ? [$leaf_net getName] : "[$buffer getName] below [$parent_net getName]"}]
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+
+    # Nets to try
+    set candidates {}
+    foreach item $capture_path {
+      lassign $item net gate
+      if {$gate eq $domain} {
+        if {[net_distance $x $y $net] <= $share_reach} {
+          lappend candidates $net
+        }
+        break
+      }
+    }
+    set latest [expr {$capture + $share_bound}]
+    set timed {}
+    foreach item $tree_nets {
+      lassign $item net gate driver
+      if {$gate ne $domain || $net in $old_nets || $net in $candidates} {
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      if {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu) > $share_reach} {
+        continue
+      }
+      set output ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output $iterm
+        }
+      }
+      set late [lindex [tree_arrival $output slow] 1]
+      if {$late <= $latest} {
+        lappend timed [list $late $net]
+      }
+    }
+    foreach item [lrange [lsort -real -decreasing -index 0 $timed] 0 [expr {$share_tries - 1}]] {
+      lappend candidates [lindex $item 1]
+    }
+
     set label "[bus_name $start] ([llength $members] registers)"
-    if {$after < $before + $share_gain} {
-      foreach inst $members net $old_nets {
-        set iterm [$inst findITerm CLK]
-        $iterm disconnect
-        $iterm connect $net
+    lassign [register_worst_slack $members] before before_path
+    set kept ""
+    foreach net $candidates {
+      lassign [net_load_arrival $net] load_before sinks_only
+      connect_clocks $members [lrepeat [llength $members] $net]
+      lassign [net_load_arrival $net $members] load_after
+      lassign [net_load_arrival $net] load_all sinks_only
+      lassign [register_worst_slack $members] after after_path
+      lassign [path_figures $end_name $start] new_slack new_start new_launch new_capture new_crpr
+      set new_tree [expr {$new_launch - $new_capture - $new_crpr}]
+      set slower [expr {$sinks_only ? $load_all > $share_insertion : $load_after - $load_before > $share_slowdown}]
+      if {!$slower && $after >= $before + $share_gain && ($new_tree <= $share_bound || $new_tree <= $tree - $share_gain)} {
+        set kept $net
+        break
       }
-      if {$buffer ne ""} {
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $new_net
-      }
-      estimate_parasitics -placement
-      puts [format "SHARE %s stays: worst slack through it %.3f ns, %.3f ns on %s" $label $before $after $target]
+      puts [format "SHARE %s not on %s: worst slack through it %.3f ns (%s), %.3f ns there (%s), tree %.3f ns, loads %.3f to %.3f ns" \
+              $label [$net getName] $before $before_path $after $after_path $new_tree $load_before $load_after]
+      connect_clocks $members $old_nets
+    }
+    if {$kept eq ""} {
+      puts "SHARE $label stays after [llength $candidates] nets"
       continue
     }
     foreach inst $members {
       lappend moved [string map {"\\" ""} [$inst getName]]
     }
-    puts [format "SHARE %s moved from %s to %s (tree %.3f ns on %s): worst slack through it %.3f to %.3f ns" \
-            $label [$old_net getName] $target $tree $end_name $before $after]
+    lappend move_log [list $label $members $old_nets $kept]
+    puts [format "SHARE %s moved to %s: tree %.3f to %.3f ns on %s, worst slack through it %.3f to %.3f ns" \
+            $label [$kept getName] $tree $new_tree $end_name $before $after]
   }
-  report_figure shared_branch_moves [llength $moved]
+  # The moves must keep the tree's late insertion clear of the stop. While it
+  # is not, the move onto the net with the latest loads is undone.
+  while {[llength $move_log]} {
+    set insertion [dict get [report_tree_figures clk_core slow] insertion_max_ns]
+    if {$insertion <= $share_stop} {
+      break
+    }
+    set latest -1.0
+    set index 0
+    foreach move $move_log {
+      set arrival [lindex [net_load_arrival [lindex $move 3]] 0]
+      if {$arrival > $latest} {
+        set latest $arrival
+        set undo $index
+      }
+      incr index
+    }
+    lassign [lindex $move_log $undo] label members old_nets net
+    connect_clocks $members $old_nets
+    set move_log [lreplace $move_log $undo $undo]
+    puts [format "SHARE %s undone: late insertion %.3f ns, %.3f ns at %s" $label $insertion $latest [$net getName]]
+  }
+  report_figure shared_branch_moves [llength $move_log]
   log_step "shared branches"
 }
 

@@ -160,7 +160,7 @@ set setup_margin $setup_margins($block_name)
 array set shared_branch_paths {
   dpm       0
   dpm8      0
-  dpm_89mhz 40
+  dpm_89mhz 400
 }
 set share_paths $shared_branch_paths($block_name)
 

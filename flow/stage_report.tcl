@@ -371,7 +371,7 @@ proc pin_pattern {name} {
 
 # The full clock report gives the arrival at each register's clock pin. The
 # capture arrival counts from the capture edge.
-proc path_figures {end_name} {
+proc path_figures {end_name {start_name ""}} {
   set pins [get_pins -quiet [pin_pattern $end_name]]
   if {[llength $pins] != 1} {
     set pins [get_ports -quiet [pin_pattern $end_name]]
@@ -380,7 +380,11 @@ proc path_figures {end_name} {
     error "endpoint $end_name not found"
   }
   sta::redirect_string_begin
-  report_checks -path_delay max -corner slow -to $pins -format full_clock_expanded -digits 4
+  set from {}
+  if {$start_name ne ""} {
+    set from [list -from [get_cells [pin_pattern $start_name]]]
+  }
+  report_checks -path_delay max -corner slow {*}$from -to $pins -format full_clock_expanded -digits 4
   set text [sta::redirect_string_end]
 
   set start ""
