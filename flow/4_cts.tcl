@@ -97,6 +97,10 @@ set share_tries 5
 # together keep the late insertion 0.07 ns inside the stage's stop.
 set share_insertion [dict get $built_figures insertion_max_ns]
 set share_slowdown  0.02
+
+# The tree's own target for the slew at its sinks at ss, which holds sign-off's
+# 150 ps at the typical corner. A move keeps the net's loads within it.
+set share_sink_slew 0.20
 set share_stop      [expr {$tree_insertion_limit - 0.07}]
 
 proc driver_inst {net} {
@@ -183,6 +187,18 @@ proc net_load_arrival {net {left_out {}}} {
     }
   }
   return [list $latest $sinks_only]
+}
+
+# Worst slew at ss at the loads of a net
+proc net_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [pin_pattern "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
 }
 
 # Moves registers' clock pins to the nets given, one net for each
@@ -345,19 +361,25 @@ if {$share_paths > 0} {
     set kept ""
     foreach net $candidates {
       lassign [net_load_arrival $net] load_before sinks_only
+      set slew_before [net_load_slew $net]
       connect_clocks $members [lrepeat [llength $members] $net]
+      set slew_after [net_load_slew $net]
       lassign [net_load_arrival $net $members] load_after
       lassign [net_load_arrival $net] load_all sinks_only
       lassign [register_worst_slack $members] after after_path
       lassign [path_figures $end_name $start] new_slack new_start new_launch new_capture new_crpr
       set new_tree [expr {$new_launch - $new_capture - $new_crpr}]
       set slower [expr {$sinks_only ? $load_all > $share_insertion : $load_after - $load_before > $share_slowdown}]
+      if {$slew_after > max($share_sink_slew, $slew_before)} {
+        set slower 1
+      }
       if {!$slower && $after >= $before + $share_gain && ($new_tree <= $share_bound || $new_tree <= $tree - $share_gain)} {
         set kept $net
         break
       }
-      puts [format "SHARE %s not on %s: worst slack through it %.3f ns (%s), %.3f ns there (%s), tree %.3f ns, loads %.3f to %.3f ns" \
-              $label [$net getName] $before $before_path $after $after_path $new_tree $load_before $load_after]
+      puts [format "SHARE %s not on %s: worst slack through it %.3f ns (%s), %.3f ns there (%s), tree %.3f ns, loads %.3f to %.3f ns, slew %.3f to %.3f ns" \
+              $label [$net getName] $before $before_path $after $after_path $new_tree $load_before $load_after \
+              $slew_before $slew_after]
       connect_clocks $members $old_nets
     }
     if {$kept eq ""} {

@@ -44,6 +44,34 @@ set eco_hold_margin  0.03
 set setup_slack [worst_slack -max -corner slow]
 set hold_slack  [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
 set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+
+# Sign-off's extraction read a scan net of the faster grade 3.5% over this
+# one's and 0.9% over its limit, so a worst pin within 10% of its slew or
+# capacitance limit also calls for the stage's repair.
+set electrical_margin 0.10
+proc limit_near {margin} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -digits 4
+  set text [sta::redirect_string_end]
+  set near 0
+  set read 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin limit value slack]} {
+      incr read
+      if {$slack < $margin * $limit} {
+        puts [format "ELECTRICAL %s %.4f against %.4f" $pin $value $limit]
+        incr near
+      }
+    }
+  }
+  if {$read != 2} {
+    error "7_eco: $read of 2 limit checks read"
+  }
+  return $near
+}
+set near_limit [limit_near $electrical_margin]
+report_figure electrical_near_limit $near_limit
+set electrical [expr {$electrical + $near_limit}]
 set needs_eco   [expr {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $electrical > 0}]
 report_figure electrical_violations $electrical
 report_figure eco_needed $needs_eco
