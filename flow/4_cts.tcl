@@ -98,9 +98,11 @@ set share_tries 5
 set share_insertion [dict get $built_figures insertion_max_ns]
 set share_slowdown  0.02
 
-# The tree's own target for the slew at its sinks at ss, which holds sign-off's
-# 150 ps at the typical corner. A move keeps the net's loads within it.
-set share_sink_slew 0.20
+# A move keeps the slew at the net's loads within 0.15 ns at ss by the
+# estimate. The tree's own sink target of 0.20 ns left 19 moved clock pins
+# over sign-off's 150 ps at the typical corner (up to 173 ps) in a closure
+# trial.
+set share_sink_slew 0.15
 set share_stop      [expr {$tree_insertion_limit - 0.07}]
 
 proc driver_inst {net} {
