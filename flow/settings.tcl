@@ -155,15 +155,6 @@ array set setup_margins {
 }
 set setup_margin $setup_margins($block_name)
 
-# Worst setup paths at the clock tree stage whose launch register may move
-# onto its capture's branch (0: the tree stays as built)
-array set shared_branch_paths {
-  dpm       0
-  dpm8      0
-  dpm_89mhz 400
-}
-set share_paths $shared_branch_paths($block_name)
-
 # -----------------------------------------------------------------------------
 # Procedures shared by the stages
 # -----------------------------------------------------------------------------
