@@ -546,8 +546,7 @@ reason, to raise the setup slack at ss of the faster grade from its release
 3.0 figure of +0.072 ns (run r25) to a goal of at least +0.40 ns (plan,
 section 13). The review of that section kept five findings (42 to 46), each
 with a failing case, and the plan was changed as each fix says. Runs r27
-(closure) and r28 (release) are in work, so the covering column names the
-run or check that will cover each finding, and none of them has run yet.
+(closure) and r28 (release) cover them.
 
 +------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
 | No.  | Failing case                             | Severity | Fix or reason for none               | Covering test or run                   |
@@ -602,9 +601,9 @@ run or check that will cover each finding, and none of them has run yet.
 |      | 3.835 ns in run r25, is the most likely  |          |                                      |                                        |
 |      | to meet this.                            |          |                                      |                                        |
 +------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
-| 46   | Holding the base grades to within 0.05   | low      | The base grades are held to SIGNOFF  | the sign-off of dpm and dpm8 in run    |
-|      | ns of release 3.0's setup slack is       |          | PASS on every release 3.0 target,    | r28, or their final DEFs shown equal   |
-|      | tighter than their own spread. The       |          | with their change in setup slack     | to release 3.0's                       |
+| 46   | Holding the base grades to within 0.05   | low      | The base grades are held to SIGNOFF  | the final DEFs of dpm and dpm8 shown   |
+|      | ns of release 3.0's setup slack is       |          | PASS on every release 3.0 target,    | byte for byte equal to release 3.0's   |
+|      | tighter than their own spread. The       |          | with their change in setup slack     | (runs r27 and r28)                     |
 |      | 8-lane block read +0.634 and +0.789 ns   |          | reported. An RTL change rebuilds     |                                        |
 |      | in runs r24 and r25, so a rebuilt block  |          | them (plan, section 13).             |                                        |
 |      | that signs off at +0.70 ns would need    |          |                                      |                                        |
@@ -622,4 +621,10 @@ slack the tree choice compares; power (103.0 of 115 mW), IR drop (0.34% of
 2%), the outline and the pins stay inside their limits under the change
 (run r25's figures). It did not judge hold at ff after a new tree, the cell
 count and hold buffers after a larger repair margin, or the base grades'
-trees; runs r27 and r28 will give those.
+trees; runs r27 and r28 give those.
+
+The fix of finding 43 was tried and did not hold. Moving the worst paths'
+launch registers onto earlier nets of their own clock lowered the tree's
+share but broke sign-off's clock slew, and within that slew no move was
+found (run r27). The 0.20 ns bound is missed and stands in the pending list
+with its figure.

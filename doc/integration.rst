@@ -657,3 +657,17 @@ must also drive clk_core at 11.2 ns and meet the 4.48 ns budgets on the
 m_* and st_* ports. Release 2.1's spares and its metal-only change do not
 carry over: release 3.0's blocks hold the change in their logic and have
 their own 51 spare clusters, placed as release 2.0's.
+
+17 Release 3.1
+==============
+
+Release 3.1 rebuilds ``dpm_89mhz`` alone, with the same RTL, pins, outline
+and constraints as release 3.0. ``dpm`` and ``dpm8`` are byte for byte the
+layouts of release 3.0, so a chip that holds them changes nothing. A chip
+that holds release 3.0's ``dpm_89mhz`` must read its GDS, netlists, SPEF and
+timing views again and close its timing with the new reference latencies:
+the mean arrival at the port registers at ss is 3.754 ns, against 3.685 ns
+before (runs r27 and r25). Its LEF is held pin for pin to release 2.0's
+4-lane LEF as before. The block keeps 0.68 ns of setup slack at ss inside,
+so a top-level change that moves its clock by a few tens of picoseconds
+does not reach the setup limit.

@@ -1237,7 +1237,7 @@ from the period.
 Item                                                    Base grade       Fast grade
 ======================================================  ===============  ===========================================
 clk_core period at ss_100C_1v60                         12.8 ns          11.2 ns
-setup and hold uncertainty, OCV                         0.4, 0.05 ns, 5% unchanged
+setup and hold uncertainty, OCV                         0.4/0.05 ns, 5%  unchanged
 m_* and st_* port delays, 40% of the period             5.1 ns           4.48 ns
 s_* port delays on clk_in, 45% of 16 ns                 7.2 ns           unchanged
 crossings and reset ports, half a clk_core period       6.4 ns           5.6 ns
@@ -1318,6 +1318,176 @@ for pin to release 2.0's. Releases 2.0 and 2.1 are rebuilt from their
 release commit ``01b4704`` by ``make release21``, which clones that commit
 and runs its own make files (section 11).
 
+13 The Faster Grade's Margin (release 3.1)
+==========================================
+
+Release 3.0's faster grade signed off with +0.072 ns of setup slack at ss
+(run r26), on a path from the KDP unit's ``slot`` register into the
+tracker's stage 1 gain registers. The layout of run r24, which differed only
+by the output unit's read guard, the output registers' columns and the met2
+reserve, gave +0.451 ns, so the figure was not stable against small changes
+of the layout. Two causes were found in the flow. Repair stopped at zero
+slack by each stage's own timing, while every stage before extraction saw
+the worst path far better than sign-off did: the path was at +2.330 ns after
+placement and +1.437 ns on the global routes, and its drive-1 cells at slews
+near 1 ns were never touched. The clock tree took 0.449 ns from it, because
+its two registers share only the root buffer and the 5% derates act on about
+3.3 ns of unshared tree. Release 3.1 changes the flow alone. The grade's
+sign-off configuration holds setup at ss to at least +0.40 ns, more than the
+0.38 ns that the three small changes moved it.
+
+13.1 Setup margins
+------------------
+
+Each stage repairs setup to the goal plus that stage's own loss to sign-off.
+The loss is taken on the ten endpoints with the least slack in sign-off's
+timing of release 3.0's faster grade (run r26): the worst slack that the
+stage's own timing gives on those ten endpoints, less sign-off's worst slack
+on them (+0.072 ns). A negative loss would count as zero. Each stage's
+database from run r26 was timed as the stage times it, with ``make
+worst-paths PATHS_STAGE=...`` and the ten endpoints as ``PATHS_ENDPOINTS``.
+
+=================  ==========================================  ==========  ========  ===========
+Stage              Timing of the stage                         Worst of    Loss      Margin
+                                                               the ten
+=================  ==========================================  ==========  ========  ===========
+placement          ideal clocks, placement estimate            +1.213 ns   1.141 ns  1.54 ns
+clock tree         propagated clocks, placement estimate       +0.991 ns   0.919 ns  1.32 ns
+routing            propagated clocks, global-route estimate    +0.907 ns   0.835 ns  1.23 ns
+ECO                the flow's extraction of the routed layout  +0.136 ns   0.064 ns  0.46 ns
+=================  ==========================================  ==========  ========  ===========
+
+The estimates fall short of the extraction by more than any fixed figure
+would cover. On the worst path the routed wires loaded every net 10% to 30%
+more than the global-route estimate, and the drive-1 cells on it lost 1.15 ns
+between the two. The base grades keep release 3.0's margins (0.0 ns, and
+0.05 ns at the ECO stage), since they sign off with +0.785 and +0.789 ns and
+their layouts then stay as released.
+
+13.2 Clock tree
+---------------
+
+The tree is still built twice from the placed design, with and without
+regard to the data paths. A build whose late insertion at ss exceeds the
+stage's 3.87 ns stop is never kept. Of two builds within the stop, the one
+with the better worst setup slack at ss (propagated clocks, placement
+estimate, before repair) is kept, and the lower register mean decides when
+the two are within 0.01 ns. Release 3.0's builds, timed again in the same way,
+are given below. The rule keeps the build that release 3.0 kept in each
+block, so the base grades' layouts do not move.
+
+==========  ======================================  ======================================  ======
+Block       Build with timing regard                Build without                           Kept
+==========  ======================================  ======================================  ======
+dpm         3.467 ns, mean 3.178 ns, +0.824 ns      3.564 ns, mean 3.200 ns, +0.617 ns      timing
+dpm8        4.128 ns, over the stop                 3.607 ns, mean 3.256 ns, +0.669 ns      none
+dpm_89mhz   3.643 ns, mean 3.265 ns, +0.494 ns      3.669 ns, mean 3.296 ns, +0.487 ns      timing
+==========  ======================================  ======================================  ======
+
+What the tree takes from a path is the late arrival at the launch register
+less the early arrival at the capture register less the reconvergence
+credit, as sign-off times them. With 3.5 to 4.2 ns of insertion and the 5%
+derates, two registers that share only the root lose about 0.36 ns before
+any skew, and release 3.0's worst paths lost 0.45 ns. Release 3.1 aims at
+0.20 ns at most on each of the faster grade's worst ten paths. The tree
+builder takes no bound of this kind, so a step of the clock tree stage was
+tried that moved the launch registers of the worst paths, with the rest of
+their bus and on their own clock (free-running or from the same gate), onto
+an earlier net within 250 um, before repair. It brought the tree's share of
+the worst ten paths to 0.14 to 0.60 ns in a trial, but the moved registers
+hung on the tree's higher nets, whose long wires left up to 79 clock pins
+over sign-off's 150 ps slew at the typical corner. Held to the slew that
+passes, the step found no move on the faster grade's layout, so it left the
+flow, and the tree stays as built (run r27). The bound is missed, and the
+miss stands in the pending list with its figure. The worst paths run from
+free-running registers clocked late in the tree (the range FIR's ``phase``
+bus at 4.17 ns) into registers of a branch some 0.6 ns earlier, so the skew
+between branches rather than the derates takes most of it. Meeting it needs
+a tree built with such pairs in one branch, which the builder's geometric
+clusters do not give. No skew is set on purpose.
+
+The ECO stage also repairs a block whose worst pin lies within 10% of its
+slew or capacitance limit by the flow's extraction. Sign-off's extraction
+read a scan net of a trial layout 0.9% over its capacitance limit where the
+flow read it 2% under.
+
+13.3 Global-route reserve
+-------------------------
+
+Global routing holds back a share of each signal layer's tracks for what it
+does not count itself: the via landings and short jogs that reach the cell
+pins, and the local peaks that detailed routing builds inside a gcell. The
+route stage sets the reserve as a layer adjustment (met1 0.40, met2 0.30,
+met3 0.10, met4 0.10). It is derived here from the routed layouts of release
+3.0's release run r26, with ``dpm`` and ``dpm_89mhz`` built at ``0696a6b``
+and ``dpm8`` at ``a50a65a``, whose flow is the same. The figures were read
+from the final databases by ``make route-usage`` (``scripts/route_usage.tcl``).
+
+Before signal routing, each layer loses tracks to the power grid and the
+cells. A track counts as taken wherever a minimum-width wire on it would come
+closer than minimum spacing to a power or cell shape. The met1 rails, 0.48 um
+wide on every row boundary, take 2 of the 8 met1 tracks of a 2.72 um row. The
+met4 straps (1.60 um, VDD and VSS 23 um apart) take 9% of met4 with their
+vias, and the via stacks from the straps down to the rails take 2.5% of met2
+and 3.9% of met3. Cell pins are on li1 except in a few cells. Cell
+obstructions on met1, mostly in the scan flops, take 1.6% of met1 on average
+and 12% to 17% of the densest met1 gcells, where flops are packed. What is
+left are the open tracks.
+
+Detailed routing fills the open tracks with wires along the layer's direction
+and with access, that is via landings and jogs across the direction, which
+the global router does not count. A reserve ``r`` must therefore hold the
+access of the densest places, ``r`` at least ``A``, and must leave the global
+router room for the wires that detailed routing put there, ``1 - r`` at least
+``W``. Both are read in the densest window of 15 rows (40.8 um square) of
+each block, outside the macros. The router also rounds each gcell edge's
+capacity down to whole tracks, so the reserve that it applies is larger than
+the adjustment. Run r26's routes applied 42%, 33%, 12% and 14% on met1 to
+met4. Release 2.0's adjustments give about 48%, 40%, 20% and 14% by the same
+rounding, which is computed from the tracks per gcell and not read from a
+route.
+
+The reserve of each layer follows from the three blocks as below. Power and
+cells are means over all windows, in shares of all tracks. Access and wires
+are those of the densest window of the worst block, in shares of the open
+tracks. The range runs from the largest access share to one less the largest
+wire share.
+
+=====  ==========  =====  =====  ===========  ===========  ============  ===============  ===============
+Layer  Tracks per  Power  Cells  Access       Wires        Reserve       Release 3.0,     Release 2.0,
+       gcell                                               range         applied          applied
+=====  ==========  =====  =====  ===========  ===========  ============  ===============  ===============
+met1   20.3        24.1%  1.6%   12.8% (dpm)  54.9% (dpm)  0.13 to 0.45  0.40 (0.42)      0.45 (0.48)
+met2   15.0        2.5%   0.0%   9.5% (dpm8)  62.4% (dpm)  0.10 to 0.38  0.30 (0.33)      0.35 (0.40)
+met3   10.1        3.9%   0.0%   7.2% (dpm)   69.1% (dpm)  0.07 to 0.31  0.10 (0.12)      0.15 (0.20)
+met4   7.5         9.0%   0.0%   2.6% (dpm)   83.3%        0.03 to 0.17  0.10 (0.14)      0.10 (0.14)
+                                              (dpm_89mhz)
+=====  ==========  =====  =====  ===========  ===========  ============  ===============  ===============
+
+Release 3.0's reserves lie inside every range, so they are kept. met1 and
+met4 have the least room, 3 points below the top of their ranges, and met3
+sits 5 points above the access that it must hold. Release 2.0's met1 and met2
+reserves lie above the top of their ranges, so the global router had to
+spread the wires of the base grade's densest window. This agrees with the
+faster grade's route under them, which left 5 gcell edges one track over.
+met4 must not take a larger reserve: the densest 1% of its gcells already
+fill 80% to 86% of their open tracks, at the applied ceiling of 86%.
+
+In the three blocks the densest windows fill 56% to 68% of met1's open
+tracks, 57% to 71% of met2, 62% to 76% of met3 and 84% to 85% of met4. The
+densest met1 window of each block overlaps the area where the global router
+reported its tightest spot. Single gcells
+reach 83% to 100% on every layer, so the ranges are taken at the window
+scale. The global routes of run r26 ended with 0 (``dpm_89mhz``), 1 (``dpm``)
+and 4 (``dpm8``) gcell edges one track over, and detailed routing ended with
+no violations in all three.
+
+The ranges rest on layouts that were routed with the present reserves, and a
+different reserve moves the wires, so a change outside them needs a route of
+its own. No route with other reserves was run for this derivation. The wider
+spacing that the straps may require is not counted, and clock wires are
+counted with the signal wires.
+
 14 Building
 ===========
 
@@ -1368,6 +1538,11 @@ Target                                          Result
 ``make unit-paths``                             setup slack at ss by unit on one stage's database (``UNIT_STAGE``,
                                                 default ``3_place``), with the clock skew on each unit's worst path
 ``make tracker-loop``                           the worst setup path at ss into each register group of the tracker's loop
+``make worst-paths``                            after a sign-off: the worst ``PATHS_COUNT`` (10) setup paths at ss with what
+                                                the tree takes from each, on sign-off's layout and parasitics, or on a
+                                                stage's database with ``PATHS_STAGE``
+``make route-usage``,                           track usage of met1 to met4 on a routed database (section 13.3), and its
+``make route-usage-case``                       stop on a database without routed wires
 ``make check-tree``, ``make check-tree-case``   the clock tree stage's 3.87 ns stop on the block's tree, and on release
                                                 1.2's 4-lane tree rebuilt from its commit, where it must fail
 ``make cell-views-case``                        the cell views' search for hidden contacts, on its bad case

@@ -16,8 +16,58 @@ specification.
 1 Release 3.1
 =============
 
-Release 3.1 is in work on the head, and its figures will come from runs r27
-(closure) and r28 (release) when they land.
+Release 3.1 raises the faster grade's setup slack at ss from +0.072 ns to
++0.682 ns by changes to the flow alone (plan, section 13). The RTL, model
+and bench are those of release 3.0, and the base grades' layouts do not
+move.
+
+1.1 Changes
+-----------
+
+- Setup repair: each stage of the faster grade repairs to the +0.40 ns goal
+  plus that stage's own loss to sign-off on release 3.0's worst endpoints
+  (1.54, 1.32, 1.23 and 0.46 ns at placement, tree, routing and ECO). The
+  base grades keep 0.0 and 0.05 ns.
+- Tree choice: a build over the 3.87 ns stop is never kept, and of two
+  builds within it the better worst setup slack at ss decides, the lower
+  register mean within 0.01 ns.
+- ECO stage: a worst pin within 10% of its slew or capacitance limit calls
+  for the stage's repair.
+- The faster grade's sign-off configuration holds ``setup_slack_ns`` to at
+  least +0.40 ns as a goal.
+- ``make worst-paths`` gives the worst setup paths with what the tree takes
+  from each, and ``make route-usage`` the track usage behind the global-route
+  reserve (plan, sections 13.2 and 13.3).
+- The README took the short form of the deliverable, and the history of
+  releases moved to these notes.
+
+1.2 Runs and verdicts
+---------------------
+
+Run r27 closed the faster grade (record ``runs/r27_margin_closure.rst``):
+
+.. code-block:: text
+
+    SIGNOFF PASS dpm_89mhz: 30 passed; not applicable: frozen, levels, faults, record
+
+Its figures are setup +0.682 ns, hold +0.109 ns, 102.8 mW, 51,585 placed
+cells and a clk_core mean arrival of 3.754 ns at ss. The final DEFs of
+``dpm`` and ``dpm8`` came out byte for byte equal to release 3.0's, so their
+verdicts of run r26 stand. ``dpm8_meco`` of release 2.1, rebuilt alone
+beside the lock, gave SIGNOFF FAIL with 31 checks passed and the lock item
+failed on release 3.0's three files alone.
+
+1.3 Open
+--------
+
+- The tree takes up to 1.356 ns from the faster grade's worst ten setup
+  paths, against a bound of 0.20 ns (pending row ``worst_paths``). A step
+  that moved launch registers onto earlier nets was tried and taken out,
+  since it broke sign-off's clock slew.
+- Size: 51,585 placed cells for the faster grade, over the requirements'
+  40,000 and 3,447 more than release 3.0's.
+- Every open item of release 3.0 other than the faster grade's margin
+  (section 2.4) stays open.
 
 2 Release 3.0
 =============
@@ -131,8 +181,8 @@ The first ``dpm8_meco`` sign-off was stopped by the out-of-memory killer
 525 s in, while four sign-offs ran at once. Its rerun in the same folder,
 which ended after the release commit had landed, gave SIGNOFF FAIL with 31
 checks passed and only the lock failed, with the record check 16 of 16 and
-DRC passing. Run r28 repeats this sign-off alone beside the lock, for
-release 3.1.
+DRC passing. Run r27 repeated this sign-off alone beside the lock, with the
+same verdict (release 3.1, section 1).
 
 2.4 Closed and open
 -------------------

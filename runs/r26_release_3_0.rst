@@ -75,4 +75,7 @@ with its 30 checks passed. ``handoff-dpm8-meco`` built the same way with 30
 checks passed. The 8-lane ECO block's sign-off was stopped by the machine's
 out-of-memory killer 525 s in, while four sign-offs ran at once; it was run
 again in the same folder, whose layouts it had built, and had not ended when
-this record was written, so no verdict of it is claimed here.
+this record was written. It ended after the release had landed with SIGNOFF
+FAIL, 31 checks passed and the lock item failed alone, with the record check
+16 of 16 and DRC passing. Run r27 ran it once more, alone beside the lock,
+with the same verdict.

@@ -58,6 +58,7 @@ r25    e374bab  8      12.8   sign-off   +0.789      0.000     +0.112     0    4
 r26    0696a6b  4      11.2   sign-off   +0.072      0.000     +0.129     0    0 tracks   48,138  519,815
 r26    0696a6b  4      12.8   sign-off   +0.785      0.000     +0.122     0    1 track    45,888  509,301
 r26    a50a65a  8      12.8   sign-off   +0.789      0.000     +0.112     0    4 tracks   53,106  575,351
+r27    de67b33  4      11.2   sign-off   +0.682      0.000     +0.109     0    1 track    51,585  529,630
 =====  =======  =====  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
 
 Area is given where the run recorded it; the records of r01, r02 and r04 do
@@ -216,3 +217,14 @@ Run r26 was the release run of release 3.0 from clean clones without
 their hand-offs built, and releases 2.0 and 2.1 rebuilt from ``01b4704`` with the
 lock item failing on release 3.0's files alone. Its record is
 ``r26_release_3_0.rst``.
+
+Run r27 was release 3.1's closure run of the faster grade: each stage's setup
+margin derived from release 3.0's losses, the tree build chosen by slack
+within the stop, and a step that moved launch registers in the tree stage,
+tried and taken out after two closure sign-offs failed sign-off's clock slew.
+``dpm_89mhz`` gave SIGNOFF PASS with ``--record`` at +0.682 ns; the tree's
+share of its worst ten paths, up to 1.356 ns, misses its 0.20 ns bound. The
+base grades' final DEFs came out equal to release 3.0's, and release 2.1's
+``dpm8_meco``, rebuilt alone beside the lock, failed the lock item alone.
+Its record is ``r27_margin_closure.rst``.
+

@@ -56,19 +56,19 @@ dpm8_meco,synth_cells,45774
 dpm8_meco,timed_endpoints,51400
 dpm8_meco,wire_length_um,2.97613e+06
 dpm_89mhz,bench_dwell_cycles,16396
-dpm_89mhz,cell_area_um2,519815
+dpm_89mhz,cell_area_um2,529630
 dpm_89mhz,core_area_um2,7.02957e+06
 dpm_89mhz,die_area_um2,7.08494e+06
 dpm_89mhz,excepted_endpoints,20302
 dpm_89mhz,exceptions,16
-dpm_89mhz,hold_slack_ns,0.128452
+dpm_89mhz,hold_slack_ns,0.109095
 dpm_89mhz,max_delays_ns,23.2
 dpm_89mhz,period_ns,11.2
-dpm_89mhz,power_mw,102.996
-dpm_89mhz,setup_slack_ns,0.072108
+dpm_89mhz,power_mw,102.772
+dpm_89mhz,setup_slack_ns,0.682337
 dpm_89mhz,synth_cells,41247
 dpm_89mhz,timed_endpoints,49007
-dpm_89mhz,wire_length_um,2.71191e+06
+dpm_89mhz,wire_length_um,2.75064e+06
 dpm_eco,bench_dwell_cycles,16396
 dpm_eco,cell_area_um2,500163
 dpm_eco,core_area_um2,7.02957e+06

@@ -27,87 +27,94 @@ constraints `constraints/dpm_89mhz_func.sdc`.
 
 ![Routed layout of dpm_89mhz](doc/images/dpm_89mhz_layout.png)
 
-The routed layout of release 3.0's `dpm_89mhz`, from the closure run r25,
-which the release run r26 rebuilt. The north and south rows hold the gate
-bank G0 to G7, and the ray SRAMs R0 and R1 stand at the east edge. Signal
-wires on met2 to met4 are shown. It was drawn by `make picture
-BLOCK=dpm_89mhz DPM_PICTURE_STAGE=6_final DPM_PICTURE_WIRES=1
-DPM_PICTURE_WIDTH=800`.
+The routed layout of release 3.1's `dpm_89mhz`, from the closure run r27.
+The north and south rows hold the gate bank G0 to G7, and the ray SRAMs R0
+and R1 stand at the east edge. Signal wires on met2 to met4 are shown. It
+was drawn by `make picture BLOCK=dpm_89mhz DPM_PICTURE_STAGE=6_final
+DPM_PICTURE_WIRES=1 DPM_PICTURE_WIDTH=800`.
 
 ## Targets
 
-The head builds release 3.0 of all three blocks. Its figures are given
-below, each with the run that gave it: the closure run r25 and the release
-run r26, from clean clones without `HOME`. Power figures rest on the
-typical-only SRAM view and are estimates.
+The head builds release 3.1. Its faster grade was rebuilt and signed off in
+the closure run r27; the base grades' final DEFs are byte for byte those of
+release 3.0, so their figures are release 3.0's (closure run r25, release
+run r26). Power figures rest on the typical-only SRAM view and are
+estimates.
 
-| Target | Specification | dpm_89mhz | dpm | dpm8 | Run |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 31 checks | PASS, 31 checks | PASS, 31 checks | r26 |
-| clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | period 11.2 ns (dpm_89mhz), 12.8 ns | +0.072 ns | +0.785 ns | +0.789 ns | r25, r26 |
-| Hold at ff_n40C_1v95 | met in both modes | +0.129 ns | +0.122 ns | +0.112 ns | r25, r26 |
-| Crossings and reset ports | half a clk_core period | 5.6 ns | 6.4 ns | 6.4 ns | r26 |
-| Port budgets | m_*, st_* 40% of the period; s_* 7.2 ns; scan_* 16 ns in shift | 4.48 ns | 5.1 ns | 5.1 ns | r26 |
-| Scan | 8 balanced chains with clock gating | 7 x 1,114 + 1,113 | 7 x 1,114 + 1,113 | 6 x 1,162 + 2 x 1,163 | r26 |
-| Static IR drop, workload | at most 2% per rail; each SRAM at 6.9 mW (dpm_89mhz) or 6 mW | 0.34% | 0.30% | 0.33% | r25, r26 |
-| Hold buffers | under 8% of cell area | 1.46% | 1.44% | 1.40% | r26 |
-| Cell list | no instance outside it | audit passes on every netlist | the same | the same | r26 |
-| Dwell of 512 gates, 8 pulses | at most 16,500 cycles (4 lanes), 8,300 (8 lanes) | 16,396 (183.6 us) | 16,396 | 8,206 | r25 |
-| Workload power, typical | at most 115 mW (dpm_89mhz, dpm8), 100 mW (dpm) | 103.0 mW | 89.8 mW | 105.1 mW | r25, r26 |
-| Sustained-part power, typical | reported, with the drop on VDD / VSS | 104.7 mW, 0.34% / 0.35% | 91.2 mW, 0.29% / 0.30% | not run | r26 |
-| clk_core register mean at ss after routing | at most 4.0 ns | 3.685 ns | 3.546 ns | 3.835 ns | r25 |
-| Spares | about 2%, no row site over 250 um from a cluster | 51 clusters, 1.71%, 227.6 um | 51 clusters | 51 clusters | r26 |
-| Outline and pins | 3260.02 x 2173.28 um; LEF equal to release 2.0's 4-lane LEF | equal pin for pin | equal pin for pin | equal pin for pin | r26 |
-| Global route overflow | none (dpm_89mhz), at the reserve of met1 0.40, met2 0.30, met3 0.10, met4 0.10; release 3.0 lowered met1 to met3 from 0.45, 0.35 and 0.15 to reach none | 0 gcell edges | 1 edge, one track | 4 edges, one track each | r25 |
-| Size | placed instances against 40,000 (estimate 48,000 for dpm_89mhz) | 48,138 | 45,888 | 53,106 | r25 |
-| KDP accuracy | `make kdp-sweep`, 600 of 600 | 600 of 600 | the same RTL | 600 of 600 | r23 |
-| Mutants | each block's own draw, at least 26 of 30 | 27 of 30 | 27 of 30 | 28 of 30 | r25 |
+| Target | Specification | dpm_89mhz | dpm | dpm8 |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 30 checks (r27) | PASS, 31 checks (r26) | PASS, 31 checks (r26) |
+| clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | period 11.2 ns (dpm_89mhz), 12.8 ns; goal of +0.40 ns for dpm_89mhz | +0.682 ns (r27) | +0.785 ns (r26) | +0.789 ns (r26) |
+| Tree's share of each of the worst ten setup paths | at most 0.20 ns (dpm_89mhz) | up to 1.356 ns, missed, pending (r27) | not bounded | not bounded |
+| Hold at ff_n40C_1v95 | met in both modes | +0.109 ns (r27) | +0.122 ns (r26) | +0.112 ns (r26) |
+| Crossings and reset ports | half a clk_core period | 5.6 ns (r27) | 6.4 ns (r26) | 6.4 ns (r26) |
+| Port budgets | m_*, st_* 40% of the period; s_* 7.2 ns; scan_* 16 ns in shift | 4.48 ns (r27) | 5.1 ns (r26) | 5.1 ns (r26) |
+| Scan | 8 balanced chains with clock gating | 7 x 1,114 + 1,113 (r27) | 7 x 1,114 + 1,113 (r26) | 6 x 1,162 + 2 x 1,163 (r26) |
+| Static IR drop, workload | at most 2% per rail; each SRAM at 6.9 mW (dpm_89mhz) or 6 mW | 0.34% (r27) | 0.30% (r26) | 0.33% (r26) |
+| Hold buffers | under 8% of cell area | 1.35% (r27) | 1.44% (r26) | 1.40% (r26) |
+| Cell list | no instance outside it | audit passes on every netlist (r27) | the same (r26) | the same (r26) |
+| Dwell of 512 gates, 8 pulses | at most 16,500 cycles (4 lanes), 8,300 (8 lanes) | 16,396, 183.6 us (r27) | 16,396 (r25) | 8,206 (r25) |
+| Workload power, typical | at most 115 mW (dpm_89mhz, dpm8), 100 mW (dpm) | 102.8 mW (r27) | 89.8 mW (r26) | 105.1 mW (r25) |
+| clk_core mean arrival at ss after routing | at most 4.0 ns | 3.754 ns (r27) | 3.546 ns (r25) | 3.835 ns (r25) |
+| Spares | about 2%, no row site over 250 um from a cluster | 51 clusters, 1.58%, 227.6 um (r27) | 51 clusters (r26) | 51 clusters (r26) |
+| Outline and pins | 3260.02 x 2173.28 um; LEF equal to release 2.0's 4-lane LEF | held in the release run | equal pin for pin (r26) | equal pin for pin (r26) |
+| Global route overflow | at the reserve of met1 0.40, met2 0.30, met3 0.10, met4 0.10, which release 3.0 lowered on met1 to met3 from 0.45, 0.35 and 0.15 | 1 gcell edge, one track (r27) | 1 edge, one track (r25) | 4 edges, one track each (r25) |
+| Size | placed instances against 40,000 | 51,585 (r27) | 45,888 (r25) | 53,106 (r25) |
+| KDP accuracy | `make kdp-sweep`, 600 of 600 | 600 of 600 on the frozen RTL (r23) | the same RTL | 600 of 600 (r23) |
+| Mutants | each block's own draw, at least 26 of 30 | 27 of 30 (r27) | 27 of 30 (r25) | 28 of 30 (r25) |
 
-The KDP sweep ran on the frozen RTL at `87805c2`. The one RTL change after
-it, `d3c531e`, touches only the output unit.
+Every global route left its overflow edges with free tracks, and every
+detailed route ended with no violations.
 
-## Release 3.0
+## Release 3.1
 
-Release 3.0 is commit `a50a65a`. All three blocks are signed off with
-SIGNOFF PASS in run r26, `dpm` and `dpm_89mhz` from clean clones of
-`0696a6b` (which differs from `a50a65a` only by dpm8's record rows) and
-`dpm8` from a clean clone of `a50a65a`. Every record check passed 16 of 16,
-and each hand-off was built with its LEF held to release 2.0's 4-lane LEF.
-The last lines of run r26's reports:
+Release 3.1 changes the flow alone, to give the faster grade a setup margin
+that a small change of the layout does not take (plan, section 13). Each
+stage repairs setup to the +0.40 ns goal plus that stage's own loss to
+sign-off on release 3.0's worst endpoints, the tree build is chosen by its
+slack within the stop, and the ECO stage repairs pins within 10% of a slew
+or capacitance limit. The faster grade went from +0.072 to +0.682 ns. The
+last line of the closure run r27's report:
+
+```
+SIGNOFF PASS dpm_89mhz: 30 passed; not applicable: frozen, levels, faults, record
+```
+
+The base grades are unchanged, and their release 3.0 verdicts stand:
 
 ```
 SIGNOFF PASS dpm: 31 passed; not applicable: frozen, levels, faults
-SIGNOFF PASS dpm_89mhz: 31 passed; not applicable: frozen, levels, faults
 SIGNOFF PASS dpm8: 31 passed; not applicable: frozen, levels, faults
 ```
 
-CI from a clean clone of `a50a65a` without `HOME` passed 33 of 33 steps in
-725 s. Releases 2.0 and 2.1 are rebuilt from `01b4704` by `make release21`,
-and releases 1.0 to 1.3 from their own commits. Their changes, runs and
-verdicts are in the release notes, `doc/releases.rst`.
+Release 2.1's `dpm8_meco`, rebuilt from `01b4704` alone beside the
+specification's lock (run r27), fails that lock on release 3.0's three
+files alone, with 31 checks passed. Releases 3.0 to 1.0, with their commits,
+runs and verdicts, are in the release notes, `doc/releases.rst`.
 
-Closed in release 3.0: the faster grade at 11.2 ns, signed off with no
-global route overflow; both base grades rebuilt from the same RTL and signed
-off on every release 2.0 target; release 2.1's function (a pass_count of 0
-read as one pass) in the RTL of all three blocks.
+Closed in release 3.1: the faster grade's setup margin, +0.682 ns against the
++0.40 ns goal; the register mean's move between runs r24 and r25 traced to a
+tree of 12 levels in place of 9 (run r27); the derivation of the global-route
+reserve (plan, section 13.3).
 
-Open in release 3.0:
+Open:
 
-- The faster grade's setup margin is +0.072 ns at ss (run r25), against
-  +0.451 ns on the layout of run r24, before the output unit's read guard
-  and the new route reserve. It is met but thin, and no ECO stage was run
-  on it.
-- Size: 48,138 placed cells for the faster grade (plan estimate 48,000) and
-  45,888 for `dpm`, both over the requirements' 40,000. `dpm8` has 53,106.
+- The tree takes up to 1.356 ns from the faster grade's worst ten setup
+  paths, against 0.20 ns (pending row `worst_paths` in `signoff/pending`).
+  The output unit's clock-gate enables are captured at the gate's own clock
+  pin, and the range FIR's phase bus is clocked late in the tree. Moving
+  launch registers onto earlier nets was tried and broke sign-off's clock
+  slew.
+- Size: 51,585 placed cells for the faster grade, 45,888 for `dpm` and
+  53,106 for `dpm8`, all over the requirements' 40,000.
 - The base grades' global routes keep 1 and 4 gcell edges one track over
-  the adjusted capacity, each with free tracks. Both routed with 0
-  violations.
+  the adjusted capacity, and the faster grade's 1.
 - Mutant survivors 13 (`rtl/dpm_range.sv:202`), 16
-  (`rtl/dpm_lag_lanes.sv:83`) and 26 (`rtl/dpm_lag_array.sv:123`) recur from
-  release 2.0's draws. The new draws meet the bar, so they are listed here
-  and not as pending rows.
-- The tracker change's placed gain (+0.154 ns over run r22's RTL) did not
-  survive routing on the tracker's worst path (run r23).
+  (`rtl/dpm_lag_lanes.sv:83`) and 26 (`rtl/dpm_lag_array.sv:123`) recur in
+  every 4-lane draw; the draws meet the bar, so they are listed here and not
+  as pending rows.
+- The tracker change's placed gain of release 3.0 did not survive routing
+  (run r23), and the tracker's worst path still ends in an or4_1 of 1.76 ns.
 - `dpm_meco`'s mutants (25 of 30) stay open at `01b4704`.
 - `make check-tree-case` and `make handoff-twin-release12` need the
   repository's history and are not in CI.
@@ -141,7 +148,7 @@ signs a block off.
 - `doc/interface.rst`: ports, protocols and the outcome where requests meet
 - `doc/integration.rst`: notes for chip integration, with each release's
   changes for the chip
-- `doc/releases.rst`: the release notes of releases 1.0 to 3.0
+- `doc/releases.rst`: the release notes of releases 1.0 to 3.1
 - `doc/design_review.rst`: the review findings and their tests
 - `doc/cell_list.rst`: the restricted cell list and its reasons
 - `runs/`: the table of runs and their records
