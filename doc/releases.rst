@@ -16,8 +16,9 @@ specification.
 1 Release 3.1
 =============
 
-Release 3.1 raises the faster grade's setup slack at ss from +0.072 ns to
-+0.682 ns by changes to the flow alone (plan, section 13). The RTL, model
+Release 3.1 is commit ``19d7361``. It raises the faster grade's setup slack
+at ss from +0.072 ns to +0.682 ns by changes to the flow alone (plan,
+section 13). The RTL, model
 and bench are those of release 3.0, and the base grades' layouts do not
 move.
 
@@ -53,7 +54,23 @@ Run r27 closed the faster grade (record ``runs/r27_margin_closure.rst``):
 Its figures are setup +0.682 ns, hold +0.109 ns, 102.8 mW, 51,585 placed
 cells and a clk_core mean arrival of 3.754 ns at ss. The final DEFs of
 ``dpm`` and ``dpm8`` came out byte for byte equal to release 3.0's, so their
-verdicts of run r26 stand. ``dpm8_meco`` of release 2.1, rebuilt alone
+verdicts of run r26 stand.
+
+Run r28, the release run from clean clones of ``19d7361`` without ``HOME``
+(record ``runs/r28_release_3_1.rst``), gave the same figures, built the
+faster grade's hand-off with its LEF equal pin for pin to release 2.0's
+4-lane LEF, showed the base grades' final DEFs equal to release 3.0's again,
+and passed CI in 33 of 33 steps (810 s):
+
+.. code-block:: text
+
+    SIGNOFF PASS dpm_89mhz: 31 passed; not applicable: frozen, levels, faults
+
+The sustained part of the workload drew 104.5 mW, with a static drop of
+0.34% on VDD and 0.35% on VSS. Release 3.1 is rebuilt today by ``make
+dpm-89mhz`` and ``make signoff-dpm-89mhz`` at its commit.
+
+``dpm8_meco`` of release 2.1, rebuilt alone
 beside the lock, gave SIGNOFF FAIL with 31 checks passed and the lock item
 failed on release 3.0's three files alone.
 

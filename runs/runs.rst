@@ -59,6 +59,7 @@ r26    0696a6b  4      11.2   sign-off   +0.072      0.000     +0.129     0    0
 r26    0696a6b  4      12.8   sign-off   +0.785      0.000     +0.122     0    1 track    45,888  509,301
 r26    a50a65a  8      12.8   sign-off   +0.789      0.000     +0.112     0    4 tracks   53,106  575,351
 r27    de67b33  4      11.2   sign-off   +0.682      0.000     +0.109     0    1 track    51,585  529,630
+r28    19d7361  4      11.2   sign-off   +0.682      0.000     +0.109     0    1 track    51,585  529,630
 =====  =======  =====  =====  =========  ==========  ========  =========  ===  =========  ======  ==========
 
 Area is given where the run recorded it; the records of r01, r02 and r04 do
@@ -227,4 +228,10 @@ share of its worst ten paths, up to 1.356 ns, misses its 0.20 ns bound. The
 base grades' final DEFs came out equal to release 3.0's, and release 2.1's
 ``dpm8_meco``, rebuilt alone beside the lock, failed the lock item alone.
 Its record is ``r27_margin_closure.rst``.
+
+Run r28 was the release run of release 3.1 from clean clones of ``19d7361``
+without ``HOME``: ``dpm_89mhz`` SIGNOFF PASS with 31 checks and its hand-off
+built, its LEF equal to release 2.0's 4-lane LEF; the base grades' final
+DEFs byte for byte release 3.0's; CI 33 of 33. Its record is
+``r28_release_3_1.rst``.
 

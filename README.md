@@ -35,15 +35,15 @@ DPM_PICTURE_WIRES=1 DPM_PICTURE_WIDTH=800`.
 
 ## Targets
 
-The head builds release 3.1. Its faster grade was rebuilt and signed off in
-the closure run r27; the base grades' final DEFs are byte for byte those of
-release 3.0, so their figures are release 3.0's (closure run r25, release
-run r26). Power figures rest on the typical-only SRAM view and are
+The head builds release 3.1 (commit `19d7361`). Its faster grade was
+rebuilt and signed off in the closure run r27 and the release run r28; the
+base grades' final DEFs are byte for byte those of release 3.0 (run r28), so
+their figures are release 3.0's (closure run r25, release run r26). Power figures rest on the typical-only SRAM view and are
 estimates.
 
 | Target | Specification | dpm_89mhz | dpm | dpm8 |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 30 checks (r27) | PASS, 31 checks (r26) | PASS, 31 checks (r26) |
+| Sign-off | SIGNOFF PASS | PASS, 31 checks (r28) | PASS, 31 checks (r26) | PASS, 31 checks (r26) |
 | clk_core setup at ss_100C_1v60, 0.4 ns uncertainty, 5% OCV | period 11.2 ns (dpm_89mhz), 12.8 ns; goal of +0.40 ns for dpm_89mhz | +0.682 ns (r27) | +0.785 ns (r26) | +0.789 ns (r26) |
 | Tree's share of each of the worst ten setup paths | at most 0.20 ns (dpm_89mhz) | up to 1.356 ns, missed, pending (r27) | not bounded | not bounded |
 | Hold at ff_n40C_1v95 | met in both modes | +0.109 ns (r27) | +0.122 ns (r26) | +0.112 ns (r26) |
@@ -55,9 +55,10 @@ estimates.
 | Cell list | no instance outside it | audit passes on every netlist (r27) | the same (r26) | the same (r26) |
 | Dwell of 512 gates, 8 pulses | at most 16,500 cycles (4 lanes), 8,300 (8 lanes) | 16,396, 183.6 us (r27) | 16,396 (r25) | 8,206 (r25) |
 | Workload power, typical | at most 115 mW (dpm_89mhz, dpm8), 100 mW (dpm) | 102.8 mW (r27) | 89.8 mW (r26) | 105.1 mW (r25) |
+| Sustained-part power, typical | reported, with the drop on VDD / VSS | 104.5 mW, 0.34% / 0.35% (r28) | 91.2 mW, 0.29% / 0.30% (r26) | not run |
 | clk_core mean arrival at ss after routing | at most 4.0 ns | 3.754 ns (r27) | 3.546 ns (r25) | 3.835 ns (r25) |
 | Spares | about 2%, no row site over 250 um from a cluster | 51 clusters, 1.58%, 227.6 um (r27) | 51 clusters (r26) | 51 clusters (r26) |
-| Outline and pins | 3260.02 x 2173.28 um; LEF equal to release 2.0's 4-lane LEF | held in the release run | equal pin for pin (r26) | equal pin for pin (r26) |
+| Outline and pins | 3260.02 x 2173.28 um; LEF equal to release 2.0's 4-lane LEF | equal pin for pin (r28) | equal pin for pin (r26) | equal pin for pin (r26) |
 | Global route overflow | at the reserve of met1 0.40, met2 0.30, met3 0.10, met4 0.10, which release 3.0 lowered on met1 to met3 from 0.45, 0.35 and 0.15 | 1 gcell edge, one track (r27) | 1 edge, one track (r25) | 4 edges, one track each (r25) |
 | Size | placed instances against 40,000 | 51,585 (r27) | 45,888 (r25) | 53,106 (r25) |
 | KDP accuracy | `make kdp-sweep`, 600 of 600 | 600 of 600 on the frozen RTL (r23) | the same RTL | 600 of 600 (r23) |
@@ -73,14 +74,18 @@ that a small change of the layout does not take (plan, section 13). Each
 stage repairs setup to the +0.40 ns goal plus that stage's own loss to
 sign-off on release 3.0's worst endpoints, the tree build is chosen by its
 slack within the stop, and the ECO stage repairs pins within 10% of a slew
-or capacitance limit. The faster grade went from +0.072 to +0.682 ns. The
-last line of the closure run r27's report:
+or capacitance limit. The faster grade went from +0.072 to +0.682 ns.
+Release 3.1 is commit `19d7361`. From a clean clone of it without `HOME`
+(run r28), the faster grade signed off, and its hand-off was built with its
+LEF held pin for pin to release 2.0's 4-lane LEF, rebuilt at `01b4704`. The
+last line of run r28's report:
 
 ```
-SIGNOFF PASS dpm_89mhz: 30 passed; not applicable: frozen, levels, faults, record
+SIGNOFF PASS dpm_89mhz: 31 passed; not applicable: frozen, levels, faults
 ```
 
-The base grades are unchanged, and their release 3.0 verdicts stand:
+The base grades, rebuilt in a clean clone, gave final DEFs byte for byte
+those of release 3.0, so their release 3.0 verdicts (run r26) stand:
 
 ```
 SIGNOFF PASS dpm: 31 passed; not applicable: frozen, levels, faults
@@ -89,7 +94,8 @@ SIGNOFF PASS dpm8: 31 passed; not applicable: frozen, levels, faults
 
 Release 2.1's `dpm8_meco`, rebuilt from `01b4704` alone beside the
 specification's lock (run r27), fails that lock on release 3.0's three
-files alone, with 31 checks passed. Releases 3.0 to 1.0, with their commits,
+files alone, with 31 checks passed. CI from a clean clone of `19d7361`
+without `HOME` passed 33 of 33 steps in 810 s. Releases 3.0 to 1.0, with their commits,
 runs and verdicts, are in the release notes, `doc/releases.rst`.
 
 Closed in release 3.1: the faster grade's setup margin, +0.682 ns against the
@@ -132,7 +138,7 @@ the plan's section 14 lists the rest with the memory that a sign-off needs.
 | `make`, `make dpm8`, `make dpm-89mhz` | each block's layout, from synthesis to the final GDS |
 | `make signoff`, `make signoff-dpm8`, `make signoff-dpm-89mhz` | each block's own checks, then its whole `signoff` run |
 | `make handoff`, `make handoff-dpm8`, `make handoff-dpm-89mhz` | each block's hand-off views with their manifest and checks |
-| `make ci` | the checks of every landing, which `.ci/run` calls: all three blocks through placement, the KDP scenes and the bad cases, 33 steps, all passed in 725 s from a clean clone of `a50a65a` with no `HOME` |
+| `make ci` | the checks of every landing, which `.ci/run` calls: all three blocks through placement, the KDP scenes and the bad cases, 33 steps, all passed in 810 s from a clean clone of `19d7361` with no `HOME` |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make release21` | releases 2.0 and 2.1 rebuilt and judged with the make files of `01b4704` |
 
