@@ -23,9 +23,9 @@ which this document cites by section number.
 The ports of ``dpm`` are listed in the table below. Budgets, pin edges, drivers
 and loads are given in the integration notes.
 
-==============  ===  =====  ========  ==================================================
+==============  ===  =====  ========  =========================================================
 Port            Dir  Width  Clock     Function
-==============  ===  =====  ========  ==================================================
+==============  ===  =====  ========  =========================================================
 clk_in          in   1                input stream clock, 62.5 MHz
 rst_in_n        in   1      async     reset of the clk_in domain, active low
 s_valid         in   1      clk_in    input word valid
@@ -38,12 +38,12 @@ m_valid         out  1      clk_core  output word valid
 m_last          out  1      clk_core  last word of a ray
 m_data          out  128    clk_core  output word
 m_ready         in   1      clk_core  sink accepts a word
-st_busy         out  1      clk_core  dwell, ray or output word in the block
+st_busy         out  1      clk_core  packet being read, dwell, ray or output word in the block
 st_error        out  1      clk_core  sticky stream error
 scan_en         in   1      scan      shift enable, low in functional operation
 scan_in         in   8      scan      scan chain inputs
 scan_out        out  8      scan      scan chain outputs
-==============  ===  =====  ========  ==================================================
+==============  ===  =====  ========  =========================================================
 
 The chains are stitched after placement, so ``scan_out`` is held low in the
 RTL and carries the chain outputs only in the netlists from placement on.
@@ -88,34 +88,34 @@ The field words of a descriptor packet are given in the table below. Word 0 is
 the header. Unlisted bits are ignored. A field outside its range is an error
 (section 4.4).
 
-======  =======  ===================  ======  ==========  ==============================
-Word    Bits     Field                Format  Range       Use (specification section)
-======  =======  ===================  ======  ==========  ==============================
-1       [9:0]    gate_count           u10     1 to 512    gates per pulse, G
-1       [22:16]  pulse_count          u7      8 to 64     pulses per dwell, P
-1       [27:24]  prescale             u4      0 to 15     sum shift (5.1)
-1       [34:32]  pass_count           u3      1 to 6      KDP passes (6.5)
-1       [43:40]  outlier_run          u4      1 to 15     outliers before re-seed (6.5)
-1       [63:48]  outlier_threshold    u16     any         KDP outlier limit (6.5)
-2       [31:0]   noise_h              u32     any         H noise (6.3)
-2       [63:32]  noise_v              u32     any         V noise (6.3)
-3       [15:0]   z_offset             s16     any         Z calibration (6.3)
-3       [31:16]  zdr_offset           s16     any         ZDR calibration (6.3)
-3       [47:32]  phidp_offset         u16     any         PhiDP offset (6.3)
-4       [15:0]   snr_threshold        s16     any         LOW_SNR limit (6.3)
-4       [31:16]  rho_threshold        u16     any         LOW_RHO limit (6.3)
-5 to 9  16 each  tap 0 to 16          s16     any         range FIR (6.4)
-10-13   12 each  gain bins 0 to 15    2 x u6  any         KDP gains (6.5)
-======  =======  ===================  ======  ==========  ==============================
+======  =======  ===================  ======  =====================  ==============================
+Word    Bits     Field                Format  Range                  Use (specification section)
+======  =======  ===================  ======  =====================  ==============================
+1       [9:0]    gate_count           u10     1 to 512               gates per pulse, G
+1       [22:16]  pulse_count          u7      8 to 64                pulses per dwell, P
+1       [27:24]  prescale             u4      0 to 15                sum shift (5.1)
+1       [34:32]  pass_count           u3      0 to 6 (0 reads as 1)  KDP passes (6.5)
+1       [43:40]  outlier_run          u4      1 to 15                outliers before re-seed (6.5)
+1       [63:48]  outlier_threshold    u16     any                    KDP outlier limit (6.5)
+2       [31:0]   noise_h              u32     any                    H noise (6.3)
+2       [63:32]  noise_v              u32     any                    V noise (6.3)
+3       [15:0]   z_offset             s16     any                    Z calibration (6.3)
+3       [31:16]  zdr_offset           s16     any                    ZDR calibration (6.3)
+3       [47:32]  phidp_offset         u16     any                    PhiDP offset (6.3)
+4       [15:0]   snr_threshold        s16     any                    LOW_SNR limit (6.3)
+4       [31:16]  rho_threshold        u16     any                    LOW_RHO limit (6.3)
+5 to 9  16 each  tap 0 to 16          s16     any                    range FIR (6.4)
+10-13   12 each  gain bins 0 to 15    2 x u6  any                    KDP gains (6.5)
+======  =======  ===================  ======  =====================  ==============================
 
 Tap k is held in word 5 + k/4 at bits [16*(k%4)+15 : 16*(k%4)]. Gain bin b is
 held in word 10 + b/4 at bits [16*(b%4)+11 : 16*(b%4)], with the phase gain in
 the low six bits and the slope gain in the high six.
 
-A descriptor header clears the valid descriptor at once. The new descriptor
-becomes valid when word 13 arrives with ``s_last`` and every field is in range.
-It then serves every following data packet until the next descriptor header or
-a reset of the clk_core domain.
+A descriptor header clears the valid descriptor as soon as the sequencer reads
+it. The new descriptor becomes valid when word 13 arrives with ``s_last`` and
+every field is in range. It then serves every following data packet until the
+next descriptor header or a reset of the clk_core domain.
 
 4.3 Data packet
 ---------------
@@ -157,11 +157,13 @@ data word P x G without ``s_last``             dwell completes, words dropped th
 Note that a rejected descriptor leaves no valid descriptor, so the data packet
 after it is dropped with an error rather than processed with older settings.
 
-An aborted dwell whose last pulse has not started produces no output and takes
-no ray number. If its last pulse has started, the remaining gates of that pulse
-are issued as zero samples with the ABORTED flag, and the ray is closed with
-all G moment words, its KDP words and ``m_last``. Gates issued before the abort
-do not carry the flag. The rules are given in the specification, section 4.6.
+A last pulse starts when the sequencer reads its first sample word from the
+input FIFO. An aborted dwell whose last pulse has not started produces no output
+and takes no ray number. If its last pulse has started, the remaining gates of
+that pulse are issued as zero samples with the ABORTED flag, and the ray is
+closed with all G moment words, its KDP words and ``m_last``. Gates issued
+before the abort do not carry the flag. The rules are given in the
+specification, section 4.6.
 
 5 Output Words
 ==============
@@ -218,23 +220,25 @@ defined in the specification, section 6.5.
 
 The flag bits of a moment word are listed below. Bits [15:6] are zero.
 
-=====  ==========  ==================================================
+=====  ==========  =====================================================
 Bit    Name        Set when
-=====  ==========  ==================================================
+=====  ==========  =====================================================
 0      LOW_SNR     H signal-to-noise ratio below snr_threshold
 1      LOW_RHO     rhoHV below rho_threshold
-2      SATURATED   one of the gate's six sums reached a saturation bound
+2      SATURATED   the final value of one of the gate's six sums is at
+                   its saturation bound (specification, section 6.3)
 3      ABORTED     the gate was issued as a zero sample of an abort
 4      CLIP_H      H power at or below noise_h
 5      CLIP_V      V power at or below noise_v
-=====  ==========  ==================================================
+=====  ==========  =====================================================
 
 6 Status and Flow Control
 =========================
 
-``st_busy`` is high while any dwell, ray or output word is in the block. It is
-driven by a register on ``clk_core`` and follows the units by one cycle. Words
-that wait in the input FIFO do not raise it.
+``st_busy`` is high while any dwell, ray or output word is in the block, and
+while the sequencer is inside a packet, from its header to its ``s_last``, a
+dropped packet included. It is driven by a register on ``clk_core`` and follows
+the units by one cycle. Words that wait in the input FIFO do not raise it.
 
 The datapath from the gate bank to the output FIFO advances only while the
 output FIFO has at least four free entries. Holding ``m_ready`` low therefore
@@ -258,8 +262,9 @@ Item                      ``rst_in_n`` alone               ``rst_core_n`` alone
                           after ``rst_in_n`` falls         after ``rst_core_n`` falls
 input FIFO                cleared, unread words lost       cleared, unread words lost
 dwell in progress         aborted (section 4.4)            lost with no output
-descriptor                kept, unless a descriptor        cleared
-                          packet was being received
+descriptor                kept if no word of a later       cleared
+                          descriptor packet was
+                          accepted, otherwise see below
 ray numbers               continue                         restart at 0
 output FIFO               words delivered as usual         cleared
 ``m_valid``               unchanged                        low by the 4th ``clk_core`` edge
@@ -282,6 +287,14 @@ usual and the words up to and including the next ``s_last`` are accepted and
 discarded, so the sequencer's first word is a header. After ``rst_in_n`` the
 source must start with a header. A reset of the clk_in domain alone does not
 set ``st_error``.
+
+The descriptor after ``rst_in_n`` depends on how far the sequencer had read,
+which the port cannot see. Words still in the input FIFO are lost, while a
+descriptor header that the sequencer has read has already cleared the valid
+descriptor (section 4.2). If words of a later descriptor packet were accepted
+before ``rst_in_n``, the valid descriptor afterwards can be the previous one,
+none, or the new one (only if all 14 of its words were accepted). The source
+must then send a descriptor before its next data packet.
 
 A ray whose words were partly delivered when ``rst_core_n`` fell ends without
 ``m_last``. The sink must treat a reset of the clk_core domain as the end of any

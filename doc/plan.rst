@@ -95,12 +95,15 @@ sequencer's first word is a header. After ``rst_in_n`` the source must start
 with a header.
 
 A reset of clk_in's domain alone aborts the dwell being received (4.6). The
-core keeps its descriptor and its rays. Words already in the output FIFO are
-delivered. A reset of clk_core's domain clears every descriptor, ray, counter
-and the output FIFO, so ``m_valid`` is low while clk_core's domain is in
-reset, and ``st_error`` is cleared. The enables of clock gates whose
-registers have a reset are forced on while their domain is in reset. The
-tracker's phase and slope registers have none, and their gate is not.
+core keeps its rays and the descriptor state that the sequencer has reached. A
+descriptor header that the sequencer has read has already cleared the valid
+descriptor (4.2), while descriptor words still in the input FIFO are lost.
+Words already in the output FIFO are delivered. A reset of clk_core's domain
+clears every descriptor, ray, counter and the output FIFO, so ``m_valid`` is
+low while clk_core's domain is in reset, and ``st_error`` is cleared. The
+enables of clock gates whose registers have a reset are forced on while their
+domain is in reset. The tracker's phase and slope registers have none, and
+their gate is not.
 
 2.3 Modes
 ---------
@@ -348,12 +351,13 @@ the start of the next.
 4.6 Abort
 ---------
 
-A dwell ends early on a short data packet or on a reset of clk_in's domain.
-If its last pulse has not started, it produces no output. If its last pulse has
-started, the sequencer issues the remaining gates of that pulse as zero samples
-with the aborted flag, so the ray is closed with its full count of moment words,
-its KDP words and ``m_last``, and its slot is released as usual. Gates issued
-before the abort carry no aborted flag.
+A dwell ends early on a short data packet or on a reset of clk_in's domain. A
+last pulse starts when the sequencer reads its first sample word. If the
+dwell's last pulse has not started, it produces no output. If its last pulse
+has started, the sequencer issues the remaining gates of that pulse as zero
+samples with the aborted flag, so the ray is closed with its full count of
+moment words, its KDP words and ``m_last``, and its slot is released as usual.
+Gates issued before the abort carry no aborted flag.
 
 5 Lag Array and Gate Bank
 =========================
@@ -503,8 +507,10 @@ and AT[j] = round(65535 * 2^(-(8*j + 4)/2048)), 256 entries each. sat16 clamps
 to [-32768, 32767]. The flag LOW_SNR is set when dB(Lh - L(noise_h)) <
 snr_threshold (signed), LOW_RHO when rhoHV < rho_threshold, and SATURATED when
 ph or pv equals 2^32 - 1 or any of r1re, r1im, cre and cim equals -2^31 or
-2^31 - 1. Note that a zero vector is not special: V(0, 0) gives the angle
-that the iterations produce with Y = 0 taken as Y >= 0.
+2^31 - 1. These are the final sums, so a sum that reached a bound in an
+earlier pulse and then left it does not set SATURATED. Note that a zero vector
+is not special: V(0, 0) gives the angle that the iterations produce with Y = 0
+taken as Y >= 0.
 
 6.4 Range stage
 ---------------
@@ -553,7 +559,8 @@ rhoHV[15:12] of the stored word. The first gate of pass 0 seeds the track with
 phi = z and s = 0, whatever its flags, and is not written back. Every other
 gate follows these rules:
 
-1. Prediction: phip = phi + dir * (s >>> 8); innovation e = z - phip.
+1. Prediction: phip = phi + dir * (s >>> 8); innovation
+   e = (z - phip) modulo 2^24, as signed 24 bits.
 2. A gate whose stored REPLACED or LOW_SNR flag is set: phi = phip, s
    unchanged, the outlier count unchanged, and the word is written back with
    F = phip >>> 8, REPLACED set and bits 0 and 1 kept.
@@ -584,18 +591,35 @@ there a measurement above the prediction means a slope below s.
 The KDP value of a gate is s >>> 8 (signed 16 bits) after the gate's update in
 the last pass.
 
-For a rain cell of constant PhiDP slope, the KDP values from 40 gates after the
-cell's start to 20 gates before its end must have a mean within 25% of the true
-slope, and every gate must lie within 75% of it. The testbench's rain run holds
-the design to this with two cells of different slope separated by a gap of
-random phase. From release 1.3 its rain gaps run applies the same bounds over
-each of two cells, gaps included, in a single pass, and from release 2.0 in
-six passes. Both cells contain runs of
-low-SNR gates, one of them at least outlier_run gates long and one whose steps
-wind the release 1.2 unwrap by a whole turn. The state update takes one gate
-every two cycles. Six passes of 512 gates take 6,144 cycles plus a drain of a
-few cycles per pass, within the 7,168 cycles before the next dwell's last
-pulse.
+For a rain cell of constant PhiDP slope under the conditions in the table
+below, the KDP values from 40 gates after the cell's start to 20 gates before
+its end must have a mean within 25% of the true slope, and every gate must lie
+within 75% of it.
+
+=================  ==============================================================
+Condition          Value
+=================  ==============================================================
+PhiDP slope        rising, 0.4 to 0.7 or 1.2 to 1.8 degrees a gate
+cell length        110 to 130 gates
+pulse_count        16
+H SNR              37 dB per sample
+rhoHV              0.995
+prescale           6
+taps 0 to 16       triangular (weights 1 to 9 to 1), sum 16384 (unity gain)
+gains              phase and slope gains 4, 7, 9 and 12 in bins 12 to 15, 0 below
+pass_count         6
+outlier_threshold  200
+outlier_run        6
+=================  ==============================================================
+
+The testbench's rain run holds the design to this with two cells of different
+slope separated by a gap of random phase. From release 1.3 its rain gaps run
+applies the same bounds over each of two cells, gaps included, in a single
+pass, and from release 2.0 in six passes. Both cells contain runs of low-SNR
+gates, one of them at least outlier_run gates long and one whose steps wind the
+release 1.2 unwrap by a whole turn. The state update takes one gate every two
+cycles. Six passes of 512 gates take 6,144 cycles plus a drain of a few cycles
+per pass, within the 7,168 cycles before the next dwell's last pulse.
 
 7 Output Stream
 ===============
@@ -627,16 +651,17 @@ KDP values of gates at or beyond G are zero.
 
 The flag bits of a moment word are given below. The other bits are zero.
 
-=====  ==========  ================================================
+=====  ==========  ====================================================
 Bit    Name        Set when
-=====  ==========  ================================================
+=====  ==========  ====================================================
 0      LOW_SNR     H signal-to-noise ratio below snr_threshold
 1      LOW_RHO     rhoHV below rho_threshold
-2      SATURATED   a sum of the gate saturated
+2      SATURATED   the final value of one of the gate's six sums is at
+                   its saturation bound (6.3)
 3      ABORTED     the gate was issued as a zero sample of an abort
 4      CLIP_H      H power at or below noise_h
 5      CLIP_V      V power at or below noise_v
-=====  ==========  ================================================
+=====  ==========  ====================================================
 
 7.3 Flow control
 ----------------
@@ -646,7 +671,8 @@ The datapath from the gate bank read to the output FIFO advances on one enable,
 Back-pressure on ``m_ready`` therefore stalls the dwell, then the input FIFO,
 then ``s_ready``, and loses nothing. The KDP estimator stalls on its own when
 the FIFO cannot take a word. ``st_busy`` is high while any dwell, ray or
-output word is in the block.
+output word is in the block, and while the sequencer is inside a packet, from
+its header to its ``s_last``, a dropped packet included.
 
 7.4 Throughput
 --------------
