@@ -175,7 +175,7 @@ Item                      ``rst_in_n`` alone               ``rst_core_n`` alone
 input FIFO                cleared, unread words lost       cleared, unread words lost
 ``m_valid``               unchanged                        low by the 4th ``clk_core`` edge
 ``st_busy``               unchanged                        low with ``m_valid``
-``st_error``              unchanged                        cleared
+``st_error``              unchanged                        cleared by the 5th ``clk_core`` edge
 output FIFO               words delivered                  cleared
 first input word          must be a header                 a header, or words discarded
                                                            through the next ``s_last``

@@ -269,7 +269,8 @@ ray numbers               continue                         restart at 0
 output FIFO               words delivered as usual         cleared
 ``m_valid``               unchanged                        low by the 4th ``clk_core`` edge
                                                            after ``rst_core_n`` falls
-``st_error``              unchanged                        cleared
+``st_error``              unchanged                        cleared by the 5th ``clk_core``
+                                                           edge, one edge after ``m_valid``
 ``st_busy``               unchanged                        low with ``m_valid``
 first word after release  must be a header                 header, or discarded through
                                                            ``s_last`` (see below)
