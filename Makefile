@@ -337,6 +337,14 @@ tracker-loop: $(PNR_BUILD)/6_final.odb
 	    || { tail -n 20 $(PNR_BUILD)/logs/tracker_loop.log; exit 1; }
 	grep -E '^LOOP' $(PNR_BUILD)/logs/tracker_loop.log
 
+# dout0 hold of the SRAM after clk0 rises, by SPICE on the kit's netlist of the
+# macro at the three corners of the clock check (about 70 minutes on
+# 15 cores). The figures go into the specification's SRAM read hold table,
+# which the clock check reads.
+.PHONY: sram-hold
+sram-hold:
+	python3 scripts/sram_read_hold.py --out build/sram_hold --threads 4
+
 # Gated SRAM clocks of the final layout at ss and ff: insertion at clk0 against
 # the read-capture registers, gate enable setup slack, hold at the SRAM inputs
 .PHONY: sram-clocks

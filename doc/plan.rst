@@ -444,6 +444,40 @@ run r11, 60 mW of it the allowance taken on top of each SRAM).
 No unit's logic changes, and the change is invisible at the ports in every
 bench run of both blocks.
 
+5.4 SRAM read hold
+------------------
+
+A bank or ray SRAM read is captured on the clk_core edge that follows it
+(5.2). When the next cycle also accesses the macro, that edge reaches clk0
+too, and after it the macro starts to precharge its bitlines and lets go of
+dout0, which falls to 0 until the next read. The capture register must
+therefore be clocked no later than clk0 plus the macro's dout0 hold, less
+the register's own hold time. The SRAM's Liberty view times dout0 only from
+the falling edge, so the hold after the rising edge is taken from a SPICE
+simulation of the kit's transistor netlist of the macro (``make
+sram-hold``, run r29). It is the time from clk0 crossing half the supply to
+the first dout0 bit leaving its level by 10% of the supply, the earliest of
+the 32 bits after a read of ones that is followed by a read or a write, with
+dout0 at the Liberty minimum load of 1.72 fF and a 50 ps clock ramp.
+
+=========  ======================  ===================================
+Corner     Process and conditions  dout0 hold after clk0 rises
+=========  ======================  ===================================
+slow       ss, 100 C, 1.60 V       1.645 ns
+typical    tt, 25 C, 1.80 V        1.118 ns
+fast       ff, -40 C, 1.95 V       0.864 ns
+=========  ======================  ===================================
+
+Two conditions of the simulation differ from the block. The netlist
+carries no wiring capacitance, which on the clock, sense-enable and
+precharge nets can only delay the release, while on the bitlines it would
+slow their discharge during the read. The simulated low phases (3 ns at tt,
+6 ns at ss, 2.5 ns at ff) are shorter than the block's 6.4 or 5.6 ns, and a
+longer low phase leaves the read bitline lower, so its precharge takes
+longer. The clock check (``make check-layout``) reads this table and passes
+a layout only where every capture register, at every corner, is clocked
+within the hold of its macro's clk0.
+
 6 Moments, Range and KDP
 ========================
 
@@ -1579,6 +1613,8 @@ Target                                          Result
                                                 listing every failure
 ``make power-sustained``                        power and static drop over the sustained part of the workload run
 ``make throughput``                             where the sample stream waits in the workload run, and the tracker's pace
+``make sram-hold``                              the SRAM's dout0 hold after clk0 rises at the three corners, by SPICE on
+                                                the kit's netlist of the macro (section 5.4; about 70 minutes on 15 cores)
 ``make sram-clocks``                            the gated SRAM clocks of the final layout at ss and ff: clk0 against the
                                                 read-capture registers, gate enable setup slack, hold at the SRAM inputs
 ``make power-split``                            after a sign-off: its workload power split into SRAM Liberty power, SRAM

@@ -6,10 +6,41 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 
 set corners {slow typical fast}
 
-# The SRAM's Liberty times dout0 from the falling edge only. Its Verilog model
-# holds dout0 until 1 ns after the next rising edge of clk0 (T_HOLD), and that
-# is taken as the output hold of every macro at every corner.
-set sram_output_hold 1.0
+# The SRAM's Liberty times dout0 from the falling edge only, so the hold of
+# dout0 after clk0 rises is the specification's SPICE figure for each corner.
+set spec_file [file join [file dirname [file dirname [file normalize [info script]]]] doc plan.rst]
+
+# -----------------------------------------------------------------------------
+# SRAM output hold from the specification
+# -----------------------------------------------------------------------------
+proc read_sram_output_hold {path corners} {
+  if {![file readable $path]} {
+    error "missing specification $path"
+  }
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+
+  set section ""
+  foreach line $lines {
+    if {[regexp {^[0-9]+\.[0-9]+ SRAM read hold\s*$} $line]} {
+      set section hold
+    } elseif {$section eq "hold" && [regexp {^[0-9]+(\.[0-9]+)? \S} $line]} {
+      break
+    } elseif {$section eq "hold" && [regexp {^(slow|typical|fast)\s.*\s(-?[0-9.]+) ns\s*$} $line -> corner value]} {
+      if {[info exists hold($corner)]} {
+        error "SRAM read hold of $corner given twice in $path"
+      }
+      set hold($corner) $value
+    }
+  }
+  foreach corner $corners {
+    if {![info exists hold($corner)]} {
+      error "no SRAM read hold of $corner in $path"
+    }
+  }
+  return [array get hold]
+}
 
 # -----------------------------------------------------------------------------
 # Arrivals
@@ -128,6 +159,10 @@ run_check clocks {
   report_figure scan_en_tree_depth $depth
 
   # Read capture of every SRAM
+  array set sram_output_hold [read_sram_output_hold $spec_file $corners]
+  foreach corner $corners {
+    report_figure sram_output_hold_${corner}_ns $sram_output_hold($corner)
+  }
   set macros [get_cells -hierarchical -filter "ref_name == $sram_master"]
   if {[llength $macros] == 0} {
     error "no $sram_master instance"
@@ -160,7 +195,7 @@ run_check clocks {
           set worst_pin [get_full_name $data_pin]
         }
       }
-      set margin [expr {$sram_output_hold - $worst}]
+      set margin [expr {$sram_output_hold($corner) - $worst}]
       set worst_margin [expr {min($worst_margin, $margin)}]
       set verdict [expr {$margin > 0 ? "met" : "MISSED"}]
       if {$margin <= 0} {

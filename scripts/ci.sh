@@ -39,6 +39,9 @@ step bench_case     make bench-case
 step cells          make cells
 step audit_case     make check-cells
 
+# The layout checks fail on their bad cases, the SRAM read hold included
+step layout_cases   make check-layout-cases
+
 # Synthesis and equivalence of its netlist
 step synth          make synth
 step equivalence    make equivalence

@@ -11,7 +11,7 @@ module clocks_bad (
 
   wire [31:0] dout;
   wire [31:0] unused_dout;
-  wire [5:0]  late_clk;
+  wire [8:0]  late_clk;
 
   sky130_sram_2kbyte_1rw1r_32x512_8 \u_g0.u_macro  (
     .clk0   (clk_core),
@@ -33,7 +33,10 @@ module clocks_bad (
   sky130_fd_sc_hd__clkdlybuf4s15_1 u_late3 (.A(late_clk[2]), .X(late_clk[3]));
   sky130_fd_sc_hd__clkdlybuf4s15_1 u_late4 (.A(late_clk[3]), .X(late_clk[4]));
   sky130_fd_sc_hd__clkdlybuf4s15_1 u_late5 (.A(late_clk[4]), .X(late_clk[5]));
+  sky130_fd_sc_hd__clkdlybuf4s15_1 u_late6 (.A(late_clk[5]), .X(late_clk[6]));
+  sky130_fd_sc_hd__clkdlybuf4s15_1 u_late7 (.A(late_clk[6]), .X(late_clk[7]));
+  sky130_fd_sc_hd__clkdlybuf4s15_1 u_late8 (.A(late_clk[7]), .X(late_clk[8]));
 
-  sky130_fd_sc_hd__dfxtp_1 \u_g0.rdata[0]  (.CLK(late_clk[5]), .D(dout[0]), .Q(q));
+  sky130_fd_sc_hd__dfxtp_1 \u_g0.rdata[0]  (.CLK(late_clk[8]), .D(dout[0]), .Q(q));
 
 endmodule
