@@ -628,3 +628,30 @@ launch registers onto earlier nets of their own clock lowered the tree's
 share but broke sign-off's clock slew, and within that slew no move was
 found (run r27). The 0.20 ns bound is missed and stands in the pending list
 with its figure.
+
+9 SRAM Read Hold
+================
+
+The read-capture check of finding 14 was read again against the SRAM's
+views. It kept one finding (47), with a failing case, and the plan was
+changed as the fix says. Run r29 covers it.
+
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+| No.  | Failing case                             | Severity | Fix or reason for none               | Covering test or run                   |
++======+==========================================+==========+======================================+========================================+
+| 47   | The read-capture check of finding 14     | high     | The hold is simulated in SPICE on    | make sram-hold (run r29); make         |
+|      | took the macro to hold dout0 for 1.0 ns  |          | the kit's transistor netlist of the  | check-layout on the final layout of    |
+|      | after clk0 rises, a figure of the kit's  |          | macro at each corner, stated once in | each block (run r29, margins below);   |
+|      | behavioural model that no other view     |          | the plan (section 5.4), and the      | make check-layout-cases, whose capture |
+|      | gives. A macro that lets go of dout0     |          | check reads it there.                | clock is six delay cells late          |
+|      | sooner than its capture registers are    |          |                                      |                                        |
+|      | clocked would give every gate wrong sums |          |                                      |                                        |
+|      | with no flag, and the check could not    |          |                                      |                                        |
+|      | show it.                                 |          |                                      |                                        |
++------+------------------------------------------+----------+--------------------------------------+----------------------------------------+
+
+The final layouts, unchanged, meet the simulated hold of the plan's section
+5.4 at every SRAM and every corner, with a least margin of 0.748 ns in
+``dpm``, 0.774 ns in ``dpm8`` and 0.778 ns in ``dpm_89mhz`` (run
+r29).
+

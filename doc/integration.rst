@@ -290,6 +290,25 @@ scan_en opens both gates. The SRAMs are the kit's layouts. The sign-off LVS took
 and its DRC checked their pins and the spacing and shorts of the block's
 metal to them.
 
+Each SRAM read is captured on the edge that also clocks the macro's next
+access, so the capture rests on the macro keeping dout0 for a short time
+after clk0 rises. That hold comes from a SPICE simulation of the kit's
+netlist of the macro and is given once, per corner, in the plan (section
+5.4). The clock check (``make check-layout``) requires, at each corner and
+for every capture register, that the register's late clock arrival less
+the early arrival at its macro's clk0, plus the register's hold time, stay
+below that hold. The least margins of the final layouts are given in the
+table below (run r29). The SRAMs and their capture registers hang from the
+block's own tree, so the chip's clock does not change them.
+
+=============  ==========  ==========  ==========  ==========================
+Block          ss          tt          ff          Least at
+=============  ==========  ==========  ==========  ==========================
+``dpm``        1.497 ns    0.962 ns    0.748 ns    G6 (``u_lag/u_g6``)
+``dpm8``       1.608 ns    1.020 ns    0.774 ns    R0 (``u_kdp/u_r0``)
+``dpm_89mhz``  1.599 ns    1.016 ns    0.778 ns    R0 (``u_kdp/u_r0``)
+=============  ==========  ==========  ==========  ==========================
+
 9 Hand-off Views
 ================
 
@@ -463,7 +482,6 @@ clk_core insertion, ff             1.058 to 1.394 ns           1.263 to 1.550 ns
 clk_in reference register          u_fifo/g_entry[1].word[3]   u_fifo/g_entry[14].word[28]
 clk_in latency, ss / tt / ff       2.471 / 1.344 / 0.885 ns    2.392 / 1.309 / 0.866 ns
 clk_in insertion, ss               2.307 to 2.632 ns           2.219 to 2.546 ns
-SRAM read capture margin           0.847 ns                    0.869 ns
 =================================  ==========================  ==========================
 
 The latencies are those of each hand-off SDC's header, and the insertion
@@ -633,7 +651,6 @@ clk_core insertion, ff             1.168 to 1.463 ns
 clk_in reference register          u_fifo/g_entry[11].word[0]
 clk_in latency, ss / tt / ff       2.154 / 1.185 / 0.789 ns
 clk_in insertion, ss               1.962 to 2.325 ns
-SRAM read capture margin           0.927 ns
 power, workload run                103.0 mW (at most 115 mW)
 power, sustained part              104.7 mW, 58.2 mA at 1.80 V
 static drop, sustained, VDD / VSS  0.34% / 0.35%, each SRAM at 6.9 mW

@@ -235,3 +235,9 @@ built, its LEF equal to release 2.0's 4-lane LEF; the base grades' final
 DEFs byte for byte release 3.0's; CI 33 of 33. Its record is
 ``r28_release_3_1.rst``.
 
+Run r29 simulated the SRAM's dout0 hold after clk0 rises on the kit's
+transistor netlist of the macro (1.645, 1.118 and 0.864 ns at ss, tt and
+ff), which the clock check now reads from the plan, and ran the check on
+the unchanged final layouts of all three blocks: least margins 0.748,
+0.774 and 0.778 ns. It made no layout. Its record is
+``r29_sram_read_hold.rst``.

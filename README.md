@@ -35,7 +35,7 @@ DPM_PICTURE_WIRES=1 DPM_PICTURE_WIDTH=800`.
 
 ## Targets
 
-The head builds release 3.1 (commit `19d7361`). Its faster grade was
+The head builds the layouts of release 3.1 (commit `19d7361`). Its faster grade was
 rebuilt and signed off in the closure run r27 and the release run r28; the
 base grades' final DEFs are byte for byte those of release 3.0 (run r28), so
 their figures are release 3.0's (closure run r25, release run r26). Power figures rest on the typical-only SRAM view and are
@@ -51,6 +51,7 @@ estimates.
 | Port budgets | m_*, st_* 40% of the period; s_* 7.2 ns; scan_* 16 ns in shift | 4.48 ns (r27) | 5.1 ns (r26) | 5.1 ns (r26) |
 | Scan | 8 balanced chains with clock gating | 7 x 1,114 + 1,113 (r27) | 7 x 1,114 + 1,113 (r26) | 6 x 1,162 + 2 x 1,163 (r26) |
 | Static IR drop, workload | at most 2% per rail; each SRAM at 6.9 mW (dpm_89mhz) or 6 mW | 0.34% (r27) | 0.30% (r26) | 0.33% (r26) |
+| SRAM read capture | each capture register clocked within its macro's simulated dout0 hold after clk0 rises, at every corner (plan, section 5.4) | least margin 0.778 ns (r29) | 0.748 ns (r29) | 0.774 ns (r29) |
 | Hold buffers | under 8% of cell area | 1.35% (r27) | 1.44% (r26) | 1.40% (r26) |
 | Cell list | no instance outside it | audit passes on every netlist (r27) | the same (r26) | the same (r26) |
 | Dwell of 512 gates, 8 pulses | at most 16,500 cycles (4 lanes), 8,300 (8 lanes) | 16,396, 183.6 us (r27) | 16,396 (r25) | 8,206 (r25) |
@@ -124,6 +125,21 @@ Open:
 - `dpm_meco`'s mutants (25 of 30) stay open at `01b4704`.
 - `make check-tree-case` and `make handoff-twin-release12` need the
   repository's history and are not in CI.
+
+## Since release 3.1
+
+The head adds no layout change. The SRAM's dout0 hold after clk0 rises,
+which the read capture rests on, is now simulated in SPICE on the kit's
+netlist of the macro (`make sram-hold`, run r29) and stated in the plan's section 5.4, where the clock
+check reads it. Every final layout meets it at every SRAM and corner, with least
+margins of 0.748 ns (`dpm`), 0.774 ns (`dpm8`) and 0.778 ns (`dpm_89mhz`);
+the sign-off verdicts above stand, since no layout changed. The simulation
+has no wiring capacitance, and bitline wiring was not simulated (run r29,
+section 4). The interface and the plan were also corrected where they
+misstated the block: `st_busy` over a packet being read, the `pass_count`
+range, the KDP innovation modulo 2^24, `SATURATED` on the final sums, the
+start of a last pulse, `st_error` at `rst_core_n`, the descriptor after
+`rst_in_n` and the conditions of the rain-cell rule.
 
 ## Building
 
