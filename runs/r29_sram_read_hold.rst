@@ -115,7 +115,8 @@ fails at every corner:
     CAPTURE u_g0.u_macro                 fast    clk0   0.000  capture+hold   1.004  margin  -0.140  MISSED at u_g0.rdata[0]/D
     CHECK clocks FAIL
 
-The layout cases now run in CI.
+The layout cases now run in CI. CI from a clean clone of ``7ebfaaa`` without
+``HOME`` passed 34 of 34 steps in 815 s, ``layout_cases`` in 2 s.
 
 4 Not checked
 -------------

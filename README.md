@@ -154,7 +154,7 @@ the plan's section 14 lists the rest with the memory that a sign-off needs.
 | `make`, `make dpm8`, `make dpm-89mhz` | each block's layout, from synthesis to the final GDS |
 | `make signoff`, `make signoff-dpm8`, `make signoff-dpm-89mhz` | each block's own checks, then its whole `signoff` run |
 | `make handoff`, `make handoff-dpm8`, `make handoff-dpm-89mhz` | each block's hand-off views with their manifest and checks |
-| `make ci` | the checks of every landing, which `.ci/run` calls: all three blocks through placement, the KDP scenes and the bad cases, 33 steps, all passed in 810 s from a clean clone of `19d7361` with no `HOME` |
+| `make ci` | the checks of every landing, which `.ci/run` calls: all three blocks through placement, the KDP scenes and the bad cases, 34 steps, all passed in 815 s from a clean clone of `7ebfaaa` with no `HOME` (run r29) |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make release21` | releases 2.0 and 2.1 rebuilt and judged with the make files of `01b4704` |
 
