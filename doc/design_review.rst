@@ -643,8 +643,8 @@ changed as the fix says. Run r29 covers it.
 |      | took the macro to hold dout0 for 1.0 ns  |          | the kit's transistor netlist of the  | check-layout on the final layout of    |
 |      | after clk0 rises, a figure of the kit's  |          | macro at each corner, stated once in | each block (run r29, margins below);   |
 |      | behavioural model that no other view     |          | the plan (section 5.4), and the      | make check-layout-cases, whose capture |
-|      | gives. A macro that lets go of dout0     |          | check reads it there.                | clock is six delay cells late          |
-|      | sooner than its capture registers are    |          |                                      |                                        |
+|      | gives. A macro that lets go of dout0     |          | check reads it there.                | clock is nine delay cells late and     |
+|      | sooner than its capture registers are    |          |                                      | fails at every corner                  |
 |      | clocked would give every gate wrong sums |          |                                      |                                        |
 |      | with no flag, and the check could not    |          |                                      |                                        |
 |      | show it.                                 |          |                                      |                                        |
